@@ -1,0 +1,127 @@
+========================
+Weser-TSC design review
+========================
+
+The architecture was reviewed before design work, from the requirements and the
+architecture alone. The review looked for failures in normal operation, at
+limits, errors and mode changes, and against the area, pin and timing budgets,
+and it kept only faults shown with a concrete case. Each finding below was fixed
+in the architecture before the RTL was written. Finding R12 was found later, in
+the handling of a reset near a frame start, and was treated the same way.
+
+Test runs named below are runs of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The column link read word 0 of a row from its bank again at the row's
+       end. Once the bank had been refilled behind the reader (with TAPS = 6 in
+       every frame, with TAPS = 4 after a hold or an input pause of about 2,000
+       cycles), it already held the next row there. The vertical gap pixels and
+       the vertical tracker sums then used the wrong row for tens of rows, and
+       the refilling bank had no free slot for the read.
+     - serious
+     - Each tile copies the first T pixels of each output row into a register
+       as they leave and sends that register at the row's end. Only the input
+       and the output access a bank.
+     - ``pause_hold``
+   * - R2
+     - The corner pixels of the gap row needed the east neighbour's first
+       gap-row pixels, which are computed and not stored, so all 12 corner
+       pixels of a frame came from the wrong rows.
+     - serious
+     - The first-pixels register also takes the computed gap-row pixels. The
+       corners take a second interpolator pass, and the gap row's gap beat
+       comes a fixed number of cycles later.
+     - ``pause_hold``, with every gap row and its corners compared to the model
+   * - R3
+     - With TAPS = 6 all four banks hold rows 0 to 3 at a frame start, and
+       input row 4 arrives about 20 cycles behind the read of row 0. A tile
+       whose input leads the slowest by 40 cycles stalls, and a row takes
+       about 530 cycles.
+     - serious
+     - TAPS is limited to 2 or 4. A fifth bank would raise the block above 56
+       macros.
+     - ``workload``, with the inputs up to 64 cycles apart and
+       ``FIGURE row_cycles``
+   * - R4
+     - Seven macros need 370 um of side edge with their pins toward the core,
+       and a 120 × 153 um partition has 306 um. The west profile SRAM also
+       covered the west pin groups (141 pins).
+     - serious
+     - Two row banks stand on the south edge, mirrored so that their pins face
+       each other across a routing corridor. Pins lie only on edge segments
+       that no macro covers, and the specification derives that they fit.
+     - the placed partition's floorplan check in CI
+   * - R5
+     - Four top stages on each of 14 links of 65 bits make 3,640 flops, more
+       than the exchange switch's cell budget, and they crowd the 12 × 12 um
+       channel crossings.
+     - serious
+     - Each link has one top stage, spread along the channel segment it
+       crosses (718 flops with the 32-bit column links). The 8-cycle rule then
+       has 4 cycles of margin.
+     - the placed top's link stages and an RTL assertion of the 8-cycle rule
+   * - R6
+     - An early or missing start of frame, or a frame shorter than the seam
+       rows, left one tile that never held the next row. The sequencer waited
+       for it, and both outputs stopped until ``rst_n``.
+     - serious
+     - The input repairs frames as well as rows. Filler rows complete a frame
+       that stops early, beats after the last row are dropped until the next
+       start of frame, and each repair is counted.
+     - ``repair``, with early, missing and doubled starts of frame
+   * - R7
+     - A coefficient set takes several register writes. A frame start between
+       two of them used a mix of old and new taps, and a seam closed in
+       mid-row mirrored half a gap row.
+     - serious
+     - Coefficients and seam switches are staged and take effect together at
+       the first frame start after a COMMIT write, which reads as pending until
+       then. Profile entries take effect one at a time, so a whole profile is
+       loaded with the input stopped.
+     - ``commit``, with a set written across a frame start
+   * - R8
+     - A register-domain reset while a tile owed a read response let that late
+       response answer the next request.
+     - minor
+     - The bridge's core side takes and discards an owed response before it
+       accepts a new request.
+     - ``commit``, with ``reg_rst_n`` during a band-sum read
+   * - R9
+     - Every SRAM output was to be registered, but the tracker's accumulate
+       (register file read, add, write) must close in one cycle.
+     - minor
+     - The register file's read data is not registered.
+     - placed timing of the accumulate path
+   * - R10
+     - Rounding half to even takes about 24 gates, and there are two final
+       adders.
+     - minor
+     - 24 gates are allowed for each adder, about 50 in all, and the spares
+       are sized for them. ICGs are counted apart from the spares.
+     - the A1 ECO's cell count
+   * - R11
+     - The top's cell count had input slices for four tiles, but the floorplan
+       needs three (tiles 4 to 6).
+     - minor
+     - Three slices.
+     - none needed
+   * - R12
+     - A reset near a frame start joined tiles from different frames. Tile 0
+       led tile 1 by 100 cycles, and ``rst_n`` came between their first beats
+       of frame N+1. After the reset the sequencer saw only ready bits and
+       joined frame N+2 of tile 0 to frame N+1 of tile 1.
+     - serious
+     - Frame alignment. The tiles report each start of frame, and the
+       sequencer accepts a frame only if all eight report within 256 cycles,
+       otherwise all tiles drop it (*Weser-TSC specification*, section Frame
+       alignment).
+     - ``alignment``

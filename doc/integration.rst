@@ -1,0 +1,186 @@
+============================
+Weser-TSC integration notes
+============================
+
+Weser-TSC is a hard macro for ASAP7 in the shape of an L. It takes eight tile
+streams on its north edge, sends the corrected image to the transmit serializer
+in the notch at its southeast corner, and has its register port, clocks, resets
+and scan ports on the west edge. Ports and registers are specified in
+*Weser-TSC interface*.
+
+
+Clocks and resets
+=================
+
+You supply two clocks and two resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - port
+     - what to supply
+   * - ``clk``
+     - 1.0 GHz in func and 100 MHz in shift, timed with 30 ps of setup and 8 ps
+       of hold uncertainty
+   * - ``reg_clk``
+     - 250 MHz in func and 100 MHz in shift, asynchronous to ``clk``, timed
+       with 100 ps of setup and 8 ps of hold uncertainty
+   * - ``rst_n``
+     - asynchronous, active low, at least 16 ``clk`` cycles with both clocks
+       running
+   * - ``reg_rst_n``
+     - asynchronous, active low, at least 4 ``reg_clk`` cycles with both clocks
+       running
+
+Both reset synchronizers are inside the block, so you may assert either reset
+at any time, alone or with the other. ``reg_rst_n`` alone leaves the image path
+running and only restarts the register port. After ``rst_n`` the profiles are
+kept, but every register returns to its reset value, so you must enable the
+profiles and reload coefficients and band gains.
+
+
+Port timing
+===========
+
+The budgets below are the block's constraints. Your logic must meet the other
+side of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - budget
+     - meaning for you
+   * - ``tileN_tdata``, ``tvalid``, ``tlast``, ``tuser``
+     - 450 ps input delay
+     - the deserializer may take 450 ps of the cycle
+   * - ``tileN_tready``
+     - 350 ps output delay
+     - the deserializer must capture within 350 ps of the cycle
+   * - ``upper_``, ``lower_`` outputs
+     - 350 ps output delay
+     - the serializer must capture within 350 ps of the cycle
+   * - ``upper_tready``, ``lower_tready``
+     - 450 ps input delay
+     - the serializer may take 450 ps of the cycle
+   * - ``reg_`` ports
+     - 2.0 ns each way in ``reg_clk``
+     - half of the 4 ns cycle is yours
+   * - every port in shift
+     - 3.0 ns each way
+     - for the scan tester at 100 MHz
+
+The block assumes a BUFx2_ASAP7_75t_L driver and a 10 fF load on each port.
+
+For full throughput each tile stream must leave at least 16 idle cycles after a
+row and at least 1,056 idle cycles between frames. The eight streams may start
+up to 256 cycles apart and are still joined into one output frame. The sustained
+throughput is checked with streams up to 64 cycles apart.
+
+
+Outline and pins
+================
+
+The block is an L in a 660 × 440 um box (a first estimate) whose southeast
+corner, 40% of the width by 60% of the height, is left to the transmit
+serializer. The block places no cell, wire or pin in that notch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - edge
+     - ports
+   * - north
+     - ``tile0_`` to ``tile7_``
+   * - notch, inner horizontal edge
+     - ``upper_``, spread over at least 150 um
+   * - notch, inner vertical edge
+     - ``lower_``, spread over at least 150 um
+   * - west
+     - ``reg_``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_``,
+       ``test_mode``
+
+The output registers stand in a row beside the output pins, so the serializer
+should place its capture registers near the notch's inner edges. The output
+budget of 350 ps leaves little room for a long wire on your side.
+
+The block routes on M1 to M7. Its power grid ends in M7 straps, and you feed it
+where your M8 straps cross them, at a 40 um pitch for each rail. The block takes
+2.0% of the supply drop in its top level and 1.0% inside each partition, 3% in
+all.
+
+
+Register port
+=============
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+and holds them until ``reg_ack`` is 1 for one ``reg_clk`` cycle. Read data comes
+with the acknowledge. You may start the next request in the cycle after it. The
+acknowledge takes up to 64 ``reg_clk`` cycles, and none comes while ``rst_n``
+holds the core in reset.
+
+A typical start-up after reset is:
+
+#. Write FRAME_BANDS if frames are shorter than 1,024 rows.
+#. Write PROFILE_INIT in each tile and wait until it reads 0.
+#. Load the profile entries through PROFILE_ADDR and PROFILE_DATA.
+#. Write the coefficient sets and SEAM_STAGE, then write COMMIT.
+#. Set CONTROL.profile_enable in each tile and start the tile streams.
+
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` 1.0 GHz, ``reg_clk`` 250 MHz
+   * - shift
+     - 1
+     - 1
+     - both 100 MHz
+
+The block has nine scan chains. Chains 0 to 7 (``scan_in[7:0]``,
+``scan_out[7:0]``) run in ``clk`` and each threads one chain of all eight
+partitions. Chain 8 runs in ``reg_clk``. In ``test_mode`` the clock gates are
+open and the reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n``
+act directly. The synchronizer stages are not on a chain.
+
+
+Hand-off views
+==============
+
+The Makefile builds the following views of the signed-off top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - use
+   * - GDS
+     - layout with the eight partitions merged in
+   * - LEF
+     - abstract with the L outline, pins and blockages
+   * - Liberty
+     - timing model at the slow and fast corners
+   * - netlist
+     - routed Verilog netlist
+   * - SPEF
+     - extracted parasitics of the top level
+   * - SDC
+     - constraints of each mode, with the port budgets above
+
+Timing that rests on the SRAM macros uses their typical views with a 10%
+derate, so those figures remain estimates.

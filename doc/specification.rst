@@ -1,0 +1,947 @@
+========================
+Weser-TSC specification
+========================
+
+Weser-TSC corrects the seams of a flat-panel X-ray detector built from eight
+CMOS tiles in two rows of four, with a gap of two pixels between neighbouring
+tiles. It equalizes the edge pixels of each tile with stored profiles, tracks
+the gain step across each seam from frame to frame, fills the gaps by
+interpolation, and merges the tile rows onto two 128-bit AXI4-Stream outputs.
+The target is ASAP7 at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C).
+
+The design has two levels. The partition ``seam_tile`` corrects one tile and is
+hardened once and placed eight times. The top ``weser_tsc`` holds the eight
+partitions, the exchange switch between neighbours, the two output merges, the
+row sequencer and the register port. You will find the ports and registers in
+*Weser-TSC interface*.
+
+The sizing parameter ``TAPS`` is 4, so the seam filters have four taps and
+T = TAPS/2 = 2 rows or columns are taken from each side of a seam. The row
+store limits TAPS to 2 or 4. Pixels are 16-bit unsigned, all arithmetic is exact
+integer arithmetic, and floor() rounds toward minus infinity.
+
+
+Geometry
+========
+
+Tiles 0 to 3 form the upper row and tiles 4 to 7 the lower row, numbered west
+to east in the image::
+
+    0  1  2  3
+    4  5  6  7
+
+Tile c and tile c+4 share the horizontal seam. Tiles c and c+1 of one row share
+a vertical seam, for c other than 3 and 7. A tile row has 1,024 pixels (columns
+0 to 1023, west to east). A tile frame has R = 16 × FRAME_BANDS rows, numbered
+from the horizontal seam, because upper tiles are read bottom-up and lower tiles
+top-down. FRAME_BANDS is 1 to 64 (reset 64, so R = 1,024). You may change it
+only while the inputs are stopped and the outputs are idle.
+
+
+Data formats
+============
+
+Input rows and frames
+---------------------
+
+Each tile delivers its rows on a 32-bit AXI4-Stream input. Beat k of a row
+(k = 0 to 511) carries pixel 2k in ``tdata[15:0]`` and pixel 2k+1 in
+``tdata[31:16]``. ``tlast`` marks beat 511 and ``tuser`` marks the first beat of
+a frame (SOF). A normal frame is R rows of 512 beats.
+
+For full throughput the source must leave at least 16 idle cycles after each
+row (line blanking) and at least 1,056 idle cycles, two row times, between the
+last beat of a frame and the next SOF (frame blanking). Both figures are derived
+in `Row schedule and blanking`_. Shorter blanking is legal, but the input will
+then hold ``tready`` low and a row can take more than 512 cycles.
+
+Output rows and frames
+----------------------
+
+Output ``upper_`` carries tiles 0 to 3 and ``lower_`` carries tiles 4 to 7.
+Lane j (j = 0 to 3) of a beat is ``tdata[32j+31:32j]`` and belongs to the tile
+with number (row base + j). Its low half holds the even pixel and its high half
+the odd pixel.
+
+An output frame is the gap row followed by tile rows 0 to R-1. A row is 512
+data beats and one gap beat, 513 beats in all, so a frame is 513 × (R+1) beats
+(525,825 at R = 1,024).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - beat
+     - in a tile row r
+     - in the gap row
+   * - data beat k
+     - pixels 2k and 2k+1 of row r after band gain, ``tkeep`` = 16'hFFFF
+     - gap-row pixels G[2k] and G[2k+1] of each tile
+   * - gap beat (513th)
+     - lane j (j = 0 to 2) holds gap pixel A in its low half and gap pixel B in
+       its high half for the vertical gap between tiles j and j+1, lane 3 is 0,
+       ``tkeep`` = 16'h0FFF, ``tlast`` = 1
+     - the corner pixels, in the same lanes
+
+``tuser[0]`` is 1 on the first beat of a frame and ``tuser[1]`` on every beat of
+the gap row, its gap beat included. Both outputs carry the same rows in the same
+order. The outputs follow AXI4-Stream, so a beat is held with ``tvalid`` until
+``tready`` and a low ``tready`` never changes content.
+
+
+Partition seam_tile
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - unit
+     - function
+     - cells (first estimate)
+   * - input
+     - AXI4-Stream slave, row and column counters, row and frame repair, SOF
+       reports
+     - 700
+   * - gain stage
+     - edge profile gain and offset on edge pixels
+     - 4,000
+   * - row store
+     - four single-row banks, write packing, slots, ring order, refill guard
+     - 4,500
+   * - exchange ports
+     - row and column link transmit and receive registers, first-pixels and
+       last-pixels registers, 8-entry skew buffers
+     - 2,000
+   * - interpolator
+     - two lanes of TAPS taps, 16-bit pixels by signed 12-bit coefficients
+     - 7,000
+   * - gap fill
+     - final adders, truncation, clamp, gap beat and gap row assembly
+     - 1,500
+   * - tracker
+     - band sums (read, add, write back each cycle), steps, 128 band gains
+     - 4,500
+   * - registers
+     - register bus slave, staged and active coefficients, counters
+     - 1,500
+   * - clock gates
+     - ICGs
+     - 200
+   * - spares
+     - spare gates and scan flops
+     - 300
+
+The estimate is 26,200 cells. Each further pair of taps would add about 3,000.
+
+Input
+-----
+
+The input counts beats and rows, repairs malformed rows and frames (see `Row and
+frame repair`_), and passes two pixels a cycle to the gain stage. It reports a
+start of frame to the row sequencer (``seq_sof``) in the cycle in which it
+accepts an SOF beat that starts a frame. ``tready`` is 0 while the tile is in
+reset, while filler is written, and while the row store has no free bank for the
+row being written.
+
+Gain stage
+----------
+
+The gain stage corrects the edge pixels before they are stored. Rows 0 and 1
+use the row profile at every column. Rows 2 to R-1 use the column profile at
+columns 0 and 1023. All other pixels pass unchanged.
+
+A profile entry has 16 bits: gain g = entry[15:6] (unsigned, 512 = 1.0) and
+offset o = entry[5:0] (signed, -32 to 31). The corrected pixel is::
+
+    corrected = clamp(floor(p * g / 512) + o, 0, 65535)
+
+The product p·g has 26 bits and the sum before the clamp ranges from -32 to
+130,972. The entry index is row × 1024 + column for the row profile (rows 0 and
+1) and 2048 + side × 1024 + row for the column profile, with side 0 for column 0
+and side 1 for column 1023.
+
+Each profile is one fakeram_256x128. Index i within a memory (0 to 2047) is held
+in word i/8 at bits [16(i mod 8)+15 : 16(i mod 8)]. The macro has no write mask,
+so a host write is a read-modify-write of the word.
+
+While CONTROL.profile_enable is 0 (its reset value) the stage passes all pixels
+unchanged and does not read the profiles. Filler pixels are written as 0
+whatever the profile holds. Profile contents are undefined after power-up, and
+a write to PROFILE_INIT fills all 4,096 entries with 0x8000 (gain 1.0, offset 0)
+in at most 600 cycles. A host write to an entry takes effect at the entry's next
+pixel read after the write is acknowledged.
+
+Row store and bank slots
+------------------------
+
+The row store has four banks. Each bank is one fakeram_256x64 that holds one
+row, four pixels a word. A slot bit toggles every cycle from reset. It has the
+same phase in all eight tiles, because they leave reset in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - slot
+     - bank access
+   * - 0 (write)
+     - the input writes one word (four pixels) into the bank being filled
+   * - 1 (read)
+     - the output reads one word from each bank that the current output row
+       needs (one for a tile row, two for the gap row)
+
+A bank is thus written at most once and read at most once in two cycles,
+which carries the two pixels a cycle of each side. Read data arrives two cycles
+after the read (the macro cycle and a register next to the macro). No unit other
+than the input and the output reads or writes a bank.
+
+Rows are written in ring order across frame boundaries. At a frame start the
+banks of rows 0 and 1 (the seam rows) are held while the gap row is computed,
+and each is read a second time for its own output row. With T = 2, two banks
+hold the seam rows, one fills, and one gives the input a row of lead over the
+slowest tile. With TAPS = 6 the fourth row would arrive about 20 cycles behind
+the read of row 0, so a tile leading by more would stall. For this reason TAPS
+is 2 or 4.
+
+A bank becomes free for the input when the output has begun the last read pass
+of its row. The input may then refill it behind the reader, at word addresses
+below the reader's current address. A write that would pass the reader waits
+and the input's ``tready`` falls. This can happen only after a hold has stopped
+the reader. A dropped frame frees the banks it filled.
+
+Output side and lockstep row schedule
+-------------------------------------
+
+The output sides of all eight tiles run in lockstep. Each tile raises
+``seq_ready`` when it can start its next output row. This means that the row is
+complete in its bank, or for a gap row that rows 0 and 1 are complete and the
+frame has been accepted (see `Frame alignment`_). The row sequencer collects the
+eight ready bits over equal pipelines and, when all are 1 and no hold is asked
+for, sends ``seq_go`` to all tiles so that it arrives in the same cycle. Each
+tile starts the row as soon as its previous row is done, on the same schedule
+in all tiles. The rows of a frame are
+the gap row and then rows 0 to R-1. The first go after reset is a gap row.
+
+Because the schedule is the same in all tiles, the exchanges between
+neighbours have a fixed latency and need no flow control. When the skid FIFO of
+either output fills to its threshold, the merge asks for a hold, and
+``seq_hold`` freezes all eight output sides in the same cycle, together with
+their interpolators and trackers. ``out_valid`` is 0 in a held cycle. Held
+cycles are not counted in any latency of this document.
+
+On its way out, each pixel of a tile row passes the band gain (see `Tracker and
+band gain`_). The tile copies the first T pixels of each output row into the
+first-pixels register as they leave, the computed pixels of the gap row
+included, and sends this register over the column link to its west neighbour at
+the end of the row. It also keeps the last T pixels of the row in the
+last-pixels register for the vertical gap to its east.
+
+Interpolation and gap fill
+--------------------------
+
+Each tile holds three coefficient sets of TAPS signed 12-bit coefficients each
+(1024 = 1.0): V for the gap row, A for the west pixel and B for the east pixel
+of a vertical gap. A filter computes S = sum of c_i × x_i. The A0 result is the
+truncated value::
+
+    result = clamp(floor(S / 1024), 0, 65535)
+
+S fits in 30 bits signed, and floor(S/1024) is an arithmetic shift by 10. A
+16×12 product takes two pipeline stages. All pixels below are taken after the
+band gain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - gap pixel
+     - set
+     - taps, in order
+   * - gap row, column x
+     - V
+     - own[1][x], own[0][x], nbr[0][x], nbr[1][x]
+   * - vertical gap of row r, west pixel
+     - A
+     - own[r][1022], own[r][1023], east[r][0], east[r][1]
+   * - vertical gap of row r, east pixel
+     - B
+     - same taps as A
+   * - corner pixels (gap beat of the gap row)
+     - A and B
+     - G_own[1022], G_own[1023], G_east[0], G_east[1]
+
+The vertical neighbour (nbr) is tile c+4 for c below 4 and tile c-4 otherwise.
+The east neighbour is tile j+1. The gap pixels of a vertical gap are computed by
+the tile on its west side. The corner pixels need gap-row pixels of the east
+neighbour, which are computed and never stored. They therefore take a second
+pass through the interpolator, and the gap beat of the gap row comes a fixed
+number of cycles later than that of a tile row.
+
+A closed seam makes the tile mirror its own pixels. With the horizontal seam
+closed, nbr[i][x] = own[i][x]. With the east seam closed, east[r][0] =
+own[r][1023] and east[r][1] = own[r][1022], and the gap-row values likewise.
+Tiles 3 and 7 have their east seam closed at all times, and their gap-beat lanes
+are not sent.
+
+The reset value of V and A is (-307, 1024, 512, -205) and of B is (-205, 512,
+1024, -307), for the staged and the active copies.
+
+Each lane ends in a final adder, a kept module whose fraction bits S[9:0] and
+carry into the integer part are named nets. The respin A1 uses them to round
+half to even (see `Spares and the A1 hooks`_).
+
+Tracker and band gain
+---------------------
+
+A tile holds 128 band gains of 10 bits (512 = 1.0, reset 512). Horizontal band b
+(0 to 63) covers row 0 at columns 16b to 16b+15. Vertical band b (register index
+64+b) covers column 1023 at rows 16b to 16b+15, rows 1 to R-1 only. The pixel at
+row 0, column 1023 takes its horizontal band gain. The band gain is applied on
+the output side, after the row store and before the output, the links and the
+filters, to these seam pixels alone::
+
+    out = min(floor(p * g / 512), 65535)
+
+The band sums are held in one fakeregfile_128x64. Word w holds the sum of the
+tile's pixels in bits [31:0] and the neighbour's sum in bits [63:32], with w = b
+for horizontal band b and w = 64+b for vertical band b. During an output frame
+the tracker adds, for a horizontal band, row 0 of the tile and row 0 of the
+vertical neighbour. For a vertical band it adds own[r][1023] and east[r][0] over
+the rows of the band, row 0 included. All values are taken after band gain and
+mirrored where a seam is closed. The sums of a band restart at its first pixel
+in each frame.
+
+Two pixel pairs arrive each cycle on the horizontal seam, so consecutive cycles
+add into the same word. The read port's data goes straight to a bypass mux and
+the 32-bit adders, whose sum is the write data in the same cycle. This is the
+only macro output that is not registered, because the accumulate must close in
+one cycle.
+
+When the last pixel of a band has been added, the tracker decides its step from
+the tile's sum O and the neighbour's sum N:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - condition
+     - step
+   * - O > N + floor(N/128)
+     - -1
+   * - O + floor(O/128) < N
+     - +1
+   * - otherwise
+     - 0
+
+A step is recorded only while CONTROL.tracker_enable is 1 (its reset value). The
+steps recorded during output frame F are applied at the go of the gap row of
+frame F+1, so a frame uses the gains held at its start. A step lowers a gain
+only above 256 and raises it only below 1023. Vertical bands at and above R/16
+are not touched. In tiles 3 and 7 the vertical sums are equal, because their
+east seam is closed, and the steps are 0. A host write to BAND_GAIN changes the
+held gain at once.
+
+The band update has one enable net per seam direction, kept through synthesis
+for the respin A1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 10 44
+
+   * - memory
+     - macro
+     - count
+     - use
+   * - row banks
+     - fakeram_256x64
+     - 4
+     - one row each
+   * - profiles
+     - fakeram_256x128
+     - 2
+     - 2,048 entries each, rows in one, columns in the other
+   * - band sums
+     - fakeregfile_128x64
+     - 1
+     - two-port, one read and one write a cycle
+
+Each macro sits behind a wrapper module. The SRAM outputs are registered next
+to their macros, except the register file's. The seven macros of a partition
+give 56 in the block, and the top has none.
+
+
+Top weser_tsc
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - unit
+     - function
+     - cells (first estimate)
+   * - exchange switch
+     - 8 row links and 6 column links, one register stage each
+     - 2,000
+   * - merges
+     - two 128-bit output paths with a skid FIFO and registers at the pins
+     - 6,000
+   * - input slices
+     - AXI4-Stream register slices for tiles 4, 5 and 6
+     - 800
+   * - row sequencer
+     - ready collection, go and hold distribution, commit, frame alignment
+     - 800
+   * - register port
+     - reg_clk port, handshake bridge into clk, register bus, top registers
+     - 2,200
+   * - clock gates and spares
+     - ICGs, spare gates and scan flops
+     - 1,200
+   * - output paths
+     - pipeline stages from the tiles to the merges, equal within a tile row
+     - 1,000
+
+The estimate is 14,000 cells. With the eight partitions the block has about
+223,600 cells and 56 macros.
+
+Exchange links
+--------------
+
+A row link joins tiles c and c+4 in both directions and carries 64 bits (four
+pixels) a cycle. During the gap row each tile sends its rows 0 and 1 column pair
+by column pair. A column link runs from tile j+1 to tile j (j = 0, 1, 2, 4, 5,
+6) and carries the 32-bit first-pixels register at the end of each row. Each of
+the 14 links has one top register stage, 718 flops in all.
+
+An edge pixel must reach the receiver's filter at most 8 cycles after it leaves
+the sender's transmit register. The path takes 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - cycle
+     - register
+     - place
+   * - 0
+     - transmit register (``row_tx_data``, ``col_tx_data``)
+     - sender partition, next to the pin
+   * - 1
+     - link stage
+     - top, spread along the channel it crosses
+   * - 2
+     - input register (``row_rx_data``, ``col_rx_data``)
+     - receiver partition, next to the pin
+   * - 3
+     - skew buffer entry
+     - receiver
+   * - 4
+     - filter input
+     - receiver interpolator
+
+This leaves 4 cycles of margin. A hold stops sender and receiver in the same
+cycle, and a held transmit register sends nothing, but the words already past
+it (at most three, in the transmit register's output, the link stage and the
+input register) land in the skew buffer while the filter stands still. The
+8-entry buffer therefore never overflows. Both rules are RTL assertions.
+
+The switch also opens or closes each seam at a frame start. SEAM_ACTIVE drives
+the ``seam_open`` inputs of the tiles, bit 0 for the tile's horizontal seam and
+bit 1 for its east seam.
+
+Row sequencer
+-------------
+
+The ready bits come in and the go, hold, commit, accept and drop commands go out
+over pipelines of three stages, equal for all eight tiles. The sequencer issues
+a go only when all ready bits are 1 and no hold is asked for. After a go it
+ignores ``seq_ready`` for 15 cycles without hold, which covers the 9-cycle round
+trip of the go and the tiles' answer. It counts the R+1 rows of each output
+frame. When COMMIT is pending at the go of a gap row, it sends ``seq_commit``
+with that go, copies SEAM_STAGE to SEAM_ACTIVE in the same cycle and clears the
+pending bit. The tiles copy COEF_STAGE to COEF_ACTIVE when they take the go.
+
+Merges
+------
+
+Each merge takes the lanes of its four tiles over output paths with the same
+number of stages, so a row's four lanes arrive together. A skid FIFO in front of
+the output register absorbs the hold's round trip of 9 beats. When its level
+reaches the threshold it asks for a hold, and the beats still in flight fit
+behind it. A hold from either output stops both.
+
+Register port
+-------------
+
+The register port works in reg_clk (250 MHz). A four-phase handshake through
+two-flop synchronizers carries each request into clk and the answer back. The
+core side sends the request to one tile's ``cfg_`` bus or to the top registers,
+keeps at most one open, and returns exactly one answer. ``reg_addr[15]`` selects
+the top registers and ``reg_addr[14:12]`` the tile.
+
+
+Row schedule and blanking
+=========================
+
+This section derives the minimum blanking from the bank schedule. One row time
+is 528 cycles, 512 beats and 16 cycles of line blanking. λ denotes the fixed
+delay from the last input beat of a row to its go (the bank write, the ready
+pipeline, the sequencer and the go pipeline). It is about 20 cycles, an estimate
+until the RTL is measured.
+
+**Line blanking.** The output side spends 513 beats on a row. The gap beat
+cannot follow the last data beat at once, because it needs the east
+neighbour's first pixels (up to 8 cycles over the column link, see `Exchange
+links`_) and a pass through the interpolator. Together with the sequencer's turn
+between rows, the output row period P is budgeted at 513 + 15 = 528 cycles at
+most. In a long frame the input must not run faster than the output, or its lead
+grows with each row until no bank is free. Hence 512 + L ≥ 528, and the line
+blanking L must be at least 16 cycles.
+
+**Frame blanking.** The gap row can start only when rows 0 and 1 are complete in
+every tile, 1,040 cycles after the SOF, and row 0 follows one output row later.
+At P = 528 the output then trails the input by two row times and does not gain
+this back inside the frame. The last row of a frame starts 1,056 + λ cycles
+after its last input beat and keeps the output busy for one more row time. The
+next gap row can start when rows 0 and 1 of the next frame are complete, F +
+1,040 + λ cycles after that last beat, where F is the frame blanking. The lag
+stays bounded from frame to frame if::
+
+    F + 1,040 ≥ 1,056 + 528, that is F ≥ 544 cycles
+
+The minimum frame blanking is set to two row times (1,056 cycles). The remaining
+512 cycles cover the longer gap row, whose data beats wait for the row link and
+whose gap beat waits for the second interpolator pass. The frame has one row
+more at the output than at the input, and with this blanking the input frame
+period of 528 × R + 1,040 cycles still exceeds the output frame of 528 × (R+1)
+cycles. At R = 1,024 the block takes about 1,850 frames a second.
+
+**Bank margin.** With the output trailing by two rows, the read of row n starts
+512 + λ cycles after the start of row n+2. Input row n+4 starts 1,056 cycles
+after row n+2, less up to 64 cycles of input offset for the leading tile. The
+leading tile therefore finds its bank free about 480 - λ cycles early, and
+``tready`` never falls in the sustained workload. The bank holding row 0 is
+read twice at a frame start, but since row 0's own read starts one output row
+after the gap row, the same margin holds for row 4.
+
+**Sustained workload.** With rows of 512 beats and 16 idle cycles, 1,056 cycles
+of frame blanking, the inputs of the tiles started up to 64 cycles apart and the
+outputs always ready, each row must be accepted in exactly 512 cycles, counted
+from its first to its last accepted beat. The testbench prints this figure as
+``FIGURE row_cycles N``, with N the largest count of any tile and row.
+
+
+Registers
+=========
+
+Registers are 32 bits wide. Unlisted addresses read 0 and ignore writes.
+*Weser-TSC interface* gives the fields, reset values and access rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - address
+     - registers
+     - use
+   * - top 0x000 to 0x006
+     - ID, FRAME_BANDS, SEAM_STAGE, SEAM_ACTIVE, COMMIT, FRAMES_ACCEPTED,
+       FRAMES_DROPPED
+     - frame length, seam switches, commit, frame alignment counts
+   * - tile 0x000 to 0x004
+     - ID, CONTROL, PROFILE_INIT, PROFILE_ADDR, PROFILE_DATA
+     - profile and tracker enables, indirect profile access
+   * - tile 0x010 to 0x02B
+     - COEF_STAGE, COEF_ACTIVE
+     - staged and active coefficients
+   * - tile 0x030 to 0x035
+     - repair counters
+     - row and frame repair, saturating, cleared by a write
+   * - tile 0x100 to 0x17F
+     - BAND_GAIN
+     - band gains
+   * - tile 0x200 to 0x2FF
+     - BAND_SUM
+     - band sums, read-only
+
+Coefficients and seam switches are staged. A write to COMMIT makes them take
+effect together at the next output frame start, and COMMIT reads 1 until then.
+Profile entries and band gains take effect one by one, so you load a whole
+profile with the input stopped.
+
+
+Row and frame repair
+====================
+
+After reset a tile drops beats until it sees a beat with ``tuser`` = 1. The
+input then repairs malformed rows and frames as follows, and counts each repair
+in a 16-bit counter that saturates at 65535.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - case
+     - action
+     - counter
+   * - short row (``tlast`` on beat b < 511)
+     - pixels 2b+2 to 1023 are written as 0, the next beat starts the next row
+     - SHORT_ROWS
+   * - long row (no ``tlast`` on beat 511)
+     - the row ends with beat 511, further beats up to and including the next
+       beat with ``tlast`` are dropped uncounted, a SOF beat ends the dropping
+     - LONG_ROWS
+   * - repeated SOF in row 0 at beat > 0
+     - the partial row 0 is discarded and row 0 restarts at this beat
+     - RESTARTED_FRAMES
+   * - early SOF in row r ≥ 1
+     - the rest of the frame is written as filler rows of 0 with ``tready`` =
+       0, then the beat starts row 0 of a new frame
+     - EARLY_FRAMES
+   * - beats after row R-1 and before the next SOF, or before the first SOF
+     - dropped
+     - DROPPED_BEATS
+   * - frame dropped by the sequencer
+     - the rows written are freed and the input waits for the next SOF
+     - DROPPED_FRAMES
+
+A missing SOF therefore costs that tile one frame, and the frame alignment drops
+it in all tiles. A restarted frame is reported again only if its first report
+has left the alignment window.
+
+
+Frame alignment
+===============
+
+The sequencer joins the eight tiles' frames by their SOF reports. The first
+report while no window is open opens a window of W = 256 cycles, counted at the
+sequencer's inputs. If all eight tiles report within the window, ``seq_accept``
+goes to all tiles, otherwise ``seq_drop`` goes to all tiles when the window
+ends. A second report from a tile within an open window is ignored. A tile whose
+frame is pending discards it on ``seq_drop`` and counts it in DROPPED_FRAMES. A
+tile with no pending frame ignores both commands. No tile offers the gap row of
+a frame before the frame is accepted. The top counts FRAMES_ACCEPTED and
+FRAMES_DROPPED.
+
+Tiles whose inputs are up to 256 cycles apart are therefore joined. For example,
+tile 0 may lead tile 1 by 100 cycles, and a reset may fall between their first
+beats of frame N+1, asserted after the beat of tile 0 and released before that
+of tile 1. Tile 1 then reports frame N+1, but tile 0 waits for
+frame N+2, so the window ends without its report and frame N+1 is dropped in all
+tiles. Frame N+2 is accepted in all eight, and each output frame shows one
+exposure.
+
+
+Resets
+======
+
+``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each asserts at
+once into its domain's reset synchronizer and is released through it. Either may
+be asserted at any time, alone or with the other. The core reset reaches the
+eight partitions and the top over equal pipelines, so all leave reset in the
+same cycle. Both sides of the register bridge are reset when either domain is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - part
+     - ``rst_n`` alone
+     - ``reg_rst_n`` alone
+   * - clk registers of tiles and top
+     - reset
+     - kept
+   * - both sides of the bridge
+     - reset
+     - reset
+   * - open register request
+     - not acknowledged during the reset, served after it
+     - abandoned, a write may or may not have been applied
+   * - response owed by a tile
+     - cleared with the tile
+     - taken and discarded before the next request
+   * - pixel inputs and outputs
+     - ``tready`` and ``tvalid`` are 0, frames in progress are lost, each input
+       waits for its next SOF
+     - unaffected
+   * - SRAM contents
+     - kept (band sums are undefined until the tracker writes them again)
+     - kept
+
+**Minimum length.** Each reset must reach the other side of the bridge, which
+takes it through a two-stage synchronizer in the other clock. There it arrives
+within three periods (one to the first sampling edge and two stages) and must be
+seen at one more edge while the first side is still in reset. For the slower
+clock, reg_clk at 4 ns, this takes 4 × 4 ns = 16 ns. Both resets must therefore
+last at least 16 ns with both clocks running, which is 16 clk cycles for
+``rst_n`` and 4 reg_clk cycles for ``reg_rst_n``. The pipelines of the core
+reset delay the release but do not shorten the reset.
+
+
+Modes and scan
+==============
+
+The block has two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - clk 1.0 GHz, reg_clk 250 MHz
+   * - shift
+     - 1
+     - 1
+     - clk and reg_clk 100 MHz
+
+In ``test_mode`` all clock gates are open through its test enable and the reset
+synchronizers are bypassed, so the raw reset port drives the synchronized reset.
+ASAP7's scan flop has no reset pin, so the RTL resets synchronously, and only
+control registers have a reset.
+
+Each partition has 8 scan chains (``scan_in[7:0]``, ``scan_out[7:0]``). Top
+chain i (0 to 7) threads chain i of each partition and some of the top's clk
+flops. Top chain 8 holds the reg_clk flops, so no chain crosses between clocks.
+All flops are scanned except the stages of the synchronizers (the reset
+synchronizers and the bridge's two-flop synchronizers), which the scan
+configuration lists. The chains are stitched by location in the layout, and the
+RTL ties ``scan_out`` to 0.
+
+
+Clocking and timing
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 25 25
+
+   * - clock
+     - func period
+     - shift period
+     - setup uncertainty
+     - hold uncertainty
+   * - clk
+     - 1.0 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - reg_clk
+     - 4.0 ns
+     - 10 ns
+     - 100 ps
+     - 8 ps
+
+reg_clk is asynchronous to clk. Signals cross only through the bridge's
+synchronizers, and the constraints bound those paths with a maximum delay
+instead of cutting them. Setup is checked at SS, 0.63 V, 100 C and hold also at
+FF, with 5% early and late derates on cells and nets. The SRAM and register file
+have typical views only, so they take a 10% derate, and the figures that rest
+on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - top ports
+     - input delay
+     - output delay
+   * - ``tile0_`` to ``tile7_``
+     - 450 ps
+     - 350 ps (``tready``)
+   * - ``upper_``, ``lower_``
+     - 450 ps (``tready``)
+     - 350 ps
+   * - ``reg_`` (reg_clk)
+     - 2.0 ns
+     - 2.0 ns
+   * - every port in shift
+     - 3.0 ns
+     - 3.0 ns
+
+Port budgets assume a BUFx2_ASAP7_75t_L driver and a 10 fF load.
+
+After 30 ps of uncertainty and the derates, about 850 ps of a cycle are left for
+logic and wire. An SRAM's clock-to-output is 218 ps before its derate. The SRAM
+outputs but the register file's are registered next to their macros, and the
+multipliers have two stages, so no path crosses a macro and a multiplier in one
+cycle. The tracker's accumulate (register file read, bypass mux, 32-bit add,
+write data) is one cycle at about 650 ps with the register file beside the
+adder, an estimate until placed timing. The partition ports are registered
+inside the partition, each link has its one top stage, and the output paths take
+as many stages as their routes need.
+
+Synthesis maps to LVT. Repair may use SLVT where a path needs it, up to 25% of
+the cells.
+
+
+Floorplan
+=========
+
+Partition
+---------
+
+**Area.** The seven macros cover 5,899 um² (four 16.72 × 42 um row banks, two
+16.72 × 84 um profile SRAMs and an 8.36 × 33.6 um register file). The 26,200
+cells take about 4,060 um² at an assumed mean of 0.155 um² a cell. At 54%
+utilization of cells and macros over the core, the partition needs
+(4,060 + 5,899) / 0.54 ≈ 18,400 um². These figures are estimates until
+synthesis and placement replace them.
+
+**Outline.** The partition is a rectangle, taller than wide, with an aspect
+between 1:1 and 1:2. Each macro has its pins on one long edge and faces the
+core with that edge. The east column (profile SRAM, row bank and register file,
+159.6 um) sets the height at about 160 um, so the outline is about 115 × 160 um
+(aspect 1.4), an estimate.
+
+**Macros.** Data flows north to south, from the tile input to the output and
+link pins.
+
+* A profile SRAM stands at the north end of the west edge and of the east edge,
+  beside the input and gain stage, each with a row bank below it.
+* The register file stands below the east row bank, beside the tracker.
+* The other two row banks stand on the south edge, mirrored so that their pins
+  face each other across a 12 um routing corridor.
+* Keep-outs along the pin edges of the macros leave room for hold buffers.
+
+**Pins.** Pins lie only on edge segments that no macro covers. The east edge
+has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - edge
+     - ports
+     - pins
+     - free edge (estimate)
+   * - north
+     - ``s_axis_``
+     - 36
+     - 81 um between the profile SRAMs
+   * - south
+     - ``out_``, ``col_tx_`` (west of the banks), ``row_tx_``, ``row_rx_``,
+       ``col_rx_`` (east of the banks)
+     - 231
+     - about 61 um
+   * - west
+     - ``seq_``, ``cfg_``, ``clk``, ``rst_n``, ``tile_id``, ``frame_bands``,
+       ``seam_open``, ``scan_``, ``test_mode``
+     - 118
+     - 34 um below the west row bank
+
+The densest edge, the west, needs a pin every 0.29 um, about six M4 tracks
+(48 nm pitch). The south edge needs one every 0.26 um, about five M5 tracks.
+Both fit.
+
+Top
+---
+
+**Outline.** The top is an L in a 3:2 box, 660 × 440 um as a first estimate. Its
+southeast corner, 40% of the width by 60% of the height (264 × 264 um), is left
+to the transmit serializer. No cell, wire or pin of the block lies there. With
+partitions of about 115 × 160 um the north row needs 5 × 115 + 4 × 12 = 623 um
+of the 660 um, and the west row 3 × 115 + 2 × 12 = 369 um of the 396 um beside
+the notch. In height, the notch (264 um), a strip of about 14 um for the routes
+around it and the north row (160 um) take 438 um of the 440 um, so the partition
+height is the tightest figure of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - row
+     - tiles, west to east
+     - orientation
+   * - north
+     - 0, 1, 2, 3, 7
+     - N (R0)
+   * - west, under the first three
+     - 4, 5, 6
+     - FS (MX)
+
+Channels between partitions are at most 12 um. FS turns a west-row partition's
+south edge to the north, so its output and link pins face the channel between
+the two rows. All row links but one cross that channel at facing corners, and
+the column links cross the channels inside each row. Tiles 3 and 7 sit side by
+side, and their row link runs about 130 um along the strip between the north row
+and the notch. Tile 7 sends its column link west along the same strip to tile 6
+at the inner corner of the L. Each link stage is spread along the channel
+segment it crosses, not packed at the channel crossings.
+
+Tile outputs leave into the channel between the rows and run east to both
+merges at the inner corner. The ``upper_`` pins lie along the notch's inner
+horizontal edge and the ``lower_`` pins along its inner vertical edge, each
+spread over at least 150 um with its output registers in a row beside the pins.
+Tile inputs enter on the north edge. Those of tiles 4 to 6 pass a register slice
+near the north edge, run down the north row's channels and reach the
+partitions' input pins, which FS turns south, through the region south of the
+west row. That region also holds the row sequencer and the register bus. The
+register port, the clocks, the resets and the scan ports sit on the west edge
+with the bridge and the reset synchronizers.
+
+**Clock.** The core clock enters on the west edge and reaches the eight
+partitions' clock pins over a balanced trunk, then the register groups of the
+top. The trees inside the partitions are equal, so balance at their pins
+balances their registers.
+
+Partition port budgets
+----------------------
+
+Each partition port is registered inside the partition next to its pin and
+again in the top: in a link stage, the first stage of an output path, a
+sequencer or register bus pipeline stage, or an input slice. Tiles 0 to 3 and 7
+take their inputs straight from the top's pins, whose 450 ps input delay plus a
+short wire stays inside the budget below.
+
+Of the 1,000 ps cycle, 30 ps go to setup uncertainty. The top keeps 570 ps for
+its flop's clock-to-output and the channel wire. The longest wire between two
+registers is a half of the column link from tile 7 to tile 6, about 75 um,
+because the link stage splits its route of about 150 um. The partition keeps
+400 ps for the wire between its port register and its pin. The clk inputs of
+the partition therefore have an input delay of 570 ps and its clk outputs an
+output delay of 570 ps, counted from the clock at the registers, because the top
+balances its register groups to the partitions' registers. For ``s_axis_tready``
+of a tile without a slice, 400 ps in the partition, a short wire and the top
+port's 350 ps output delay still fit in the cycle. The figures are estimates
+until the placed top confirms them.
+
+Power
+-----
+
+The supply drop budget is 3% per rail, split as 1.0% inside a partition and 2.0%
+in the top, because their drops add. Partitions route on M1 to M6 and end their
+grids in M6 straps, which are their supply pins. The top routes on M1 to M7 and
+runs M7 straps across them, fed where the chip's M8 straps would cross M7, at a
+40 um pitch for each rail. The drop analysis assumes 5 mW per fakeram_256x64, 8
+mW per fakeram_256x128 and 4 mW per fakeregfile_128x64, which is 40 mW of macro
+power per partition.
+
+
+Spares and the A1 hooks
+=======================
+
+The metal-only respin A1 changes two things in the partition, and both are
+prepared in A0.
+
+* Gap fill rounds half to even instead of truncating. The final adder of each
+  lane is kept whole, with its fraction bits and the carry into the integer part
+  as nets. The change takes about 24 spare gates per adder, about 50 in all. *
+  The tracker skips a band's update in a frame in which a contributing pixel hit
+  full scale. Each seam direction has an update-enable net of its own, so two
+  spare flops (sticky full-scale flags) and about 20 gates can gate it.
+
+Spare gates and spare scan flops (on clock leaves and in the chains) sit on a
+regular grid in each partition and in the top, denser beside gap fill and the
+tracker, within 3% of the cell area. ICGs are counted apart from the spares. A1
+adds, moves or resizes no cell.
