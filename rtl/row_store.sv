@@ -1,0 +1,209 @@
+// Row store
+
+module row_store
+  import weser_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        store_valid,
+  input  logic [63:0] store_data,
+  input  logic        store_last,
+  input  logic        store_first,
+  output logic        store_ready,
+  input  logic        frame_accept,
+  input  logic        frame_drop,
+
+  output logic        read_slot,
+  input  logic        read_request,
+  input  logic [1:0]  read_bank,
+  input  logic        read_pair,
+  input  logic        read_final,
+  input  logic [7:0]  read_address,
+  output logic        read_valid,
+  output logic [63:0] read_data,
+  output logic [63:0] read_data_next,
+
+  output logic [3:0]  bank_full,
+  output logic [3:0]  bank_first,
+  output logic [3:0]  bank_accepted
+);
+
+  localparam int BANKS = 4;
+  localparam logic [7:0] LAST_WORD = 8'(ROW_WORDS - 1);
+
+  logic        slot;
+  logic [1:0]  write_bank;
+  logic [7:0]  write_address;
+  logic        row_first;
+  logic        frame_pending;
+  logic        frame_accepted;
+  logic [1:0]  frame_bank;
+
+  logic        guard_active;
+  logic [1:0]  guard_bank;
+  logic [8:0]  guard_address;
+
+  logic        write_allowed;
+  logic        take_word;
+  logic        completes_row;
+  logic        accept_now;
+  logic        final_read_done;
+  logic [1:0]  pair_bank;
+
+  logic [7:0]  bank_address;
+  logic [3:0]  bank_enable;
+  logic [3:0]  bank_write;
+  logic [63:0] bank_data [BANKS];
+
+  logic        read_valid_early;
+  logic [1:0]  read_bank_early;
+  logic [1:0]  read_bank_late;
+
+  // Alternate write and read slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= 1'b0;
+    end else begin
+      slot <= ~slot;
+    end
+  end
+
+  assign read_slot = slot;
+
+  // Allow a write behind the final read pass
+  assign write_allowed = !bank_full[write_bank]
+                       || (guard_active && guard_bank == write_bank && {1'b0, write_address} < guard_address);
+  assign store_ready = !slot && write_allowed;
+  assign take_word = store_valid && store_ready;
+  assign completes_row = take_word && write_address == LAST_WORD;
+  assign accept_now = frame_accept && frame_pending;
+  assign final_read_done = read_request && read_final && read_address == LAST_WORD;
+
+  // Track the filling bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_bank <= '0;
+      write_address <= '0;
+      row_first <= 1'b0;
+      frame_pending <= 1'b0;
+      frame_accepted <= 1'b0;
+      frame_bank <= '0;
+    end else begin
+      if (take_word) begin
+        write_address <= write_address + 8'd1;
+        if (write_address == 8'd0) begin
+          row_first <= store_first;
+        end
+        if (completes_row) begin
+          write_bank <= write_bank + 2'd1;
+        end
+        if (store_first) begin
+          frame_pending <= 1'b1;
+          frame_accepted <= 1'b0;
+          frame_bank <= write_bank;
+        end
+      end
+
+      if (accept_now) begin
+        frame_pending <= 1'b0;
+        frame_accepted <= 1'b1;
+      end
+
+      // Rewind to the dropped frame's first bank
+      if (frame_drop) begin
+        frame_pending <= 1'b0;
+        frame_accepted <= 1'b0;
+        write_bank <= frame_bank;
+        write_address <= '0;
+      end
+    end
+  end
+
+  // Keep bank flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_full <= '0;
+      bank_first <= '0;
+      bank_accepted <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (completes_row && write_bank == 2'(bank)) begin
+          bank_full[bank] <= 1'b1;
+          bank_first[bank] <= row_first;
+          bank_accepted[bank] <= frame_accepted || accept_now;
+        end else begin
+          if (final_read_done && read_bank == 2'(bank)) begin
+            bank_full[bank] <= 1'b0;
+          end
+          if (frame_drop && !bank_accepted[bank]) begin
+            bank_full[bank] <= 1'b0;
+          end
+          if (accept_now && bank_full[bank]) begin
+            bank_accepted[bank] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Follow the final read pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      guard_active <= 1'b0;
+      guard_bank <= '0;
+      guard_address <= '0;
+    end else if (read_request && read_final) begin
+      guard_active <= read_address != LAST_WORD;
+      guard_bank <= read_bank;
+      guard_address <= {1'b0, read_address} + 9'd1;
+    end
+  end
+
+  // Drive the banks
+  assign pair_bank = read_bank + 2'd1;
+  assign bank_address = slot ? read_address : write_address;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    assign bank_write[bank] = take_word && write_bank == 2'(bank);
+    assign bank_enable[bank] = bank_write[bank]
+                             || (read_request && (read_bank == 2'(bank) || (read_pair && pair_bank == 2'(bank))));
+
+    sram_256x64 u_sram (
+      .clk          (clk),
+      .chip_enable  (bank_enable[bank]),
+      .write_enable (bank_write[bank]),
+      .address      (bank_address),
+      .write_data   (store_data),
+      .read_data    (bank_data[bank])
+    );
+  end
+
+  // Select read data two cycles later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_early <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      read_valid_early <= read_request;
+      read_valid <= read_valid_early;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank_early <= read_bank;
+    read_bank_late <= read_bank_early;
+  end
+
+  assign read_data = bank_data[read_bank_late];
+  assign read_data_next = bank_data[read_bank_late + 2'd1];
+
+  // Check slot and stream rules
+  assert property (@(posedge clk) disable iff (!rst_n) read_request |-> slot);
+  assert property (@(posedge clk) disable iff (!rst_n) read_request |-> bank_full[read_bank]);
+  assert property (@(posedge clk) disable iff (!rst_n) read_request && read_pair |-> bank_full[pair_bank] && !read_final);
+  assert property (@(posedge clk) disable iff (!rst_n) take_word |-> store_last == (write_address == LAST_WORD));
+  assert property (@(posedge clk) disable iff (!rst_n) take_word && store_first |-> write_address == 8'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) frame_drop |-> !completes_row);
+
+endmodule

@@ -1,0 +1,319 @@
+// Seam gain tracker
+
+module seam_tracker
+  import weser_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  advance,
+  input  logic                  tracker_enable,
+  input  logic                  frame_start,
+  input  logic                  horizontal_valid,
+  input  logic                  horizontal_first,
+  input  logic                  horizontal_last,
+  input  logic [5:0]            horizontal_band,
+  input  logic [PIXEL_BITS-1:0] horizontal_own [2],
+  input  logic [PIXEL_BITS-1:0] horizontal_neighbour [2],
+  input  logic                  vertical_valid,
+  input  logic                  vertical_first,
+  input  logic                  vertical_last,
+  input  logic [5:0]            vertical_band,
+  input  logic [PIXEL_BITS-1:0] vertical_own,
+  input  logic [PIXEL_BITS-1:0] vertical_neighbour,
+  input  logic [5:0]            gain_horizontal_band,
+  input  logic [5:0]            gain_vertical_band,
+  output logic [GAIN_BITS-1:0]  gain_horizontal,
+  output logic [GAIN_BITS-1:0]  gain_vertical,
+  input  logic                  track_host_valid,
+  input  logic                  track_host_write,
+  input  logic [9:0]            track_host_offset,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]           track_host_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                  track_host_rvalid,
+  output logic [31:0]           track_host_rdata
+);
+
+  localparam int BANDS = 2 * MAX_BANDS;
+  localparam int WORD_BITS = $clog2(BANDS);
+  localparam int SUM_BITS = 32;
+  localparam int INCREMENT_BITS = PIXEL_BITS + 1;
+  localparam logic [GAIN_BITS-1:0] GAIN_RESET = GAIN_BITS'(512);
+  localparam logic [GAIN_BITS-1:0] GAIN_MIN = GAIN_BITS'(256);
+  localparam logic [GAIN_BITS-1:0] GAIN_MAX = GAIN_BITS'(1023);
+
+  logic                          take_horizontal;
+  logic                          take;
+  logic [WORD_BITS-1:0]          input_word;
+  logic                          input_first;
+  logic                          input_last;
+  logic [INCREMENT_BITS-1:0]     input_own;
+  logic [INCREMENT_BITS-1:0]     input_neighbour;
+  logic                          input_bypass;
+  logic                          input_read;
+
+  logic                          accumulate_valid;
+  logic [WORD_BITS-1:0]          accumulate_word;
+  logic                          accumulate_first;
+  logic                          accumulate_last;
+  logic                          accumulate_bypass;
+  logic [INCREMENT_BITS-1:0]     accumulate_own;
+  logic [INCREMENT_BITS-1:0]     accumulate_neighbour;
+  logic [2*SUM_BITS-1:0]         previous_sum;
+  logic [2*SUM_BITS-1:0]         next_sum;
+
+  logic                          written_valid;
+  logic [WORD_BITS-1:0]          written_word;
+  logic [2*SUM_BITS-1:0]         written_sum;
+
+  logic [2*SUM_BITS-1:0]         read_data;
+  logic                          read_enable;
+  logic [WORD_BITS-1:0]          read_address;
+
+  logic                          decide_valid;
+  logic [SUM_BITS-1:0]           own_sum;
+  logic [SUM_BITS-1:0]           neighbour_sum;
+  logic                          step_down_decided;
+  logic                          step_up_decided;
+  (* keep *) logic               update_enable_horizontal;
+  (* keep *) logic               update_enable_vertical;
+  logic                          record;
+  logic                          step_valid;
+  logic [WORD_BITS-1:0]          step_word;
+  logic                          step_up;
+  logic                          step_down;
+
+  logic [GAIN_BITS-1:0]          band_gain [BANDS];
+  logic [GAIN_BITS-1:0]          stepped_gain [BANDS];
+  logic [BANDS-1:0]              recorded_up;
+  logic [BANDS-1:0]              recorded_down;
+  logic [BANDS-1:0]              landing;
+  logic [BANDS-1:0]              raise;
+  logic [BANDS-1:0]              lower;
+
+  logic                          host_pending;
+  logic                          host_write;
+  logic [9:0]                    host_offset;
+  logic [GAIN_BITS-1:0]          host_wdata;
+  logic                          host_gain_access;
+  logic                          host_sum_access;
+  logic [WORD_BITS-1:0]          host_band;
+  logic                          host_serve;
+  logic                          host_sum_read;
+  logic                          host_gain_write;
+  logic                          host_sum_return;
+
+  // Select input
+  assign take_horizontal = horizontal_valid & advance;
+  assign take = take_horizontal | (vertical_valid & advance);
+  assign input_word = take_horizontal ? {1'b0, horizontal_band} : {1'b1, vertical_band};
+  assign input_first = take_horizontal ? horizontal_first : vertical_first;
+  assign input_last = take_horizontal ? horizontal_last : vertical_last;
+  assign input_own = take_horizontal ? INCREMENT_BITS'(horizontal_own[0]) + INCREMENT_BITS'(horizontal_own[1])
+                                     : INCREMENT_BITS'(vertical_own);
+  assign input_neighbour = take_horizontal ? INCREMENT_BITS'(horizontal_neighbour[0]) + INCREMENT_BITS'(horizontal_neighbour[1])
+                                           : INCREMENT_BITS'(vertical_neighbour);
+
+  // Find the latest write of the word
+  assign input_bypass = accumulate_valid ? accumulate_word == input_word
+                                         : written_valid && written_word == input_word;
+
+  // Only a word whose latest write has left the bypass register is read from the register file.
+  // Horizontal bands arrive on 512 consecutive cycles, and reading on each would lock out host reads.
+  assign input_read = take & ~input_first & ~input_bypass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulate_valid <= 1'b0;
+    end else begin
+      accumulate_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      accumulate_word <= input_word;
+      accumulate_first <= input_first;
+      accumulate_last <= input_last;
+      accumulate_bypass <= input_bypass;
+      accumulate_own <= input_own;
+      accumulate_neighbour <= input_neighbour;
+    end
+  end
+
+  // Accumulate band sums
+  always_comb begin
+    if (accumulate_first) begin
+      previous_sum = '0;
+    end else if (accumulate_bypass) begin
+      previous_sum = written_sum;
+    end else begin
+      previous_sum = read_data;
+    end
+  end
+
+  assign next_sum[SUM_BITS-1:0] = previous_sum[SUM_BITS-1:0] + SUM_BITS'(accumulate_own);
+  assign next_sum[2*SUM_BITS-1:SUM_BITS] = previous_sum[2*SUM_BITS-1:SUM_BITS] + SUM_BITS'(accumulate_neighbour);
+
+  // Share the read port
+  assign read_enable = input_read | host_sum_read;
+  assign read_address = input_read ? input_word : host_band;
+
+  regfile_128x64 u_band_sums (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data),
+    .write_enable  (accumulate_valid),
+    .write_address (accumulate_word),
+    .write_data    (next_sum)
+  );
+
+  // Keep last write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_valid <= 1'b0;
+      decide_valid <= 1'b0;
+    end else begin
+      written_valid <= written_valid | accumulate_valid;
+      decide_valid <= accumulate_valid & accumulate_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accumulate_valid) begin
+      written_word <= accumulate_word;
+      written_sum <= next_sum;
+    end
+  end
+
+  // Decide band step
+  assign own_sum = written_sum[SUM_BITS-1:0];
+  assign neighbour_sum = written_sum[2*SUM_BITS-1:SUM_BITS];
+  assign step_down_decided = {1'b0, own_sum} > {1'b0, neighbour_sum} + {8'b0, neighbour_sum[SUM_BITS-1:7]};
+  assign step_up_decided = {1'b0, own_sum} + {8'b0, own_sum[SUM_BITS-1:7]} < {1'b0, neighbour_sum};
+
+  // Keep one enable register per seam direction. The two are equal today, and the kept copies give
+  // each direction its own net for gating its updates in a metal-only change.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_enable_horizontal <= 1'b1;
+      update_enable_vertical <= 1'b1;
+    end else begin
+      update_enable_horizontal <= tracker_enable;
+      update_enable_vertical <= tracker_enable;
+    end
+  end
+
+  assign record = decide_valid
+                & (written_word[WORD_BITS-1] ? update_enable_vertical : update_enable_horizontal);
+
+  // Register the decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record) begin
+      step_word <= written_word;
+      step_up <= step_up_decided;
+      step_down <= step_down_decided;
+    end
+  end
+
+  // Step band gains
+  always_comb begin
+    for (int band = 0; band < BANDS; band++) begin
+      landing[band] = step_valid && step_word == WORD_BITS'(band);
+      raise[band] = (landing[band] ? step_up : recorded_up[band]) && band_gain[band] != GAIN_MAX;
+      lower[band] = (landing[band] ? step_down : recorded_down[band]) && band_gain[band] > GAIN_MIN;
+      stepped_gain[band] = band_gain[band] + {{(GAIN_BITS-1){lower[band]}}, raise[band] | lower[band]};
+    end
+  end
+
+  // Write gains, host first
+  always_ff @(posedge clk) begin
+    for (int band = 0; band < BANDS; band++) begin
+      if (!rst_n) begin
+        band_gain[band] <= GAIN_RESET;
+        recorded_up[band] <= 1'b0;
+        recorded_down[band] <= 1'b0;
+      end else begin
+        if (host_gain_write && host_band == WORD_BITS'(band)) begin
+          band_gain[band] <= host_wdata;
+        end else if (frame_start) begin
+          band_gain[band] <= stepped_gain[band];
+        end
+
+        if (frame_start) begin
+          recorded_up[band] <= 1'b0;
+          recorded_down[band] <= 1'b0;
+        end else if (landing[band]) begin
+          recorded_up[band] <= step_up;
+          recorded_down[band] <= step_down;
+        end
+      end
+    end
+  end
+
+  // Read held gains
+  assign gain_horizontal = band_gain[{1'b0, gain_horizontal_band}];
+  assign gain_vertical = band_gain[{1'b1, gain_vertical_band}];
+
+  // Hold host request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_pending <= 1'b0;
+    end else if (track_host_valid) begin
+      host_pending <= 1'b1;
+    end else if (host_serve) begin
+      host_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_host_valid) begin
+      host_write <= track_host_write;
+      host_offset <= track_host_offset;
+      host_wdata <= track_host_wdata[GAIN_BITS-1:0];
+    end
+  end
+
+  // Decode host offset
+  assign host_gain_access = host_offset[9:7] == 3'b010;
+  assign host_sum_access = host_offset[9:8] == 2'b10;
+  assign host_band = host_gain_access ? host_offset[WORD_BITS-1:0] : host_offset[WORD_BITS:1];
+  assign host_sum_read = host_pending & host_sum_access & ~host_write & ~input_read;
+  assign host_serve = host_pending & (~host_sum_access | host_write | ~input_read);
+  assign host_gain_write = host_pending & host_gain_access & host_write;
+
+  // Answer host
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_sum_return <= 1'b0;
+      track_host_rvalid <= 1'b0;
+    end else begin
+      host_sum_return <= host_sum_read;
+      track_host_rvalid <= host_sum_return | (host_serve & ~host_sum_read);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_sum_return) begin
+      track_host_rdata <= host_offset[0] ? read_data[2*SUM_BITS-1:SUM_BITS] : read_data[SUM_BITS-1:0];
+    end else if (host_serve && host_gain_access && !host_write) begin
+      track_host_rdata <= {{(32-GAIN_BITS){1'b0}}, band_gain[host_band]};
+    end else begin
+      track_host_rdata <= '0;
+    end
+  end
+
+  // Interface rules
+  assert property (@(posedge clk) disable iff (!rst_n) !(horizontal_valid && vertical_valid && advance));
+  assert property (@(posedge clk) disable iff (!rst_n) !(track_host_valid && (host_pending || host_sum_return)));
+
+endmodule

@@ -1,0 +1,74 @@
+// Reset synchronizers and distribution
+
+module top_reset_tree #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic reg_clk,
+  input  logic rst_n,
+  input  logic reg_rst_n,
+  input  logic test_mode,
+  output logic core_rst_n,
+  output logic [7:0] tile_rst_n,
+  output logic bridge_rst_n,
+  output logic register_rst_n
+);
+
+  logic core_sync_n;
+  logic register_sync_n;
+  logic core_in_register_n;
+  logic register_in_core_n;
+
+  // Synchronize each reset into each clock
+  reset_synchronizer u_core_sync (
+    .clk(clk),
+    .async_rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_sync_n)
+  );
+
+  reset_synchronizer u_register_in_core_sync (
+    .clk(clk),
+    .async_rst_n(reg_rst_n),
+    .test_mode(test_mode),
+    .rst_n(register_in_core_n)
+  );
+
+  reset_synchronizer u_register_sync (
+    .clk(reg_clk),
+    .async_rst_n(reg_rst_n),
+    .test_mode(test_mode),
+    .rst_n(register_sync_n)
+  );
+
+  reset_synchronizer u_core_in_register_sync (
+    .clk(reg_clk),
+    .async_rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_in_register_n)
+  );
+
+  // Spread the core reset over equal pipelines so every partition and the top leave reset together.
+  // Each stage clears as soon as the synchronizer asserts and only the release is delayed.
+  logic [STAGES-1:0] core_stage;
+  logic [STAGES-1:0] tile_stage [8];
+
+  always_ff @(posedge clk) begin
+    core_stage <= {core_stage[STAGES-2:0], 1'b1} & {STAGES{core_sync_n}};
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : tile_path
+    always_ff @(posedge clk) begin
+      tile_stage[t] <= {tile_stage[t][STAGES-2:0], 1'b1} & {STAGES{core_sync_n}};
+    end
+
+    assign tile_rst_n[t] = tile_stage[t][STAGES-1];
+  end
+
+  assign core_rst_n = core_stage[STAGES-1];
+
+  // Reset both sides of the bridge when either domain resets
+  assign bridge_rst_n = core_rst_n & register_in_core_n;
+  assign register_rst_n = register_sync_n & core_in_register_n;
+
+endmodule
