@@ -1,0 +1,94 @@
+{
+  "top": "seam_tile",
+  "files": [
+    "rtl/weser_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/regfile_128x64.sv",
+    "rtl/seam_tile_input_slice.sv",
+    "rtl/tile_input.sv",
+    "rtl/profile_store.sv",
+    "rtl/gain_stage.sv",
+    "rtl/row_store.sv",
+    "rtl/link_transmit.sv",
+    "rtl/link_receive.sv",
+    "rtl/metal_option_low.sv",
+    "rtl/interpolator.sv",
+    "rtl/gap_final_adder.sv",
+    "rtl/seam_tracker.sv",
+    "rtl/tile_output.sv",
+    "rtl/tile_regs.sv",
+    "rtl/seam_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "weser_tsc_tb",
+    "files": [
+      "rtl/synchronizer.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/top_input_slice.sv",
+      "rtl/top_pipeline.sv",
+      "rtl/top_control_pipeline.sv",
+      "rtl/top_link_stage.sv",
+      "rtl/top_switch.sv",
+      "rtl/top_merge.sv",
+      "rtl/top_sequencer.sv",
+      "rtl/top_reset_tree.sv",
+      "rtl/top_register_port.sv",
+      "rtl/top_register_bridge.sv",
+      "rtl/top_register_bus.sv",
+      "rtl/top_registers.sv",
+      "rtl/weser_tsc.sv",
+      "model/weser_model_pkg.sv",
+      "tb/weser_tsc_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=pause_hold",
+      "+test=tready",
+      "+test=repair",
+      "+test=commit",
+      "+test=resets",
+      "+test=contention",
+      "+test=alignment",
+      "+test=gains"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/weser_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/seam_tile/config.mk",
+    "sdc": [
+      "constraints/seam_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

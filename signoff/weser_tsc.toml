@@ -1,0 +1,80 @@
+# Weser-TSC top sign-off
+
+include = "signoff/weser_tsc.limits.toml"
+design = "designs/weser_tsc.json"
+
+[files]
+synth = "build/weser_tsc/synth/weser_tsc.v"
+def = "build/weser_tsc/final/weser_tsc.def"
+gds = "build/weser_tsc/final/weser_tsc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/weser_tsc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/weser_tsc_shift.sdc"]
+
+# Hardened partition, placed eight times
+[[macro]]
+name = "seam_tile"
+lef = "build/seam_tile/abstract/seam_tile.lef"
+gds = "build/seam_tile/abstract/seam_tile.gds"
+lib = { slow = "build/seam_tile/abstract/seam_tile_slow.lib", typical = "build/seam_tile/abstract/seam_tile_typical.lib", fast = "build/seam_tile/abstract/seam_tile_fast.lib" }
+
+# Memories inside the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# Resets: each enters only its own synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, asserted at once and released through two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and the resets are held static during shift"
+
+# Register bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level*"]
+to = ["u_register_bridge.u_request_sync.stage_0*"]
+reason = "request level of the four-phase handshake into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.acknowledge_level*"]
+to = ["u_register_port.u_acknowledge_sync.stage_0*"]
+reason = "acknowledge level of the four-phase handshake back into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write*", "u_register_port.request_addr*", "u_register_port.request_wdata*"]
+reason = "request words held from the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.response_data*"]
+reason = "answer held from the acknowledge until the next request"
+
+# Scan is swapped in and stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties scan_out low, and the layout swaps in scan flops and stitches nine chains by location"
