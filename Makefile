@@ -1,0 +1,124 @@
+# Weser-TSC build
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(PROJECT_ROOT)/build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PROJECT_ROOT PLATFORM_DIR
+
+include $(PROJECT_ROOT)/tools/tools.mk
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/$(1).json"))["files"]))')
+SEAM_TILE_FILES ?= $(call design_files,seam_tile)
+WESER_TSC_FILES ?= $(call design_files,weser_tsc)
+
+.PHONY: all ci synth-seam_tile place-seam_tile check-seam_tile equiv-seam_tile early-seam_tile image-seam_tile \
+  synth-weser_tsc early-weser_tsc FORCE
+
+all: ci
+
+ci: place-seam_tile check-seam_tile equiv-seam_tile early-seam_tile synth-weser_tsc early-weser_tsc
+
+# Renew a stamp only when the content of its inputs or the given settings change
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+endef
+
+# Seam tile synthesis
+TILE := $(BUILD)/seam_tile
+TILE_NETLIST := $(TILE)/synth/seam_tile.v
+TILE_SDC := $(PROJECT_ROOT)/constraints/seam_tile.sdc
+SEAM_TILE_KEEP_MODULES := gap_final_adder
+SEAM_TILE_KEEP_NETS := *fraction* *integer_carry* *update_enable_horizontal *update_enable_vertical
+
+synth-seam_tile: $(TILE_NETLIST)
+
+$(TILE)/synth.stamp: FORCE
+	$(call stamp,$(SEAM_TILE_FILES) $(SYNTH_SCRIPT) $(TILE_SDC) tools/tools.mk,$(SEAM_TILE_KEEP_MODULES) $(SEAM_TILE_KEEP_NETS))
+
+$(TILE_NETLIST): export SYNTH_KEEP_MODULES = $(SEAM_TILE_KEEP_MODULES)
+$(TILE_NETLIST): export SYNTH_KEEP_NETS = $(SEAM_TILE_KEEP_NETS)
+$(TILE_NETLIST): $(TILE)/synth.stamp
+	@echo "synthesis: seam_tile"
+	$(call synthesize,seam_tile,$(TILE)/synth,$(TILE_SDC),$(SEAM_TILE_FILES))
+
+# Seam tile layout through global placement
+TILE_FLOW := $(TILE)/flow
+TILE_RESULTS := $(TILE_FLOW)/results/asap7/seam_tile/base
+TILE_PLACED := $(TILE)/place/placed.def
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQN* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+ORFS = $(MAKE) --no-print-directory -C $(TILE_FLOW) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/seam_tile/config.mk WORK_HOME=$(TILE_FLOW) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) SEAM_TILE_NETLIST=$(TILE_NETLIST) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+place-seam_tile: $(TILE_PLACED)
+
+$(TILE)/place.stamp: $(TILE_NETLIST) FORCE
+	$(call stamp,$(TILE_NETLIST) $(TILE_SDC) $(wildcard flow/seam_tile/* flow/common/*) scripts/check_placed.tcl,$(LAYOUT_DONT_USE))
+
+$(TILE_PLACED): $(TILE)/place.stamp
+	@echo "layout: seam_tile through global placement"
+	rm -rf $(TILE_FLOW) $(TILE)/place
+	mkdir -p $(TILE_FLOW) $(TILE)/place
+	$(ORFS) $(TILE_RESULTS)/3_3_place_gp.odb
+	PLACED_DB=$(TILE_RESULTS)/3_3_place_gp.odb PLACED_DIR=$(TILE)/place SDC_FILE=$(TILE_SDC) \
+	  $(call layout_script,$(PROJECT_ROOT)/scripts/check_placed.tcl,$(TILE)/place/check.log)
+	grep -h "^FAIL\|^worst slack\|^tns\|^cells\|^placed design" $(TILE)/place/check.log
+
+# Seam tile floorplan and scan check
+check-seam_tile: $(TILE)/check/passed
+
+$(TILE)/check.stamp: $(TILE_PLACED) FORCE
+	$(call stamp,$(TILE_PLACED) scripts/check_floorplan.tcl flow/seam_tile/config.mk,)
+
+$(TILE)/check/passed: $(TILE)/check.stamp
+	@echo "check: seam_tile floorplan and scan chains"
+	mkdir -p $(@D)
+	PLACED_DEF=$(TILE_PLACED) FLOW_CONFIG=$(PROJECT_ROOT)/flow/seam_tile/config.mk \
+	  $(call layout_script,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,$(TILE)/check/floorplan.log)
+	grep -h "^ok:\|^FAIL:" $(TILE)/check/floorplan.log
+	touch $@
+
+# Seam tile equivalence of the placed netlist
+TILE_EQUIV = $(realpath $(BUILD))/seam_tile/equiv
+
+equiv-seam_tile: $(TILE)/equiv.passed
+
+$(TILE)/equiv.stamp: $(TILE_PLACED) FORCE
+	$(call stamp,$(TILE)/place/placed.v $(SEAM_TILE_FILES) $(EQUIV_TEMPLATE) tools/tools.mk scripts/drop_port.py,)
+
+$(TILE)/equiv.passed: $(TILE)/equiv.stamp
+	@echo "equivalence: placed seam_tile against the RTL"
+	$(call equivalence,seam_tile,$(TILE_EQUIV),$(TILE)/place/placed.v,$(TILE)/synth/stages,$(SEAM_TILE_FILES))
+	touch $@
+
+# Top synthesis with the partitions as black boxes
+TOP := $(BUILD)/weser_tsc
+TOP_NETLIST := $(TOP)/synth/weser_tsc.v
+TOP_SDC := $(PROJECT_ROOT)/constraints/weser_tsc.sdc
+
+synth-weser_tsc: $(TOP_NETLIST)
+
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$(WESER_TSC_FILES) $(SYNTH_SCRIPT) $(TOP_SDC) tools/tools.mk,seam_tile)
+
+$(TOP_NETLIST): export SYNTH_BLACKBOXES = seam_tile
+$(TOP_NETLIST): $(TOP)/synth.stamp
+	@echo "synthesis: weser_tsc with seam_tile boxed"
+	$(call synthesize,weser_tsc,$(TOP)/synth,$(TOP_SDC),$(WESER_TSC_FILES))
+
+# Early sign-off of constraints and taps
+early-seam_tile: $(TILE_PLACED)
+	signoff run signoff/seam_tile.toml --early $(TILE_PLACED)
+
+early-weser_tsc: $(TOP_NETLIST)
+	signoff run signoff/weser_tsc.toml --early $(TOP_NETLIST)
+
+# Picture of the placed partition
+image-seam_tile: $(PROJECT_ROOT)/doc/images/seam_tile_placed.png
+
+$(PROJECT_ROOT)/doc/images/seam_tile_placed.png: $(TILE_PLACED) $(PROJECT_ROOT)/scripts/placed_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TILE_PLACED) IMAGE_FILE=$@ \
+	  openroad -exit -no_splash $(PROJECT_ROOT)/scripts/placed_image.tcl > $(TILE)/place/image.log 2>&1

@@ -1,0 +1,51 @@
+# Seam tile layout settings
+
+export DESIGN_NAME = seam_tile
+export DESIGN_NICKNAME = seam_tile
+export PLATFORM = asap7
+
+# Inputs from synthesis
+export SYNTH_NETLIST_FILES = $(SEAM_TILE_NETLIST)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/seam_tile.sdc
+export SCAN_FREE = 1
+
+# Libraries: LVT with SLVT for repair, slow and fast corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_NAMES = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan. Of the outlines that hold this area, an aspect of 1.35 needs the
+# least growth of the top's 3:2 box, which holds five tiles side by side.
+export CORE_TARGET_UTILIZATION = 0.54
+export CORE_ASPECT_TARGET = 1.35
+export CORE_MARGIN_UM = 0.54
+export KEEP_CELLS = *u_round_option.u_tie
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/seam_tile/outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/seam_tile/footprint.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/common/pdn_partition.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/first_placement.tcl
+export SCAN_CHAINS = 8
+export SPARE_PITCH_UM = 20
+export SPARE_FOCUS = *u_final_adder/* u_seam_tracker.*
+
+# Repeatable runs
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1
