@@ -50,7 +50,6 @@ package weser_model_pkg;
   typedef enum int {FRAME_OPEN, FRAME_PENDING, FRAME_ACCEPTED, FRAME_DROPPED} frame_state_e;
 
   typedef struct {
-    longint cycle;
     bit [127:0] data;
     bit [15:0] keep;
     bit last;
@@ -326,7 +325,6 @@ package weser_model_pkg;
     observed_beat_t pending [2][$];
     longint stall_since [2];
     sum_read_t sum_reads [$];
-    int accepted_tags [$];
     bit keep_history;
 
     function new();
@@ -695,7 +693,6 @@ package weser_model_pkg;
                              frame.tile[0].tag, frame.tile[tile].tag, tile));
         end
       end
-      accepted_tags.push_back(frame.tile[0].tag);
       trace($sformatf("window of %0d accepted as input frame %0d", window_start, frame.tile[0].tag));
       frames.push_back(frame);
       frames_accepted = (frames_accepted + 1) & 16'hFFFF;
@@ -834,7 +831,6 @@ package weser_model_pkg;
     endfunction
 
     function void build_gap_row(output_state state, output_frame frame);
-      int rows = frame_rows();
       int own [TILES][2][ROW_PIXELS];
       int gap [TILES][ROW_PIXELS];
       expected_row expected [2];
@@ -895,9 +891,6 @@ package weser_model_pkg;
           row.data[ROW_BEATS][32 * lane + 16 +: 16] = value_b[15:0];
         end
         state.expected[out].push_back(row);
-      end
-      if (rows < 2) begin
-        warning("frame shorter than two rows");
       end
     endfunction
 
@@ -1207,7 +1200,7 @@ package weser_model_pkg;
 
     // Pixels taken just before a profile write may still meet it in the pipeline
     function void mark_recent_pixels(int tile, int entry, bit [15:0] value);
-      foreach (recent_row[tile][index]) begin
+      for (int index = 0; index < recent_row[tile].size(); index++) begin
         pixel_row row = recent_row[tile][index];
         int row_index = recent_row_index[tile][index];
         for (int half = 0; half < 2; half++) begin
@@ -1391,8 +1384,9 @@ package weser_model_pkg;
           continue;
         end
         foreach (candidate[number]) begin
-          foreach (candidate[number].history[entry]) begin
-            sum_record_t record = candidate[number].history[entry];
+          output_state state = candidate[number];
+          foreach (state.history[entry]) begin
+            sum_record_t record = state.history[entry];
             if (record.tile == read.tile && record.word == read.word &&
                 record.frame >= read.first_frame && record.frame <= read.last_frame) begin
               longint value = read.half ? record.neighbour : record.own;

@@ -1,0 +1,1518 @@
+// Weser-TSC top-level testbench
+
+`timescale 1ns / 1ps
+
+module weser_tsc_tb;
+
+  import weser_model_pkg::*;
+
+  // Frame defects a driver can put into one tile frame
+  typedef enum int {
+    DEFECT_SHORT_ROW,
+    DEFECT_LONG_ROW,
+    DEFECT_END_EARLY,
+    DEFECT_END_MIDROW,
+    DEFECT_NO_SOF,
+    DEFECT_DOUBLE_SOF,
+    DEFECT_EXTRA_BEATS,
+    DEFECT_PAUSE
+  } defect_kind_e;
+
+  typedef struct {
+    int frame;
+    int tile;
+    defect_kind_e kind;
+    int row;
+    int value;
+    int cycles;
+  } defect_t;
+
+  typedef struct {
+    int frame;
+    int row;
+    int beat;
+    int cycles;
+  } stall_t;
+
+  typedef enum int {DATA_RANDOM, DATA_LEVEL, DATA_MIXED} data_mode_e;
+
+  localparam int LINE_BLANK = 16;
+  localparam int FRAME_BLANK = 2 * 528;
+  localparam int REG_TIMEOUT = 64;
+  localparam int MAX_MISMATCHES = 20;
+
+  // Clocks and resets
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+  real period_ns;
+  real reg_period_ns;
+  real reg_phase_step_ns;
+  longint cycle;
+
+  // Tile inputs
+  logic [31:0] tile_tdata [TILES];
+  logic tile_tvalid [TILES];
+  logic tile_tlast [TILES];
+  logic tile_tuser [TILES];
+  wire tile_tready [TILES];
+
+  // Outputs, upper then lower
+  wire [127:0] out_tdata [2];
+  wire [15:0] out_tkeep [2];
+  wire out_tvalid [2];
+  wire out_tlast [2];
+  wire [1:0] out_tuser [2];
+  logic out_tready [2];
+
+  // Register port
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  // Scan
+  logic [8:0] scan_in;
+  logic scan_en;
+  logic test_mode;
+  wire [8:0] scan_out;
+
+  weser_tsc dut (
+    .clk          (clk),
+    .reg_clk      (reg_clk),
+    .rst_n        (rst_n),
+    .reg_rst_n    (reg_rst_n),
+    .tile0_tdata  (tile_tdata[0]),
+    .tile0_tvalid (tile_tvalid[0]),
+    .tile0_tlast  (tile_tlast[0]),
+    .tile0_tuser  (tile_tuser[0]),
+    .tile0_tready (tile_tready[0]),
+    .tile1_tdata  (tile_tdata[1]),
+    .tile1_tvalid (tile_tvalid[1]),
+    .tile1_tlast  (tile_tlast[1]),
+    .tile1_tuser  (tile_tuser[1]),
+    .tile1_tready (tile_tready[1]),
+    .tile2_tdata  (tile_tdata[2]),
+    .tile2_tvalid (tile_tvalid[2]),
+    .tile2_tlast  (tile_tlast[2]),
+    .tile2_tuser  (tile_tuser[2]),
+    .tile2_tready (tile_tready[2]),
+    .tile3_tdata  (tile_tdata[3]),
+    .tile3_tvalid (tile_tvalid[3]),
+    .tile3_tlast  (tile_tlast[3]),
+    .tile3_tuser  (tile_tuser[3]),
+    .tile3_tready (tile_tready[3]),
+    .tile4_tdata  (tile_tdata[4]),
+    .tile4_tvalid (tile_tvalid[4]),
+    .tile4_tlast  (tile_tlast[4]),
+    .tile4_tuser  (tile_tuser[4]),
+    .tile4_tready (tile_tready[4]),
+    .tile5_tdata  (tile_tdata[5]),
+    .tile5_tvalid (tile_tvalid[5]),
+    .tile5_tlast  (tile_tlast[5]),
+    .tile5_tuser  (tile_tuser[5]),
+    .tile5_tready (tile_tready[5]),
+    .tile6_tdata  (tile_tdata[6]),
+    .tile6_tvalid (tile_tvalid[6]),
+    .tile6_tlast  (tile_tlast[6]),
+    .tile6_tuser  (tile_tuser[6]),
+    .tile6_tready (tile_tready[6]),
+    .tile7_tdata  (tile_tdata[7]),
+    .tile7_tvalid (tile_tvalid[7]),
+    .tile7_tlast  (tile_tlast[7]),
+    .tile7_tuser  (tile_tuser[7]),
+    .tile7_tready (tile_tready[7]),
+    .upper_tdata  (out_tdata[0]),
+    .upper_tkeep  (out_tkeep[0]),
+    .upper_tvalid (out_tvalid[0]),
+    .upper_tlast  (out_tlast[0]),
+    .upper_tuser  (out_tuser[0]),
+    .upper_tready (out_tready[0]),
+    .lower_tdata  (out_tdata[1]),
+    .lower_tkeep  (out_tkeep[1]),
+    .lower_tvalid (out_tvalid[1]),
+    .lower_tlast  (out_tlast[1]),
+    .lower_tuser  (out_tuser[1]),
+    .lower_tready (out_tready[1]),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_in      (scan_in),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_out     (scan_out)
+  );
+
+  weser_model model;
+  string test_name;
+  int failures;
+  bit checking;
+  bit hold_inputs;
+  bit randomize_inputs;
+  bit measure_rows;
+  longint watchdog_cycles;
+
+  // Stimulus settings
+  data_mode_e data_mode;
+  int level [TILES];
+  int line_blank;
+  int frame_blank;
+  defect_t defects [$];
+  stall_t stalls [2][$];
+  int ready_percent [2];
+
+  // Driver and monitor state
+  int schedule_offset [TILES];
+  longint schedule_start;
+  longint schedule_period;
+  int schedule_first;
+  int schedule_frames;
+  bit accepted [TILES];
+  int drive_tag [TILES];
+  bit drivers_busy [TILES];
+  int beat_in_row [TILES];
+  longint row_first_cycle [TILES];
+  int rows_taken [TILES];
+  int row_cycles_max;
+  longint core_reset_cycle;
+
+  // Output position, counted from the beats seen
+  int out_frames [2];
+  int out_row [2];
+  int out_beat [2];
+  bit out_held [2];
+  bit [127:0] held_data [2];
+  bit [15:0] held_keep [2];
+  bit held_last [2];
+  bit [1:0] held_user [2];
+
+  // Register host
+  bit reg_busy;
+  bit reg_abandon;
+  bit ack_seen;
+  bit ack_previous;
+  bit [31:0] ack_data;
+  bit reg_open;
+  string read_message;
+  longint reg_done_time;
+  int reg_latency_max;
+
+  // Report and stop
+
+  function automatic void fail(string text);
+    failures++;
+    $display("[%0t] MISMATCH %s: %s", $time, test_name, text);
+    if (failures >= MAX_MISMATCHES) begin
+      $display("BENCH FAIL");
+      $fatal(1, "%s: too many mismatches", test_name);
+    end
+  endfunction
+
+  function automatic void drain_messages();
+    while (model.messages.size() > 0) begin
+      string text = model.messages.pop_front();
+      if (text.len() > 6 && text.substr(0, 5) == "note: ") begin
+        $display("[%0t] %s", $time, text);
+      end else begin
+        fail(text);
+      end
+    end
+  endfunction
+
+  task automatic finish_test();
+    drain_messages();
+    if (failures == 0) begin
+      $display("[%0t] %s: %0d output frames checked, %0d notes", $time, test_name,
+               model.output_frame_count(), model.warnings);
+      $display("BENCH PASS");
+      $finish;
+    end
+    dump_status();
+    $display("BENCH FAIL");
+    $fatal(1, "%s: %0d mismatches", test_name, failures);
+  endtask
+
+  // Print what the block itself counted, to help find the first fault
+  task automatic dump_status();
+    bit [31:0] accepted_frames;
+    bit [31:0] dropped_frames;
+    bit [31:0] count;
+    read_register(top_address(12'h005), accepted_frames);
+    read_register(top_address(12'h006), dropped_frames);
+    $display("status: FRAMES_ACCEPTED %0d (model %0d), FRAMES_DROPPED %0d (model %0d)", accepted_frames,
+             model.frames_accepted, dropped_frames, model.frames_dropped);
+    for (int tile = 0; tile < TILES; tile++) begin
+      string line = $sformatf("status: tile %0d counters", tile);
+      for (int offset = 12'h030; offset < 12'h036; offset++) begin
+        read_register(tile_address(tile, offset), count);
+        line = {line, $sformatf(" %0d/%0d", count, model.counter[tile][offset - 12'h030])};
+      end
+      $display("%s", line);
+    end
+  endtask
+
+  // Clocks
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Start reg_clk off the clk grid and let tests shift its phase
+  initial begin
+    reg_clk = 1'b0;
+    reg_period_ns = 4.0;
+    reg_phase_step_ns = 0.0;
+    #0.37;
+    forever begin
+      #(reg_period_ns / 2.0);
+      reg_clk = ~reg_clk;
+      if (!reg_clk && reg_phase_step_ns != 0.0) begin
+        #(reg_phase_step_ns);
+        reg_phase_step_ns = 0.0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Drive inputs a fifth of a period after each edge, so that no register on a gated clock in the block
+  // can see them change in the same time step as its clock
+  task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns * 0.2);
+  endtask
+
+  task automatic next_reg_cycle();
+    @(posedge reg_clk);
+    #(reg_period_ns * 0.2);
+  endtask
+
+  // Random inputs while a reset holds the block
+
+  always begin
+    next_cycle();
+    if (randomize_inputs) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        tile_tdata[tile] <= $urandom;
+        tile_tvalid[tile] <= $urandom_range(0, 1);
+        tile_tlast[tile] <= $urandom_range(0, 1);
+        tile_tuser[tile] <= $urandom_range(0, 1);
+      end
+      out_tready[0] <= $urandom_range(0, 1);
+      out_tready[1] <= $urandom_range(0, 1);
+      scan_in <= $urandom;
+    end
+  end
+
+  always begin
+    next_reg_cycle();
+    if (randomize_inputs) begin
+      reg_req <= $urandom_range(0, 1);
+      reg_write <= $urandom_range(0, 1);
+      reg_addr <= $urandom;
+      reg_wdata <= $urandom;
+    end
+  end
+
+  // Core monitor: inputs first, then the sequencer, then outputs
+
+  always @(negedge clk) begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      accepted[tile] = (tile_tvalid[tile] === 1'b1) && (tile_tready[tile] === 1'b1);
+    end
+    if (checking) begin
+      model.now = cycle + 1;
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (tile_tready[tile] !== 1'b0 && tile_tready[tile] !== 1'b1) begin
+          fail($sformatf("tile %0d tready is unknown", tile));
+        end
+        model.input_ready(tile, tile_tready[tile] === 1'b1);
+        if (accepted[tile]) begin
+          take_input_beat(tile);
+        end
+      end
+      model.tick(cycle + 1);
+      for (int out = 0; out < 2; out++) begin
+        watch_output(out);
+      end
+      watch_reset();
+      if (model.stall_since[0] >= 0 && cycle - model.stall_since[0] > 20000 ||
+          model.stall_since[1] >= 0 && cycle - model.stall_since[1] > 20000) begin
+        fail($sformatf("output beats wait 20000 cycles for input rows or an accepted frame (upper at %s, lower at %s)",
+                       model.output_position(0), model.output_position(1)));
+        model.stall_since[0] = -1;
+        model.stall_since[1] = -1;
+      end
+      drain_messages();
+    end
+  end
+
+  function automatic void take_input_beat(int tile);
+    model.input_beat(tile, tile_tdata[tile], tile_tlast[tile], tile_tuser[tile], drive_tag[tile]);
+    if (tile_tuser[tile]) begin
+      beat_in_row[tile] = 0;
+    end
+    if (beat_in_row[tile] == 0) begin
+      row_first_cycle[tile] = cycle + 1;
+    end
+    beat_in_row[tile]++;
+    if (tile_tlast[tile] || beat_in_row[tile] == ROW_BEATS) begin
+      if (measure_rows && beat_in_row[tile] == ROW_BEATS) begin
+        int taken = int'(cycle + 1 - row_first_cycle[tile] + 1);
+        if (taken > row_cycles_max) begin
+          row_cycles_max = taken;
+        end
+      end
+      rows_taken[tile]++;
+      beat_in_row[tile] = 0;
+    end
+  endfunction
+
+  function automatic void watch_output(int out);
+    bit valid = (out_tvalid[out] === 1'b1);
+    bit ready = (out_tready[out] === 1'b1);
+    string name = out == 0 ? "upper" : "lower";
+    if (rst_n !== 1'b1) begin
+      out_held[out] = 1'b0;
+      return;
+    end
+    if (out_tvalid[out] === 1'bx || out_tvalid[out] === 1'bz) begin
+      fail($sformatf("%s tvalid is unknown", name));
+    end
+
+    // Hold a stalled beat unchanged
+    if (out_held[out]) begin
+      if (!valid) begin
+        fail($sformatf("%s output withdrew a beat before tready", name));
+      end else if (out_tdata[out] !== held_data[out] || out_tkeep[out] !== held_keep[out] ||
+                   out_tlast[out] !== held_last[out] || out_tuser[out] !== held_user[out]) begin
+        fail($sformatf("%s output changed a beat while tready was low", name));
+      end
+    end
+    out_held[out] = valid && !ready;
+    held_data[out] = out_tdata[out];
+    held_keep[out] = out_tkeep[out];
+    held_last[out] = out_tlast[out];
+    held_user[out] = out_tuser[out];
+
+    if (valid && ready) begin
+      observed_beat_t beat;
+      beat.data = out_tdata[out];
+      beat.keep = out_tkeep[out];
+      beat.last = out_tlast[out];
+      beat.user = out_tuser[out];
+      model.output_beat(out, beat);
+      if (beat.user[0]) begin
+        out_frames[out]++;
+        out_row[out] = GAP_ROW;
+        out_beat[out] = 0;
+      end
+      out_beat[out]++;
+      if (out_beat[out] == ROW_SLOTS) begin
+        out_beat[out] = 0;
+        out_row[out]++;
+      end
+    end
+  endfunction
+
+  // Nothing is taken or sent once a core reset has had time to act
+  function automatic void watch_reset();
+    if (rst_n !== 1'b0 || cycle - core_reset_cycle < 12) begin
+      return;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (tile_tready[tile] !== 1'b0) begin
+        fail($sformatf("tile %0d tready is %b in core reset", tile, tile_tready[tile]));
+      end
+    end
+    for (int out = 0; out < 2; out++) begin
+      if (out_tvalid[out] !== 1'b0) begin
+        fail($sformatf("%s tvalid is %b in core reset", out == 0 ? "upper" : "lower", out_tvalid[out]));
+      end
+    end
+  endfunction
+
+  // Register monitor
+
+  always @(negedge reg_clk) begin
+    ack_previous = ack_seen;
+    ack_seen = (reg_ack === 1'b1);
+    ack_data = reg_rdata;
+    if (checking && reg_rst_n === 1'b1) begin
+      if (reg_ack === 1'bx) begin
+        fail("reg_ack is unknown");
+      end
+      if (ack_seen && !reg_open) begin
+        fail($sformatf("reg_ack with no request open (rdata %h)", reg_rdata));
+      end
+      if (ack_seen && ack_previous) begin
+        fail("reg_ack high for two cycles");
+      end
+      if (ack_seen && rst_n === 1'b0 && cycle - core_reset_cycle > 12) begin
+        fail("reg_ack while the core is in reset");
+      end
+    end
+  end
+
+  // Register host
+
+  task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                            output bit [31:0] rdata, output bit done);
+    int waited = 0;
+    while (reg_busy) begin
+      next_reg_cycle();
+    end
+    reg_busy = 1'b1;
+    reg_abandon = 1'b0;
+
+    // Raise the request, back to back if the last ack was taken at this edge
+    if ($time != reg_done_time) begin
+      next_reg_cycle();
+    end
+    while (reg_rst_n !== 1'b1) begin
+      next_reg_cycle();
+    end
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_open = 1'b1;
+    model.now = cycle;
+    model.register_request(write, address, data);
+
+    done = 1'b0;
+    rdata = '0;
+    forever begin
+      next_reg_cycle();
+      if (reg_abandon) begin
+        reg_open = 1'b0;
+        model.register_abandoned(write, address, data);
+        break;
+      end
+      if (ack_seen) begin
+        done = 1'b1;
+        rdata = ack_data;
+        reg_open = 1'b0;
+        reg_req <= 1'b0;
+        reg_done_time = $time;
+        if (waited > reg_latency_max) begin
+          reg_latency_max = waited;
+        end
+        model.now = cycle;
+        if (write) begin
+          if (rst_n === 1'b0) begin
+            model.register_abandoned(write, address, data);
+          end else begin
+            model.register_write(address, data);
+          end
+        end else begin
+          read_message = model.check_read(address, rdata);
+          model.register_read(address);
+        end
+        break;
+      end
+      if (rst_n === 1'b1) begin
+        waited++;
+      end
+      if (waited >= REG_TIMEOUT) begin
+        fail($sformatf("no reg_ack within %0d reg_clk cycles for %s of %h", REG_TIMEOUT,
+                       write ? "a write" : "a read", address));
+        reg_open = 1'b0;
+        reg_req <= 1'b0;
+        break;
+      end
+    end
+    reg_busy = 1'b0;
+    drain_messages();
+  endtask
+
+  task automatic write_register(input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] rdata;
+    bit done;
+    reg_access(1'b1, address, data, rdata, done);
+  endtask
+
+  task automatic read_register(input bit [15:0] address, output bit [31:0] rdata);
+    bit done;
+    reg_access(1'b0, address, 32'h0, rdata, done);
+  endtask
+
+  // Read and compare against the model; only while the block is quiet
+  task automatic check_register(input bit [15:0] address);
+    bit [31:0] rdata;
+    read_message = "";
+    read_register(address, rdata);
+    if (read_message != "") begin
+      fail(read_message);
+    end
+  endtask
+
+  task automatic expect_register(input bit [15:0] address, input bit [31:0] value);
+    bit [31:0] rdata;
+    read_register(address, rdata);
+    if (rdata !== value) begin
+      fail($sformatf("read of %h: seen %h, expected %h", address, rdata, value));
+    end
+  endtask
+
+  // Band-sum read in traffic, judged later from the tracker history
+  task automatic sample_band_sum(input int tile, input int word, input int half);
+    bit [15:0] address = 16'(tile << 12) | 16'(12'h200 + 2 * word + half);
+    bit [31:0] rdata;
+    int first_frame = model.output_frame_count();
+    read_register(address, rdata);
+    model.defer_sum_read(address, rdata, first_frame, model.output_frame_count());
+  endtask
+
+  function automatic bit [15:0] tile_address(int tile, int offset);
+    return 16'(tile << 12) | 16'(offset);
+  endfunction
+
+  function automatic bit [15:0] top_address(int offset);
+    return 16'h8000 | 16'(offset);
+  endfunction
+
+  // Resets
+
+  task automatic core_reset(input int cycles);
+    next_cycle();
+    rst_n <= 1'b0;
+    core_reset_cycle = cycle;
+    model.now = cycle;
+    model.assert_core_reset();
+    drain_messages();
+    $display("[%0t] rst_n asserted for %0d cycles", $time, cycles);
+    repeat (cycles) next_cycle();
+    rst_n <= 1'b1;
+    model.release_core_reset();
+    reset_positions();
+  endtask
+
+  task automatic register_reset(input int cycles);
+    next_reg_cycle();
+    reg_rst_n <= 1'b0;
+    reg_abandon = 1'b1;
+    reg_req <= 1'b0;
+    $display("[%0t] reg_rst_n asserted for %0d reg_clk cycles", $time, cycles);
+    repeat (cycles) next_reg_cycle();
+    reg_rst_n <= 1'b1;
+  endtask
+
+  task automatic both_resets(input int cycles, input int reg_cycles);
+    fork
+      core_reset(cycles);
+      register_reset(reg_cycles);
+    join
+  endtask
+
+  function automatic void reset_positions();
+    for (int out = 0; out < 2; out++) begin
+      out_frames[out] = 0;
+      out_row[out] = GAP_ROW;
+      out_beat[out] = 0;
+      out_held[out] = 1'b0;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      beat_in_row[tile] = 0;
+    end
+  endfunction
+
+  // Random start: inputs toggle while both resets are held, then go idle before release
+  task automatic power_up(input int cycles, input int reg_cycles);
+    randomize_inputs = 1'b1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_reset_cycle = 0;
+    fork
+      begin
+        repeat (cycles - 2) next_cycle();
+        randomize_inputs = 1'b0;
+        idle_inputs();
+        repeat (2) next_cycle();
+        rst_n <= 1'b1;
+          end
+      begin
+        repeat (reg_cycles) next_reg_cycle();
+        reg_rst_n <= 1'b1;
+      end
+    join
+    next_cycle();
+    model.now = cycle;
+    model.release_core_reset();
+    reset_positions();
+    checking = 1'b1;
+    $display("[%0t] %s: out of reset", $time, test_name);
+  endtask
+
+  task automatic idle_inputs();
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_tvalid[tile] <= 1'b0;
+      tile_tlast[tile] <= 1'b0;
+      tile_tuser[tile] <= 1'b0;
+      tile_tdata[tile] <= '0;
+    end
+    out_tready[0] <= 1'b1;
+    out_tready[1] <= 1'b1;
+    reg_req <= 1'b0;
+    reg_write <= 1'b0;
+    reg_addr <= '0;
+    reg_wdata <= '0;
+    scan_in <= '0;
+  endtask
+
+  // Input drivers
+
+  function automatic bit [15:0] pixel_value(int tile);
+    case (data_mode)
+      DATA_RANDOM: return 16'($urandom);
+      DATA_LEVEL: return 16'(level[tile] + $urandom_range(0, 255));
+      default: begin
+        if ($urandom_range(0, 63) == 0) begin
+          return 16'($urandom);
+        end
+        return 16'(level[tile] + $urandom_range(0, 1023));
+      end
+    endcase
+  endfunction
+
+  function automatic bit find_defect(int frame, int tile, defect_kind_e kind, int row, output defect_t found);
+    foreach (defects[index]) begin
+      if (defects[index].frame == frame && defects[index].tile == tile && defects[index].kind == kind &&
+          (row < 0 || defects[index].row == row)) begin
+        found = defects[index];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Hold a beat until it is taken; a core reset makes the source start over
+  task automatic send_beat(input int tile, input bit last, input bit user);
+    bit [31:0] data = {pixel_value(tile), pixel_value(tile)};
+    while (hold_inputs || rst_n !== 1'b1) begin
+      tile_tvalid[tile] <= 1'b0;
+      next_cycle();
+    end
+    tile_tdata[tile] <= data;
+    tile_tlast[tile] <= last;
+    tile_tuser[tile] <= user;
+    tile_tvalid[tile] <= 1'b1;
+    forever begin
+      next_cycle();
+      if (accepted[tile]) begin
+        break;
+      end
+      if (rst_n !== 1'b1) begin
+        tile_tvalid[tile] <= 1'b0;
+        while (hold_inputs || rst_n !== 1'b1) begin
+          next_cycle();
+        end
+        tile_tvalid[tile] <= 1'b1;
+      end
+    end
+    tile_tvalid[tile] <= 1'b0;
+    tile_tuser[tile] <= 1'b0;
+    tile_tlast[tile] <= 1'b0;
+  endtask
+
+  task automatic send_row(input int tile, input int frame, input int row, input int beats,
+                          input int last_beat, input bit sof);
+    defect_t pause;
+    bit paused = find_defect(frame, tile, DEFECT_PAUSE, row, pause);
+    for (int beat = 0; beat < beats; beat++) begin
+      if (paused && beat == pause.value) begin
+        $display("[%0t] tile %0d input paused %0d cycles in frame %0d row %0d", $time, tile, pause.cycles,
+                 frame, row);
+        repeat (pause.cycles) next_cycle();
+      end
+      send_beat(tile, beat == last_beat, sof && beat == 0);
+    end
+  endtask
+
+  task automatic idle_cycles(input int cycles);
+    repeat (cycles) next_cycle();
+  endtask
+
+  task automatic drive_frame(input int tile, input int frame, input longint start_cycle);
+    defect_t defect;
+    int rows;
+    int rows_sent;
+    bit sof = !find_defect(frame, tile, DEFECT_NO_SOF, -1, defect);
+
+    while (cycle < start_cycle) begin
+      next_cycle();
+    end
+    while (hold_inputs) begin
+      next_cycle();
+    end
+    rows = model.frame_rows();
+    rows_sent = rows;
+    drive_tag[tile] = frame;
+    if (find_defect(frame, tile, DEFECT_END_EARLY, -1, defect)) begin
+      rows_sent = defect.value;
+    end
+
+    // Send a doubled start of frame as a partial row 0
+    if (find_defect(frame, tile, DEFECT_DOUBLE_SOF, -1, defect)) begin
+      send_row(tile, frame, -2, defect.value, -1, 1'b1);
+    end
+
+    for (int row = 0; row < rows_sent; row++) begin
+      int beats = ROW_BEATS;
+      int last_beat = ROW_BEATS - 1;
+      if (find_defect(frame, tile, DEFECT_SHORT_ROW, row, defect)) begin
+        beats = defect.value;
+        last_beat = defect.value - 1;
+      end
+      if (find_defect(frame, tile, DEFECT_LONG_ROW, row, defect)) begin
+        beats = defect.value;
+        last_beat = defect.value - 1;
+      end
+      if (find_defect(frame, tile, DEFECT_END_MIDROW, row, defect)) begin
+        send_row(tile, frame, row, defect.value, -1, sof && row == 0);
+        return;
+      end
+      send_row(tile, frame, row, beats, last_beat, sof && row == 0);
+      idle_cycles(row == rows_sent - 1 ? FRAME_BLANK : line_blank);
+    end
+
+    if (find_defect(frame, tile, DEFECT_EXTRA_BEATS, -1, defect)) begin
+      send_row(tile, frame, -3, defect.value, defect.value - 1, 1'b0);
+    end
+  endtask
+
+  function automatic longint frame_period();
+    return longint'(model.frame_rows()) * (ROW_BEATS + line_blank) - line_blank + frame_blank;
+  endfunction
+
+  // Run frames on all tiles, each tile on its own schedule, and let a late tile catch up in frame blanking
+  task automatic run_frames(input int first_frame, input int frames, input int offset [TILES]);
+    schedule_start = cycle + 4;
+    schedule_period = frame_period();
+    schedule_first = first_frame;
+    schedule_frames = frames;
+    schedule_offset = offset;
+    $display("[%0t] %s: input frames %0d to %0d, %0d rows", $time, test_name, first_frame,
+             first_frame + frames - 1, model.frame_rows());
+    for (int tile = 0; tile < TILES; tile++) begin
+      drivers_busy[tile] = 1'b1;
+      fork
+        automatic int lane = tile;
+        begin
+          for (int frame = schedule_first; frame < schedule_first + schedule_frames; frame++) begin
+            drive_frame(lane, frame, schedule_start + (frame - schedule_first) * schedule_period +
+                        schedule_offset[lane]);
+          end
+          drivers_busy[lane] = 1'b0;
+        end
+      join_none
+    end
+  endtask
+
+  function automatic bit inputs_busy();
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (drivers_busy[tile]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Wait for the drivers and for every accepted frame to leave both outputs
+  task automatic wait_quiet(input int limit);
+    longint since = cycle;
+    while (inputs_busy()) begin
+      next_cycle();
+    end
+    since = cycle;
+    while (!model.output_idle() || cycle - since < 600) begin
+      next_cycle();
+      if (cycle - since > limit) begin
+        fail($sformatf("outputs not done %0d cycles after the inputs (upper at %s, lower at %s)",
+                       limit, model.output_position(0), model.output_position(1)));
+        break;
+      end
+    end
+    $display("[%0t] %s: quiet after %0d output frames, %0d accepted, %0d dropped", $time, test_name,
+             model.output_frame_count(), model.frames_accepted, model.frames_dropped);
+  endtask
+
+  task automatic wait_output_frame(input int out, input int frame);
+    while (out_frames[out] < frame) begin
+      next_cycle();
+    end
+  endtask
+
+  // Wait until the input of a tile has taken a given number of rows since the count was cleared
+  task automatic wait_rows(input int tile, input int rows);
+    while (rows_taken[tile] < rows) begin
+      next_cycle();
+    end
+  endtask
+
+  // Output back-pressure
+
+  for (genvar out = 0; out < 2; out++) begin : ready_control
+    initial begin
+      forever begin
+        next_cycle();
+        if (!randomize_inputs && checking) begin
+          drive_ready(out);
+        end
+      end
+    end
+  end
+
+  task automatic drive_ready(input int out);
+    if (stalls[out].size() > 0 && next_beat_is(out, stalls[out][0])) begin
+      stall_t stall = stalls[out].pop_front();
+      int held = 0;
+      out_tready[out] <= 1'b0;
+      while (held < stall.cycles) begin
+        next_cycle();
+        if (out_tvalid[out] === 1'b1) begin
+          held++;
+        end
+      end
+      $display("[%0t] %s output held %0d cycles at frame %0d %s beat %0d", $time,
+               out == 0 ? "upper" : "lower", stall.cycles, stall.frame,
+               stall.row == GAP_ROW ? "gap row" : $sformatf("row %0d", stall.row), stall.beat);
+      out_tready[out] <= 1'b1;
+    end else if (ready_percent[out] < 100) begin
+      out_tready[out] <= ($urandom_range(0, 99) < ready_percent[out]);
+    end else begin
+      out_tready[out] <= 1'b1;
+    end
+  endtask
+
+  function automatic bit next_beat_is(int out, stall_t stall);
+    if (stall.row == GAP_ROW && stall.beat == 0) begin
+      return out_frames[out] == stall.frame - 1 &&
+             (out_frames[out] == 0 || out_row[out] == model.frame_rows() && out_beat[out] == 0);
+    end
+    return out_frames[out] == stall.frame && out_row[out] == stall.row && out_beat[out] == stall.beat;
+  endfunction
+
+  task automatic add_stall(input int out, input int frame, input int row, input int beat, input int cycles);
+    stall_t stall;
+    stall.frame = frame;
+    stall.row = row;
+    stall.beat = beat;
+    stall.cycles = cycles;
+    stalls[out].push_back(stall);
+  endtask
+
+  function automatic void add_defect(int frame, int tile, defect_kind_e kind, int row, int value, int cycles);
+    defect_t defect;
+    defect.frame = frame;
+    defect.tile = tile;
+    defect.kind = kind;
+    defect.row = row;
+    defect.value = value;
+    defect.cycles = cycles;
+    defects.push_back(defect);
+  endfunction
+
+  // Common set-up
+
+  task automatic set_frame_bands(input int bands);
+    write_register(top_address(12'h001), bands);
+  endtask
+
+  function automatic void random_offsets(output int offset [TILES], input int spread);
+    for (int tile = 0; tile < TILES; tile++) begin
+      offset[tile] = $urandom_range(0, spread);
+    end
+    offset[$urandom_range(0, 3)] = 0;
+    offset[$urandom_range(4, 7)] = spread;
+  endfunction
+
+  task automatic check_counters();
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int offset = 12'h030; offset < 12'h036; offset++) begin
+        check_register(tile_address(tile, offset));
+      end
+    end
+    check_register(top_address(12'h005));
+    check_register(top_address(12'h006));
+  endtask
+
+  task automatic check_gains(input int tile);
+    for (int word = tile % 3; word < GAIN_WORDS; word += 3) begin
+      check_register(tile_address(tile, 12'h100 + word));
+    end
+  endtask
+
+  task automatic check_sums(input int tile, input int words);
+    for (int word = 0; word < GAIN_WORDS; word += GAIN_WORDS / words) begin
+      check_register(tile_address(tile, 12'h200 + 2 * word));
+      check_register(tile_address(tile, 12'h200 + 2 * word + 1));
+    end
+  endtask
+
+  task automatic check_coefficients(input int tile);
+    for (int offset = 12'h010; offset < 12'h01C; offset++) begin
+      check_register(tile_address(tile, offset));
+      check_register(tile_address(tile, offset + 12'h010));
+    end
+  endtask
+
+  task automatic write_coefficients(input int tile, input int set, input int tap0, input int tap1,
+                                    input int tap2, input int tap3);
+    write_register(tile_address(tile, 12'h010 + 4 * set), tap0);
+    write_register(tile_address(tile, 12'h011 + 4 * set), tap1);
+    write_register(tile_address(tile, 12'h012 + 4 * set), tap2);
+    write_register(tile_address(tile, 12'h013 + 4 * set), tap3);
+  endtask
+
+  // Load gain 512 and offset 0 everywhere and time the busy flag
+  task automatic init_profile(input int tile);
+    bit [31:0] rdata;
+    longint started;
+    write_register(tile_address(tile, 12'h002), 0);
+    started = cycle;
+    forever begin
+      read_register(tile_address(tile, 12'h002), rdata);
+      if (!rdata[0]) begin
+        break;
+      end
+      if (cycle - started > 2000) begin
+        fail($sformatf("tile %0d PROFILE_INIT busy after 2000 cycles", tile));
+        break;
+      end
+    end
+    if (cycle - started > INIT_CYCLES + 4 * (reg_latency_max + 2) * 4) begin
+      fail($sformatf("tile %0d PROFILE_INIT busy for %0d cycles", tile, cycle - started));
+    end
+  endtask
+
+  task automatic write_profile(input int tile, input int entry, input int values [$]);
+    write_register(tile_address(tile, 12'h003), entry);
+    foreach (values[index]) begin
+      write_register(tile_address(tile, 12'h004), values[index]);
+    end
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    int offset [TILES];
+    int bands = 2;
+    int frames = 3;
+    void'($value$plusargs("bands=%d", bands));
+    void'($value$plusargs("frames=%d", frames));
+    watchdog_cycles = 30000 * bands * frames + 100000;
+    power_up(20, 5);
+    set_frame_bands(bands);
+    data_mode = DATA_MIXED;
+    measure_rows = 1'b1;
+    random_offsets(offset, 64);
+    run_frames(0, frames, offset);
+    wait_quiet(40000);
+    $display("FIGURE row_cycles %0d", row_cycles_max);
+    if (row_cycles_max != ROW_BEATS) begin
+      fail($sformatf("an input row took %0d cycles, %0d required", row_cycles_max, ROW_BEATS));
+    end
+    if (model.output_frame_count() != frames) begin
+      fail($sformatf("%0d of %0d frames came out", model.output_frame_count(), frames));
+    end
+    check_counters();
+    check_gains(0);
+    check_gains(5);
+    check_sums(2, 8);
+  endtask
+
+  task automatic test_pause_hold();
+    int offset [TILES];
+    power_up(20, 5);
+    set_frame_bands(1);
+    data_mode = DATA_RANDOM;
+    random_offsets(offset, 40);
+    add_defect(1, 3, DEFECT_PAUSE, 5, 100, 2000);
+    add_defect(2, 6, DEFECT_PAUSE, 1, 0, 2000);
+    add_stall(0, 2, 7, 200, 1500);
+    add_stall(1, 2, GAP_ROW, 300, 700);
+    add_stall(1, 3, 12, 411, 2000);
+    run_frames(0, 3, offset);
+    wait_quiet(20000);
+    if (model.output_frame_count() != 3) begin
+      fail($sformatf("%0d of 3 frames came out", model.output_frame_count()));
+    end
+    check_counters();
+  endtask
+
+  task automatic test_tready();
+    int offset [TILES];
+    power_up(20, 5);
+    set_frame_bands(1);
+    data_mode = DATA_RANDOM;
+    random_offsets(offset, 64);
+    for (int out = 0; out < 2; out++) begin
+      add_stall(out, 1, 3, 100 + out, 1);
+      add_stall(out, 1, 4, ROW_BEATS, 1);
+      add_stall(out, 2, GAP_ROW, 0, 1);
+      add_stall(out, 2, GAP_ROW, ROW_BEATS, 1);
+      add_stall(out, 2, 9, 256, 400 + 50 * out);
+      add_stall(out, 2, 12, ROW_BEATS, 400);
+      add_stall(out, 2, 13, 511, 1);
+      add_stall(out, 2, 15, ROW_BEATS, 3);
+    end
+    run_frames(0, 2, offset);
+    wait_quiet(20000);
+
+    // Let both outputs stall at random
+    ready_percent[0] = 70;
+    ready_percent[1] = 85;
+    run_frames(2, 1, offset);
+    wait_quiet(40000);
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    if (model.output_frame_count() != 3) begin
+      fail($sformatf("%0d of 3 frames came out", model.output_frame_count()));
+    end
+  endtask
+
+  task automatic test_repair();
+    int offset [TILES];
+    power_up(20, 5);
+    set_frame_bands(1);
+    data_mode = DATA_RANDOM;
+    frame_blank = 3200;
+    for (int tile = 0; tile < TILES; tile++) begin
+      offset[tile] = 20 + 8 * tile;
+    end
+    offset[6] = 0;
+
+    // Short, long and doubled-start rows, and beats after a frame
+    add_defect(0, 1, DEFECT_SHORT_ROW, 4, 300, 0);
+    add_defect(0, 2, DEFECT_SHORT_ROW, 9, 1, 0);
+    add_defect(0, 5, DEFECT_SHORT_ROW, 15, 77, 0);
+    add_defect(0, 3, DEFECT_LONG_ROW, 7, 520, 0);
+    add_defect(0, 4, DEFECT_LONG_ROW, 0, 600, 0);
+    add_defect(0, 6, DEFECT_DOUBLE_SOF, -1, 3, 0);
+    add_defect(0, 7, DEFECT_EXTRA_BEATS, -1, 5, 0);
+
+    // Early starts of frame, at a row boundary and in mid-row
+    add_defect(1, 2, DEFECT_END_EARLY, -1, 13, 0);
+    add_defect(1, 0, DEFECT_END_MIDROW, 12, 200, 0);
+
+    // Missing start of frame
+    add_defect(2, 5, DEFECT_NO_SOF, -1, 0, 0);
+
+    run_frames(0, 4, offset);
+    wait_quiet(40000);
+    check_counters();
+
+    // Clear every counter by a write
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int offset_register = 12'h030; offset_register < 12'h036; offset_register++) begin
+        write_register(tile_address(tile, offset_register), 32'hFFFF_FFFF);
+      end
+    end
+    write_register(top_address(12'h005), 32'h1234);
+    check_counters();
+  endtask
+
+  task automatic test_commit();
+    int offset [TILES];
+    int last_tile;
+    power_up(20, 5);
+    set_frame_bands(1);
+    data_mode = DATA_RANDOM;
+    model.keep_history = 1'b1;
+    random_offsets(offset, 30);
+    run_frames(0, 5, offset);
+
+    // Stage a coefficient set and close the seams 1/5, 1/2 and 5/6 across a frame start, then commit
+    wait_output_frame(0, 1);
+    wait_rows(0, 12);
+    write_coefficients(1, SET_V, -200, 900, 400, -76);
+    write_register(top_address(12'h002), 10'h3FF & ~10'h002 & ~10'h020 & ~10'h100);
+    write_register(tile_address(1, 12'h014), 12'hF00);
+    wait_output_frame(0, 2);
+    write_register(tile_address(1, 12'h015), 700);
+    write_coefficients(1, SET_B, 10, 300, 900, -186);
+    write_register(top_address(12'h004), 1);
+    expect_register(top_address(12'h004), 1);
+    wait_output_frame(0, 3);
+    repeat (600) next_cycle();
+    check_register(top_address(12'h003));
+    check_coefficients(1);
+
+    // Commit as the next frame starts, so either frame start may take it
+    write_coefficients(4, SET_V, 100, 800, 300, -176);
+    write_coefficients(6, SET_A, -100, 1200, 0, -76);
+    write_register(top_address(12'h002), 10'h3FF);
+    last_tile = 0;
+    for (int tile = 1; tile < TILES; tile++) begin
+      if (offset[tile] > offset[last_tile]) begin
+        last_tile = tile;
+      end
+    end
+    while (rows_taken[last_tile] % 16 != 1 || beat_in_row[last_tile] < 480) begin
+      next_cycle();
+    end
+    write_register(top_address(12'h004), 1);
+
+    // Drop a band-sum read with reg_rst_n, then ask something else at once
+    for (int delay = 0; delay < 10; delay++) begin
+      fork
+        begin
+          bit [31:0] lost;
+          bit done;
+          reg_access(1'b0, tile_address(2, 12'h200 + 2 * (3 + delay)), 0, lost, done);
+        end
+        begin
+          repeat (delay + 1) next_reg_cycle();
+          register_reset(4);
+        end
+      join
+      expect_register(tile_address(5, 12'h000), 32'h0000_0405);
+      sample_band_sum(2, 3 + delay, delay % 2);
+      reg_phase_step_ns = 0.29;
+    end
+    wait_quiet(30000);
+    check_register(top_address(12'h004));
+    check_register(top_address(12'h003));
+    check_coefficients(4);
+    check_coefficients(6);
+    check_counters();
+  endtask
+
+  task automatic test_resets();
+    int offset [TILES];
+
+    // Step rst_n across the cycles of one register write
+    power_up(16, 4);
+    for (int delay = 0; delay < 63; delay += 3) begin
+      int value = 100 + delay;
+      fork
+        write_register(tile_address(2, 12'h010), value);
+        begin
+          repeat (delay) next_cycle();
+          core_reset(16);
+        end
+      join
+      check_register(tile_address(2, 12'h010));
+      reg_phase_step_ns = 0.13;
+    end
+
+    // Step reg_rst_n across the cycles of a write and of a band-sum read
+    for (int delay = 0; delay < 12; delay++) begin
+      bit [31:0] lost;
+      bit done;
+      fork
+        reg_access(1'b1, tile_address(3, 12'h011), 200 + delay, lost, done);
+        begin
+          repeat (delay) next_reg_cycle();
+          register_reset(4);
+        end
+      join
+      check_register(tile_address(3, 12'h011));
+      fork
+        reg_access(1'b0, tile_address(1, 12'h200), 0, lost, done);
+        begin
+          repeat (delay) next_reg_cycle();
+          register_reset(4);
+        end
+      join
+      expect_register(tile_address(6, 12'h000), 32'h0000_0406);
+      reg_phase_step_ns = 0.31;
+    end
+
+    set_frame_bands(1);
+    data_mode = DATA_RANDOM;
+    random_offsets(offset, 64);
+    run_frames(0, 4, offset);
+
+    // Register reset alone while pixels flow, then a read at once
+    wait_output_frame(0, 1);
+    repeat (3000) next_cycle();
+    register_reset(4);
+    expect_register(tile_address(3, 12'h000), 32'h0000_0403);
+    check_register(top_address(12'h001));
+
+    // Core reset alone in mid-row, then a write in the first reg_clk cycle after it
+    wait_rows(3, 20);
+    repeat (137) next_cycle();
+    hold_inputs = 1'b1;
+    core_reset(16);
+    set_frame_bands(1);
+    hold_inputs = 1'b0;
+
+    // Both resets together
+    wait_output_frame(0, 1);
+    repeat (2222) next_cycle();
+    hold_inputs = 1'b1;
+    both_resets(16, 4);
+    set_frame_bands(1);
+    hold_inputs = 1'b0;
+    wait_quiet(30000);
+    if (model.output_frame_count() < 1) begin
+      fail("no frame came out after both resets");
+    end
+    check_counters();
+    check_registers_idle();
+  endtask
+
+  task automatic test_contention();
+    int offset [TILES];
+    power_up(20, 5);
+    set_frame_bands(2);
+    data_mode = DATA_RANDOM;
+    model.keep_history = 1'b1;
+    init_profile(0);
+    write_register(tile_address(0, 12'h001), 3);
+    random_offsets(offset, 30);
+    offset[0] = 0;
+    run_frames(0, 2, offset);
+
+    // Rewrite column-0 entries of tile 0 around the time their pixels arrive
+    wait_output_frame(0, 1);
+    for (int row = 4; row < 30; row += 2) begin
+      int lead = (row * 7) % 60;
+      while (rows_taken[0] % 32 != row - 1 || beat_in_row[0] < ROW_BEATS - 20 - lead) begin
+        next_cycle();
+      end
+      write_register(tile_address(0, 12'h003), 2048 + row);
+      write_register(tile_address(0, 12'h004), ((400 + 20 * row) << 6) | (row % 64));
+    end
+
+    // Read band sums while the tracker updates them
+    for (int index = 0; index < 40; index++) begin
+      sample_band_sum(1, index % 4, index % 2);
+      sample_band_sum(5, 64 + index % 2, index % 2);
+      sample_band_sum(0, 65, 1);
+    end
+    wait_quiet(30000);
+    check_sums(1, 8);
+  endtask
+
+  task automatic test_alignment();
+    int offset [TILES];
+    power_up(20, 5);
+    set_frame_bands(1);
+    data_mode = DATA_RANDOM;
+    for (int tile = 0; tile < TILES; tile++) begin
+      offset[tile] = 10 * tile + 40;
+    end
+    offset[0] = 0;
+    offset[1] = 100;
+    offset[2] = 30;
+    run_frames(0, 3, offset);
+
+    // Reset after tile 0 has sent the first beat of frame 1 and before tile 1 has
+    wait_output_frame(0, 1);
+    while (drive_tag[0] != 1) begin
+      next_cycle();
+    end
+    repeat (50) next_cycle();
+    if (drive_tag[1] == 1) begin
+      fail("tile 1 started before the reset");
+    end
+    hold_inputs = 1'b1;
+    core_reset(16);
+    set_frame_bands(1);
+    hold_inputs = 1'b0;
+    wait_quiet(30000);
+    if (model.frames_dropped != 1) begin
+      fail($sformatf("%0d frames dropped after the reset, 1 expected", model.frames_dropped));
+    end
+    if (model.output_frame_count() < 1) begin
+      fail("no frame came out after the reset");
+    end
+    check_counters();
+  endtask
+
+  task automatic test_gains();
+    int offset [TILES];
+    int values [$];
+    power_up(20, 5);
+    set_frame_bands(1);
+    data_mode = DATA_LEVEL;
+    for (int tile = 0; tile < TILES; tile++) begin
+      level[tile] = 20000 + 900 * tile;
+    end
+    level[2] = 45000;
+
+    // Load profiles and change a few entries
+    for (int tile = 0; tile < TILES; tile++) begin
+      init_profile(tile);
+    end
+    values = '{(600 << 6) | 5, (300 << 6) | 6'h3B, (1023 << 6) | 31, (512 << 6) | 6'h20, (700 << 6)};
+    write_profile(0, 0, values);
+    write_profile(0, 1020, values);
+    write_profile(0, 2048, values);
+    write_profile(0, 2060, values);
+    write_profile(0, 3072 + 10, values);
+    write_profile(5, 1024 + 500, values);
+    write_profile(5, 3072 + 12, values);
+    write_profile(7, 4093, values);
+    write_profile(2, 100, values);
+
+    // Read some entries back through the auto-increment
+    write_register(tile_address(0, 12'h003), 2047);
+    for (int index = 0; index < 8; index++) begin
+      check_register(tile_address(0, 12'h004));
+    end
+    check_register(tile_address(0, 12'h003));
+    write_register(tile_address(7, 12'h003), 4094);
+    for (int index = 0; index < 4; index++) begin
+      check_register(tile_address(7, 12'h004));
+    end
+    check_register(tile_address(7, 12'h003));
+
+    // Enable the profiles, hold two trackers, and set a few band gains
+    write_register(tile_address(0, 12'h001), 3);
+    write_register(tile_address(2, 12'h001), 1);
+    write_register(tile_address(5, 12'h001), 3);
+    write_register(tile_address(7, 12'h001), 3);
+    write_register(tile_address(6, 12'h001), 0);
+    write_register(tile_address(1, 12'h103), 700);
+    write_register(tile_address(4, 12'h140), 300);
+    write_register(tile_address(6, 12'h10A), 1000);
+    write_register(tile_address(6, 12'h140), 1023);
+    write_register(tile_address(2, 12'h105), 900);
+    check_register(tile_address(1, 12'h103));
+    for (int tile = 0; tile < TILES; tile++) begin
+      check_register(tile_address(tile, 12'h001));
+    end
+
+    random_offsets(offset, 50);
+    run_frames(0, 3, offset);
+    wait_quiet(30000);
+    check_gains(0);
+    check_gains(1);
+    check_gains(6);
+    check_register(tile_address(1, 12'h103));
+    check_register(tile_address(4, 12'h140));
+    check_register(tile_address(2, 12'h105));
+    check_sums(0, 8);
+    check_sums(5, 8);
+    check_counters();
+    check_registers_idle();
+  endtask
+
+  task automatic check_registers_idle();
+    check_register(top_address(12'h000));
+    check_register(top_address(12'h001));
+    check_register(top_address(12'h002));
+    check_register(top_address(12'h003));
+    check_register(top_address(12'h004));
+    check_register(top_address(12'h007));
+    check_register(top_address(12'hFFF));
+    for (int tile = 0; tile < TILES; tile++) begin
+      check_register(tile_address(tile, 12'h000));
+      check_register(tile_address(tile, 12'h001));
+      check_register(tile_address(tile, 12'h003));
+    end
+    check_register(tile_address(3, 12'h005));
+    check_register(tile_address(3, 12'h01C));
+    check_register(tile_address(3, 12'h02C));
+    check_register(tile_address(3, 12'h036));
+    check_register(tile_address(3, 12'h180));
+    check_register(tile_address(3, 12'h300));
+    check_coefficients(6);
+    check_gains(7);
+  endtask
+
+  // Main
+
+  initial begin
+    int seed;
+    failures = 0;
+    checking = 1'b0;
+    hold_inputs = 1'b0;
+    randomize_inputs = 1'b0;
+    measure_rows = 1'b0;
+    cycle = 0;
+    reg_busy = 1'b0;
+    reg_abandon = 1'b0;
+    ack_seen = 1'b0;
+    ack_previous = 1'b0;
+    ack_data = '0;
+    reg_open = 1'b0;
+    reg_done_time = -1;
+    reg_latency_max = 0;
+    row_cycles_max = 0;
+    core_reset_cycle = 0;
+    data_mode = DATA_RANDOM;
+    line_blank = LINE_BLANK;
+    frame_blank = FRAME_BLANK;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      accepted[tile] = 1'b0;
+      drive_tag[tile] = -1;
+      drivers_busy[tile] = 1'b0;
+      rows_taken[tile] = 0;
+      beat_in_row[tile] = 0;
+      row_first_cycle[tile] = 0;
+      level[tile] = 10000;
+    end
+    reset_positions();
+    model = new();
+    model.verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    // Check the model on hand-computed cases first
+    if (self_test() != 0) begin
+      $display("BENCH FAIL");
+      $fatal(1, "model self-test failed");
+    end
+
+    watchdog_cycles = 300000;
+    $display("[%0t] %s: start", $time, test_name);
+    case (test_name)
+      "workload": test_workload();
+      "pause_hold": test_pause_hold();
+      "tready": test_tready();
+      "repair": test_repair();
+      "commit": test_commit();
+      "resets": test_resets();
+      "contention": test_contention();
+      "alignment": test_alignment();
+      "gains": test_gains();
+      default: begin
+        $display("BENCH FAIL");
+        $fatal(1, "unknown test %s", test_name);
+      end
+    endcase
+    finish_test();
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    while (watchdog_cycles == 0 || cycle < watchdog_cycles) begin
+      @(posedge clk);
+    end
+    $display("[%0t] %s: watchdog after %0d cycles (upper at %s, lower at %s)", $time, test_name, cycle,
+             model.output_position(0), model.output_position(1));
+    $display("BENCH FAIL");
+    $fatal(1, "watchdog");
+  end
+
+endmodule
