@@ -21,8 +21,7 @@ module row_store
   input  logic        read_final,
   input  logic [7:0]  read_address,
   output logic        read_valid,
-  output logic [63:0] read_data,
-  output logic [63:0] read_data_next,
+  output logic [63:0] read_data [HALF_TAPS],
 
   output logic [3:0]  bank_full,
   output logic [3:0]  bank_first,
@@ -49,11 +48,11 @@ module row_store
   logic        completes_row;
   logic        accept_now;
   logic        final_read_done;
-  logic [1:0]  pair_bank;
 
   logic [7:0]  bank_address;
   logic [3:0]  bank_enable;
   logic [3:0]  bank_write;
+  logic [3:0]  bank_read;
   logic [63:0] bank_data [BANKS];
 
   logic        read_valid_early;
@@ -160,14 +159,22 @@ module row_store
     end
   end
 
+  // Read the seam rows of a gap row together
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_read[bank] = read_request && read_bank == 2'(bank);
+      for (int row = 1; row < HALF_TAPS; row++) begin
+        bank_read[bank] |= read_request && read_pair && read_bank + 2'(row) == 2'(bank);
+      end
+    end
+  end
+
   // Drive the banks
-  assign pair_bank = read_bank + 2'd1;
   assign bank_address = slot ? read_address : write_address;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     assign bank_write[bank] = take_word && write_bank == 2'(bank);
-    assign bank_enable[bank] = bank_write[bank]
-                             || (read_request && (read_bank == 2'(bank) || (read_pair && pair_bank == 2'(bank))));
+    assign bank_enable[bank] = bank_write[bank] || bank_read[bank];
 
     sram_256x64 u_sram (
       .clk          (clk),
@@ -195,15 +202,20 @@ module row_store
     read_bank_late <= read_bank_early;
   end
 
-  assign read_data = bank_data[read_bank_late];
-  assign read_data_next = bank_data[read_bank_late + 2'd1];
+  for (genvar row = 0; row < HALF_TAPS; row++) begin : g_read_row
+    assign read_data[row] = bank_data[read_bank_late + 2'(row)];
+  end
 
   // Check slot and stream rules
-  assert property (@(posedge clk) disable iff (!rst_n) read_request |-> slot);
-  assert property (@(posedge clk) disable iff (!rst_n) read_request |-> bank_full[read_bank]);
-  assert property (@(posedge clk) disable iff (!rst_n) read_request && read_pair |-> bank_full[pair_bank] && !read_final);
-  assert property (@(posedge clk) disable iff (!rst_n) take_word |-> store_last == (write_address == LAST_WORD));
-  assert property (@(posedge clk) disable iff (!rst_n) take_word && store_first |-> write_address == 8'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) frame_drop |-> !completes_row);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_request |-> slot);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_request |-> bank_full[read_bank]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_request && read_pair |-> !read_final);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_word |-> store_last == (write_address == LAST_WORD));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_word && store_first |-> write_address == 8'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) frame_drop |-> !completes_row);
+
+  for (genvar row = 1; row < HALF_TAPS; row++) begin : g_check_row
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_request && read_pair |-> bank_full[read_bank + 2'(row)]);
+  end
 
 endmodule

@@ -20,14 +20,14 @@ module seam_tile
   output logic        out_gap,
   output logic        out_last,
 
-  output logic [63:0] row_tx_data,
-  output logic        row_tx_valid,
-  input  logic [63:0] row_rx_data,
-  input  logic        row_rx_valid,
-  output logic [31:0] col_tx_data,
-  output logic        col_tx_valid,
-  input  logic [31:0] col_rx_data,
-  input  logic        col_rx_valid,
+  output logic [ROW_LINK_BITS-1:0]    row_tx_data,
+  output logic                        row_tx_valid,
+  input  logic [ROW_LINK_BITS-1:0]    row_rx_data,
+  input  logic                        row_rx_valid,
+  output logic [COLUMN_LINK_BITS-1:0] col_tx_data,
+  output logic                        col_tx_valid,
+  input  logic [COLUMN_LINK_BITS-1:0] col_rx_data,
+  input  logic                        col_rx_valid,
 
   output logic        seq_ready,
   input  logic        seq_go,
@@ -54,6 +54,10 @@ module seam_tile
 );
 
   // Port registers
+  logic        tile_rst_n;
+  logic [2:0]  tile_id_q;
+  logic [6:0]  frame_bands_q;
+  logic [1:0]  seam_open_q;
   logic        go;
   logic        hold;
   logic        commit;
@@ -132,8 +136,7 @@ module seam_tile
   logic        read_final;
   logic [7:0]  read_address;
   logic        read_valid;
-  logic [63:0] read_data;
-  logic [63:0] read_data_next;
+  logic [63:0] read_data [HALF_TAPS];
   logic [3:0]  bank_full;
   logic [3:0]  bank_first;
   logic [3:0]  bank_accepted;
@@ -172,22 +175,32 @@ module seam_tile
   logic [GAIN_BITS-1:0]  gain_vertical;
 
   // Links
-  logic        row_send;
-  logic [63:0] row_send_data;
-  logic        row_head_valid;
-  logic [63:0] row_head_data;
-  logic        row_pop;
-  logic        column_send;
-  logic [31:0] column_send_data;
-  logic        column_head_valid;
-  logic [31:0] column_head_data;
-  logic        column_pop;
+  logic                        row_send;
+  logic [ROW_LINK_BITS-1:0]    row_send_data;
+  logic                        row_head_valid;
+  logic [ROW_LINK_BITS-1:0]    row_head_data;
+  logic                        row_pop;
+  logic                        column_send;
+  logic [COLUMN_LINK_BITS-1:0] column_send_data;
+  logic                        column_head_valid;
+  logic [COLUMN_LINK_BITS-1:0] column_head_data;
+  logic                        column_pop;
 
   assign scan_out = '0;
 
+  // Register reset and static inputs at the pins
+  // The top's reset pipeline to the tiles is one stage shorter to make up for tile_rst_n.
+  // seam_open changes with the go of a gap row, so its flop keeps it aligned with go.
+  always_ff @(posedge clk) begin
+    tile_rst_n <= rst_n;
+    tile_id_q <= tile_id;
+    frame_bands_q <= frame_bands;
+    seam_open_q <= seam_open;
+  end
+
   // Register sequencer and host inputs
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tile_rst_n) begin
       go <= 1'b0;
       hold <= 1'b0;
       commit <= 1'b0;
@@ -214,7 +227,7 @@ module seam_tile
 
   // Register outputs
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tile_rst_n) begin
       seq_ready <= 1'b0;
       seq_sof <= 1'b0;
       out_valid <= 1'b0;
@@ -241,7 +254,7 @@ module seam_tile
     .WIDTH (34)
   ) u_input_slice (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (tile_rst_n),
     .in_valid  (s_axis_tvalid),
     .in_data   ({s_axis_tuser, s_axis_tlast, s_axis_tdata}),
     .in_ready  (s_axis_tready),
@@ -252,8 +265,8 @@ module seam_tile
 
   tile_input u_tile_input (
     .clk                   (clk),
-    .rst_n                 (rst_n),
-    .frame_bands           (frame_bands),
+    .rst_n                 (tile_rst_n),
+    .frame_bands           (frame_bands_q),
     .s_axis_tdata          (input_tdata),
     .s_axis_tvalid         (input_valid),
     .s_axis_tready         (input_ready),
@@ -281,7 +294,7 @@ module seam_tile
   // Correct edge pixels
   gain_stage u_gain_stage (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (tile_rst_n),
     .profile_enable       (profile_enable),
     .beat_valid           (beat_valid),
     .beat_data            (beat_data),
@@ -308,7 +321,7 @@ module seam_tile
 
   profile_store u_profile_store (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (tile_rst_n),
     .pixel_row_read       (pixel_row_read),
     .pixel_row_address    (pixel_row_address),
     .pixel_column_read    (pixel_column_read),
@@ -328,8 +341,8 @@ module seam_tile
   // Decode registers
   tile_regs u_tile_regs (
     .clk                   (clk),
-    .rst_n                 (rst_n),
-    .tile_id               (tile_id),
+    .rst_n                 (tile_rst_n),
+    .tile_id               (tile_id_q),
     .cfg_valid             (cfg_request),
     .cfg_write             (cfg_request_write),
     .cfg_addr              (cfg_request_addr),
@@ -365,7 +378,7 @@ module seam_tile
   // Store rows
   row_store u_row_store (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (tile_rst_n),
     .store_valid    (store_valid),
     .store_data     (store_data),
     .store_last     (store_last),
@@ -381,7 +394,6 @@ module seam_tile
     .read_address   (read_address),
     .read_valid     (read_valid),
     .read_data      (read_data),
-    .read_data_next (read_data_next),
     .bank_full      (bank_full),
     .bank_first     (bank_first),
     .bank_accepted  (bank_accepted)
@@ -390,10 +402,10 @@ module seam_tile
   // Send rows out
   tile_output u_tile_output (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (tile_rst_n),
     .test_mode            (test_mode),
-    .frame_bands          (frame_bands),
-    .seam_open            (seam_open),
+    .frame_bands          (frame_bands_q),
+    .seam_open            (seam_open_q),
     .go                   (go),
     .hold                 (hold),
     .commit               (commit),
@@ -409,7 +421,6 @@ module seam_tile
     .read_address         (read_address),
     .read_valid           (read_valid),
     .read_data            (read_data),
-    .read_data_next       (read_data_next),
     .bank_full            (bank_full),
     .bank_first           (bank_first),
     .bank_accepted        (bank_accepted),
@@ -465,7 +476,7 @@ module seam_tile
   // Track seam gains
   seam_tracker u_seam_tracker (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (tile_rst_n),
     .advance              (advance),
     .tracker_enable       (tracker_enable),
     .frame_start          (frame_start),
@@ -495,10 +506,10 @@ module seam_tile
 
   // Exchange edge pixels
   link_transmit #(
-    .WIDTH (64)
+    .WIDTH (ROW_LINK_BITS)
   ) u_row_transmit (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (tile_rst_n),
     .test_mode (test_mode),
     .send      (row_send),
     .send_data (row_send_data),
@@ -507,11 +518,11 @@ module seam_tile
   );
 
   link_receive #(
-    .WIDTH (64),
+    .WIDTH (ROW_LINK_BITS),
     .DEPTH (8)
   ) u_row_receive (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (tile_rst_n),
     .test_mode  (test_mode),
     .advance    (advance),
     .rx_valid   (row_rx_valid),
@@ -522,10 +533,10 @@ module seam_tile
   );
 
   link_transmit #(
-    .WIDTH (32)
+    .WIDTH (COLUMN_LINK_BITS)
   ) u_column_transmit (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (tile_rst_n),
     .test_mode (test_mode),
     .send      (column_send),
     .send_data (column_send_data),
@@ -535,11 +546,11 @@ module seam_tile
 
   // Two entries are enough because only one first-pixels transfer a row is in flight.
   link_receive #(
-    .WIDTH (32),
+    .WIDTH (COLUMN_LINK_BITS),
     .DEPTH (2)
   ) u_column_receive (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (tile_rst_n),
     .test_mode  (test_mode),
     .advance    (advance),
     .rx_valid   (col_rx_valid),

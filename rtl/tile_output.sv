@@ -24,8 +24,7 @@ module tile_output
   output logic                  read_final,
   output logic [7:0]            read_address,
   input  logic                  read_valid,
-  input  logic [63:0]           read_data,
-  input  logic [63:0]           read_data_next,
+  input  logic [63:0]           read_data [HALF_TAPS],
   input  logic [3:0]            bank_full,
   input  logic [3:0]            bank_first,
   input  logic [3:0]            bank_accepted,
@@ -54,14 +53,14 @@ module tile_output
   input  logic [GAIN_BITS-1:0]  gain_vertical,
 
   output logic                  row_send,
-  output logic [63:0]           row_send_data,
+  output logic [ROW_LINK_BITS-1:0] row_send_data,
   input  logic                  row_head_valid,
-  input  logic [63:0]           row_head_data,
+  input  logic [ROW_LINK_BITS-1:0] row_head_data,
   output logic                  row_pop,
   output logic                  column_send,
-  output logic [31:0]           column_send_data,
+  output logic [COLUMN_LINK_BITS-1:0] column_send_data,
   input  logic                  column_head_valid,
-  input  logic [31:0]           column_head_data,
+  input  logic [COLUMN_LINK_BITS-1:0] column_head_data,
   output logic                  column_pop,
 
   output logic                  out_valid,
@@ -71,13 +70,22 @@ module tile_output
 );
 
   localparam int FIFO_DEPTH = 4;
-  localparam int LANES = 3;
+  localparam int SEAM_PIXELS = 2 * HALF_TAPS;
   localparam int PARTIAL_BITS = PIXEL_BITS + GAIN_BITS / 2;
   localparam int PRODUCT_BITS = PIXEL_BITS + GAIN_BITS;
   localparam logic [GAIN_BITS-1:0] UNITY_GAIN = GAIN_BITS'(512);
   localparam logic [8:0] LAST_BEAT = 9'(ROW_BEATS - 1);
   localparam logic [7:0] LAST_WORD = 8'(ROW_WORDS - 1);
   localparam logic [9:0] IDLE_COUNT = 10'h3FF;
+
+  // Row 0 multiplies both pixels. A further seam row multiplies only its odd pixel, which is
+  // column 1023 at the last beat, and passes its even pixel.
+  localparam int LANES = HALF_TAPS + 1;
+
+  // Map a gain lane to its seam pixel
+  function automatic int lane_pixel(int lane);
+    return lane < 2 ? lane : 2 * lane - 1;
+  endfunction
 
   // The schedule counts cycles without hold from a row's first feed cycle. A link send and the
   // matching skew buffer read are four cycles apart (transmit register, top stage, input register,
@@ -104,7 +112,6 @@ module tile_output
   logic                  next_gap;
   logic [9:0]            next_row;
   logic [1:0]            next_bank;
-  logic [1:0]            next_bank_pair;
   logic                  gap_available;
   logic                  data_available;
 
@@ -118,18 +125,13 @@ module tile_output
   logic                  reader_taken;
   logic                  take_row;
   logic                  request_early;
-  logic                  pair_early;
-  logic                  pair_late;
 
-  logic [63:0]           fifo_low [FIFO_DEPTH];
-  logic [63:0]           fifo_high [FIFO_DEPTH];
+  logic [63:0]           fifo_data [FIFO_DEPTH];
   logic [1:0]            fifo_write_pointer;
   logic [1:0]            fifo_read_pointer;
   logic [2:0]            fifo_count;
   logic                  fifo_pop;
-  logic                  fifo_high_clk;
-  logic [63:0]           head_low;
-  logic [63:0]           head_high;
+  logic [63:0]           head_word [HALF_TAPS];
 
   logic [9:0]            feed_count;
   logic                  feed_gap;
@@ -146,35 +148,34 @@ module tile_output
   logic                  p1_valid;
   logic                  p1_gap;
   logic [8:0]            p1_index;
-  logic [PIXEL_BITS-1:0] p1_pixel [4];
+  logic [PIXEL_BITS-1:0] p1_pixel [SEAM_PIXELS];
   logic [GAIN_BITS-1:0]  p1_gain [LANES];
   logic                  p2_valid;
   logic                  p2_gap;
   logic [8:0]            p2_index;
-  logic [PIXEL_BITS-1:0] p2_pass;
   logic [PARTIAL_BITS-1:0] p2_low [LANES];
   logic [PARTIAL_BITS-1:0] p2_high [LANES];
   logic [PRODUCT_BITS-1:0] product [LANES];
   logic                  p3_valid;
   logic                  p3_gap;
   logic [8:0]            p3_index;
-  logic [PIXEL_BITS-1:0] p3_pixel [4];
+  logic [PIXEL_BITS-1:0] p3_lane [LANES];
+  logic [31:0]           p3_pair [HALF_TAPS];
 
   logic [OWN_DELAY-1:0]  own_valid;
   logic [8:0]            own_index [OWN_DELAY];
-  logic [63:0]           own_data [OWN_DELAY];
+  logic [ROW_LINK_BITS-1:0] own_data [OWN_DELAY];
   logic                  own_shift;
   logic                  own_clk;
   logic                  grid_valid;
   logic [8:0]            grid_index;
-  logic [63:0]           grid_own;
-  logic [63:0]           grid_neighbour;
+  logic [ROW_LINK_BITS-1:0] grid_own;
+  logic [ROW_LINK_BITS-1:0] grid_neighbour;
 
   logic                  gap_taps;
-  logic [31:0]           first_pixels;
-  logic [31:0]           last_pixels;
-  logic [PIXEL_BITS-1:0] east_even;
-  logic [PIXEL_BITS-1:0] east_odd;
+  logic [COLUMN_LINK_BITS-1:0] first_pixels;
+  logic [COLUMN_LINK_BITS-1:0] last_pixels;
+  logic [PIXEL_BITS-1:0] east_pixel [HALF_TAPS];
 
   logic                  tag_gap_beat [INTERP_LATENCY];
   logic                  tag_gap_row [INTERP_LATENCY];
@@ -205,9 +206,13 @@ module tile_output
   assign last_row = {bands_minus_one, 4'hF};
 
   // Offer the next row
-  assign next_bank_pair = next_bank + 2'd1;
-  assign gap_available = bank_full[next_bank] && bank_first[next_bank] && bank_accepted[next_bank]
-                       && bank_full[next_bank_pair] && bank_accepted[next_bank_pair];
+  always_comb begin
+    gap_available = bank_first[next_bank];
+    for (int row = 0; row < HALF_TAPS; row++) begin
+      gap_available &= bank_full[next_bank + 2'(row)] && bank_accepted[next_bank + 2'(row)];
+    end
+  end
+
   assign data_available = bank_full[next_bank];
   assign ready = !pending_valid && (next_gap ? gap_available : data_available);
 
@@ -289,14 +294,11 @@ module tile_output
     end else if (read_request) begin
       read_address <= read_address + 8'd1;
     end
-    pair_early <= read_pair;
-    pair_late <= pair_early;
   end
 
   // Prefetch bank words
   assign fifo_pop = advance && beat_active && beat_index[0];
-  assign head_low = fifo_low[fifo_read_pointer];
-  assign head_high = fifo_high[fifo_read_pointer];
+  assign head_word[0] = fifo_data[fifo_read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -316,21 +318,38 @@ module tile_output
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      fifo_low[fifo_write_pointer] <= read_data;
+      fifo_data[fifo_write_pointer] <= read_data[0];
     end
   end
 
-  // Gate the second row's half outside gap rows
-  clock_gate u_fifo_high_gate (
-    .clk         (clk),
-    .enable      (read_valid && pair_late),
-    .test_enable (test_mode),
-    .gated_clk   (fifo_high_clk)
-  );
+  // Gate the further seam rows outside gap rows
+  if (HALF_TAPS > 1) begin : g_pair
+    logic pair_early;
+    logic pair_late;
 
-  always_ff @(posedge fifo_high_clk) begin
-    if (read_valid) begin
-      fifo_high[fifo_write_pointer] <= read_data_next;
+    always_ff @(posedge clk) begin
+      pair_early <= read_pair;
+      pair_late <= pair_early;
+    end
+
+    for (genvar row = 1; row < HALF_TAPS; row++) begin : g_row
+      logic [63:0] seam_data [FIFO_DEPTH];
+      logic        seam_clk;
+
+      clock_gate u_fifo_gate (
+        .clk         (clk),
+        .enable      (read_valid && pair_late),
+        .test_enable (test_mode),
+        .gated_clk   (seam_clk)
+      );
+
+      always_ff @(posedge seam_clk) begin
+        if (read_valid) begin
+          seam_data[fifo_write_pointer] <= read_data[row];
+        end
+      end
+
+      assign head_word[row] = seam_data[fifo_read_pointer];
     end
   end
 
@@ -382,7 +401,7 @@ module tile_output
   assign gain_horizontal_band = beat_index[8:3];
   assign gain_vertical_band = feed_gap ? 6'd0 : feed_row[9:4];
 
-  // Feed two pixels of each row
+  // Feed two pixels of each seam row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p1_valid <= 1'b0;
@@ -399,13 +418,15 @@ module tile_output
     if (advance) begin
       p1_gap <= feed_gap;
       p1_index <= beat_index;
-      p1_pixel[0] <= beat_index[0] ? head_low[47:32] : head_low[15:0];
-      p1_pixel[1] <= beat_index[0] ? head_low[63:48] : head_low[31:16];
-      p1_pixel[2] <= beat_index[0] ? head_high[47:32] : head_high[15:0];
-      p1_pixel[3] <= beat_index[0] ? head_high[63:48] : head_high[31:16];
+      for (int row = 0; row < HALF_TAPS; row++) begin
+        p1_pixel[2*row] <= beat_index[0] ? head_word[row][47:32] : head_word[row][15:0];
+        p1_pixel[2*row+1] <= beat_index[0] ? head_word[row][63:48] : head_word[row][31:16];
+      end
       p1_gain[0] <= row_zero ? gain_horizontal : UNITY_GAIN;
       p1_gain[1] <= row_zero ? gain_horizontal : (last_beat ? gain_vertical : UNITY_GAIN);
-      p1_gain[2] <= last_beat ? gain_vertical : UNITY_GAIN;
+      for (int lane = 2; lane < LANES; lane++) begin
+        p1_gain[lane] <= last_beat ? gain_vertical : UNITY_GAIN;
+      end
     end
   end
 
@@ -414,10 +435,9 @@ module tile_output
     if (advance) begin
       p2_gap <= p1_gap;
       p2_index <= p1_index;
-      p2_pass <= p1_pixel[2];
       for (int lane = 0; lane < LANES; lane++) begin
-        p2_low[lane] <= PARTIAL_BITS'(p1_pixel[lane == 2 ? 3 : lane]) * PARTIAL_BITS'(p1_gain[lane][4:0]);
-        p2_high[lane] <= PARTIAL_BITS'(p1_pixel[lane == 2 ? 3 : lane]) * PARTIAL_BITS'(p1_gain[lane][9:5]);
+        p2_low[lane] <= PARTIAL_BITS'(p1_pixel[lane_pixel(lane)]) * PARTIAL_BITS'(p1_gain[lane][4:0]);
+        p2_high[lane] <= PARTIAL_BITS'(p1_pixel[lane_pixel(lane)]) * PARTIAL_BITS'(p1_gain[lane][9:5]);
       end
     end
   end
@@ -433,16 +453,37 @@ module tile_output
     if (advance) begin
       p3_gap <= p2_gap;
       p3_index <= p2_index;
-      p3_pixel[0] <= product[0][PRODUCT_BITS-1] ? '1 : product[0][PRODUCT_BITS-2:9];
-      p3_pixel[1] <= product[1][PRODUCT_BITS-1] ? '1 : product[1][PRODUCT_BITS-2:9];
-      p3_pixel[2] <= p2_pass;
-      p3_pixel[3] <= product[2][PRODUCT_BITS-1] ? '1 : product[2][PRODUCT_BITS-2:9];
+      for (int lane = 0; lane < LANES; lane++) begin
+        p3_lane[lane] <= product[lane][PRODUCT_BITS-1] ? '1 : product[lane][PRODUCT_BITS-2:9];
+      end
     end
+  end
+
+  assign p3_pair[0] = {p3_lane[1], p3_lane[0]};
+
+  // Pass the even pixels of further seam rows
+  for (genvar row = 1; row < HALF_TAPS; row++) begin : g_pass
+    logic [PIXEL_BITS-1:0] pass_early;
+    logic [PIXEL_BITS-1:0] pass_late;
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        pass_early <= p1_pixel[2*row];
+        pass_late <= pass_early;
+      end
+    end
+
+    assign p3_pair[row] = {p3_lane[row+1], pass_late};
   end
 
   // Send seam rows to the vertical neighbour
   assign row_send = advance && p3_valid && p3_gap;
-  assign row_send_data = {p3_pixel[3], p3_pixel[2], p3_pixel[1], p3_pixel[0]};
+
+  always_comb begin
+    for (int row = 0; row < HALF_TAPS; row++) begin
+      row_send_data[32*row +: 32] = p3_pair[row];
+    end
+  end
 
   // Delay own seam rows to meet the neighbour's
   assign own_shift = advance && (row_send || |own_valid[OWN_DELAY-2:0]);
@@ -482,9 +523,17 @@ module tile_output
 
   // Mirror a closed east seam
   assign gap_taps = feed_count == (feed_gap ? GAP_TAPS : DATA_TAPS);
-  assign east_even = feed_seam[1] ? column_head_data[15:0] : last_pixels[31:16];
-  assign east_odd = feed_seam[1] ? column_head_data[31:16] : last_pixels[15:0];
   assign column_pop = advance && gap_taps;
+
+  always_comb begin
+    for (int column = 0; column < HALF_TAPS; column++) begin
+      if (feed_seam[1]) begin
+        east_pixel[column] = column_head_data[PIXEL_BITS*column +: PIXEL_BITS];
+      end else begin
+        east_pixel[column] = last_pixels[PIXEL_BITS*(HALF_TAPS-1-column) +: PIXEL_BITS];
+      end
+    end
+  end
 
   // Send the first pixels to the west neighbour
   assign column_send = advance && feed_count == (feed_gap ? GAP_SEND : DATA_SEND);
@@ -494,21 +543,16 @@ module tile_output
   assign interp_valid = grid_valid || gap_taps;
 
   always_comb begin
-    if (grid_valid) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        interp_set[lane] = 2'd0;
-        interp_taps[lane][0] = grid_own[32+16*lane +: 16];
-        interp_taps[lane][1] = grid_own[16*lane +: 16];
-        interp_taps[lane][2] = grid_neighbour[16*lane +: 16];
-        interp_taps[lane][3] = grid_neighbour[32+16*lane +: 16];
-      end
-    end else begin
-      for (int lane = 0; lane < 2; lane++) begin
-        interp_set[lane] = 2'(lane + 1);
-        interp_taps[lane][0] = last_pixels[15:0];
-        interp_taps[lane][1] = last_pixels[31:16];
-        interp_taps[lane][2] = east_even;
-        interp_taps[lane][3] = east_odd;
+    for (int lane = 0; lane < 2; lane++) begin
+      interp_set[lane] = grid_valid ? 2'd0 : 2'(lane + 1);
+      for (int tap = 0; tap < HALF_TAPS; tap++) begin
+        if (grid_valid) begin
+          interp_taps[lane][tap] = grid_own[32*(HALF_TAPS-1-tap) + 16*lane +: 16];
+          interp_taps[lane][HALF_TAPS+tap] = grid_neighbour[32*tap + 16*lane +: 16];
+        end else begin
+          interp_taps[lane][tap] = last_pixels[PIXEL_BITS*tap +: PIXEL_BITS];
+          interp_taps[lane][HALF_TAPS+tap] = east_pixel[tap];
+        end
       end
     end
   end
@@ -543,8 +587,8 @@ module tile_output
   assign vertical_first = feed_row[3:0] == 4'd0;
   assign vertical_last = feed_row[3:0] == 4'hF;
   assign vertical_band = feed_row[9:4];
-  assign vertical_own = last_pixels[31:16];
-  assign vertical_neighbour = east_even;
+  assign vertical_own = last_pixels[COLUMN_LINK_BITS-1 -: PIXEL_BITS];
+  assign vertical_neighbour = east_pixel[0];
 
   // Merge beats
   assign data_beat = p3_valid && !p3_gap;
@@ -552,7 +596,7 @@ module tile_output
 
   always_comb begin
     if (data_beat) begin
-      beat_data = {p3_pixel[1], p3_pixel[0]};
+      beat_data = p3_pair[0];
       beat_first = p3_index == '0;
       beat_last = p3_index == LAST_BEAT;
       out_gap = 1'b0;
@@ -589,28 +633,28 @@ module tile_output
 
   always_ff @(posedge first_clk) begin
     if (capture_first) begin
-      first_pixels <= beat_data;
+      first_pixels <= beat_data[COLUMN_LINK_BITS-1:0];
     end
   end
 
   always_ff @(posedge last_clk) begin
     if (capture_last) begin
-      last_pixels <= beat_data;
+      last_pixels <= beat_data[31 -: COLUMN_LINK_BITS];
     end
   end
 
   // Check the go handshake
-  assert property (@(posedge clk) disable iff (!rst_n) go |-> ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) go |-> ready);
 
   // Check the prefetch level
-  assert property (@(posedge clk) disable iff (!rst_n) advance && beat_active |-> fifo_count != '0);
-  assert property (@(posedge clk) disable iff (!rst_n) read_valid |-> fifo_count < 3'(FIFO_DEPTH) || fifo_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) advance && beat_active |-> fifo_count != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> fifo_count < 3'(FIFO_DEPTH) || fifo_pop);
 
   // Check neighbour pixels arrive in time
-  assert property (@(posedge clk) disable iff (!rst_n) row_pop && feed_seam[0] |-> row_head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) column_pop && feed_seam[1] |-> column_head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) row_pop && feed_seam[0] |-> row_head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) column_pop && feed_seam[1] |-> column_head_valid);
 
   // Check one beat source
-  assert property (@(posedge clk) disable iff (!rst_n) !(data_beat && interp_out_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(data_beat && interp_out_valid));
 
 endmodule

@@ -52,16 +52,25 @@ module tile_regs (
   localparam logic [11:0] ADDR_PROFILE_ADDR = 12'h003;
   localparam logic [11:0] ADDR_PROFILE_DATA = 12'h004;
 
-  // Coefficient reset values, sets B, A and V from the top
+  // Coefficient reset values, sets B, A and V from the top, last tap first
   localparam logic signed [COEF_BITS-1:0] MINUS_307 = -12'sd307;
   localparam logic signed [COEF_BITS-1:0] MINUS_205 = -12'sd205;
   localparam logic signed [COEF_BITS-1:0] PLUS_1024 = 12'sd1024;
+  localparam logic signed [COEF_BITS-1:0] PLUS_683 = 12'sd683;
   localparam logic signed [COEF_BITS-1:0] PLUS_512 = 12'sd512;
-  localparam logic [COEFS*COEF_BITS-1:0] COEF_RESET = {
+  localparam logic signed [COEF_BITS-1:0] PLUS_341 = 12'sd341;
+  localparam logic [12*COEF_BITS-1:0] FOUR_TAP_RESET = {
     MINUS_307, PLUS_1024, PLUS_512, MINUS_205,
     MINUS_205, PLUS_512, PLUS_1024, MINUS_307,
     MINUS_205, PLUS_512, PLUS_1024, MINUS_307
   };
+  localparam logic [6*COEF_BITS-1:0] TWO_TAP_RESET = {
+    PLUS_683, PLUS_341,
+    PLUS_341, PLUS_683,
+    PLUS_341, PLUS_683
+  };
+  localparam logic [COEFS*COEF_BITS-1:0] COEF_RESET = (TAPS == 2) ? (COEFS*COEF_BITS)'(TWO_TAP_RESET)
+                                                                   : (COEFS*COEF_BITS)'(FOUR_TAP_RESET);
 
   logic [COEFS*COEF_BITS-1:0] coef_stage;
   logic [11:0]  profile_pointer;
@@ -235,6 +244,6 @@ module tile_regs (
   end
 
   // Check that the top keeps at most one request open
-  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_valid && (profile_request || track_host_valid)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(cfg_valid && (profile_request || track_host_valid)));
 
 endmodule

@@ -50,8 +50,11 @@ module top_reset_tree #(
 
   // Spread the core reset over equal pipelines so every partition and the top leave reset together.
   // Each stage clears as soon as the synchronizer asserts and only the release is delayed.
+  // A partition registers rst_n at its pin, so the tile pipelines are one stage shorter.
+  localparam int TILE_STAGES = STAGES - 1;
+
   logic [STAGES-1:0] core_stage;
-  logic [STAGES-1:0] tile_stage [8];
+  logic [TILE_STAGES-1:0] tile_stage [8];
 
   always_ff @(posedge clk) begin
     core_stage <= {core_stage[STAGES-2:0], 1'b1} & {STAGES{core_sync_n}};
@@ -59,10 +62,10 @@ module top_reset_tree #(
 
   for (genvar t = 0; t < 8; t++) begin : tile_path
     always_ff @(posedge clk) begin
-      tile_stage[t] <= {tile_stage[t][STAGES-2:0], 1'b1} & {STAGES{core_sync_n}};
+      tile_stage[t] <= TILE_STAGES'({tile_stage[t], 1'b1}) & {TILE_STAGES{core_sync_n}};
     end
 
-    assign tile_rst_n[t] = tile_stage[t][STAGES-1];
+    assign tile_rst_n[t] = tile_stage[t][TILE_STAGES-1];
   end
 
   assign core_rst_n = core_stage[STAGES-1];

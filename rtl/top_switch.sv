@@ -1,21 +1,23 @@
 // Neighbour exchange switch
 
-module top_switch (
+module top_switch
+  import weser_pkg::*;
+(
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  input  logic [63:0] row_tx_data [8],
+  input  logic [ROW_LINK_BITS-1:0] row_tx_data [8],
   input  logic [7:0] row_tx_valid,
-  output logic [63:0] row_rx_data [8],
+  output logic [ROW_LINK_BITS-1:0] row_rx_data [8],
   output logic [7:0] row_rx_valid,
-  input  logic [31:0] col_tx_data [8],
+  input  logic [COLUMN_LINK_BITS-1:0] col_tx_data [8],
   input  logic [7:0] col_tx_valid,
-  output logic [31:0] col_rx_data [8],
+  output logic [COLUMN_LINK_BITS-1:0] col_rx_data [8],
   output logic [7:0] col_rx_valid
 );
 
   // Row links across the horizontal seam
-  top_link_stage #(.WIDTH(64)) row_link_0_4 (
+  top_link_stage #(.WIDTH(ROW_LINK_BITS)) row_link_0_4 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -25,7 +27,7 @@ module top_switch (
     .out_valid(row_rx_valid[4])
   );
 
-  top_link_stage #(.WIDTH(64)) row_link_4_0 (
+  top_link_stage #(.WIDTH(ROW_LINK_BITS)) row_link_4_0 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -35,7 +37,7 @@ module top_switch (
     .out_valid(row_rx_valid[0])
   );
 
-  top_link_stage #(.WIDTH(64)) row_link_1_5 (
+  top_link_stage #(.WIDTH(ROW_LINK_BITS)) row_link_1_5 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -45,7 +47,7 @@ module top_switch (
     .out_valid(row_rx_valid[5])
   );
 
-  top_link_stage #(.WIDTH(64)) row_link_5_1 (
+  top_link_stage #(.WIDTH(ROW_LINK_BITS)) row_link_5_1 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -55,7 +57,7 @@ module top_switch (
     .out_valid(row_rx_valid[1])
   );
 
-  top_link_stage #(.WIDTH(64)) row_link_2_6 (
+  top_link_stage #(.WIDTH(ROW_LINK_BITS)) row_link_2_6 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -65,7 +67,7 @@ module top_switch (
     .out_valid(row_rx_valid[6])
   );
 
-  top_link_stage #(.WIDTH(64)) row_link_6_2 (
+  top_link_stage #(.WIDTH(ROW_LINK_BITS)) row_link_6_2 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -75,7 +77,7 @@ module top_switch (
     .out_valid(row_rx_valid[2])
   );
 
-  top_link_stage #(.WIDTH(64)) row_link_3_7 (
+  top_link_stage #(.WIDTH(ROW_LINK_BITS)) row_link_3_7 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -85,7 +87,7 @@ module top_switch (
     .out_valid(row_rx_valid[7])
   );
 
-  top_link_stage #(.WIDTH(64)) row_link_7_3 (
+  top_link_stage #(.WIDTH(ROW_LINK_BITS)) row_link_7_3 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -96,7 +98,7 @@ module top_switch (
   );
 
   // Column links from east to west
-  top_link_stage #(.WIDTH(32)) col_link_1_0 (
+  top_link_stage #(.WIDTH(COLUMN_LINK_BITS)) col_link_1_0 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -106,7 +108,7 @@ module top_switch (
     .out_valid(col_rx_valid[0])
   );
 
-  top_link_stage #(.WIDTH(32)) col_link_2_1 (
+  top_link_stage #(.WIDTH(COLUMN_LINK_BITS)) col_link_2_1 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -116,7 +118,7 @@ module top_switch (
     .out_valid(col_rx_valid[1])
   );
 
-  top_link_stage #(.WIDTH(32)) col_link_3_2 (
+  top_link_stage #(.WIDTH(COLUMN_LINK_BITS)) col_link_3_2 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -126,7 +128,7 @@ module top_switch (
     .out_valid(col_rx_valid[2])
   );
 
-  top_link_stage #(.WIDTH(32)) col_link_5_4 (
+  top_link_stage #(.WIDTH(COLUMN_LINK_BITS)) col_link_5_4 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -136,7 +138,7 @@ module top_switch (
     .out_valid(col_rx_valid[4])
   );
 
-  top_link_stage #(.WIDTH(32)) col_link_6_5 (
+  top_link_stage #(.WIDTH(COLUMN_LINK_BITS)) col_link_6_5 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -146,7 +148,7 @@ module top_switch (
     .out_valid(col_rx_valid[5])
   );
 
-  top_link_stage #(.WIDTH(32)) col_link_7_6 (
+  top_link_stage #(.WIDTH(COLUMN_LINK_BITS)) col_link_7_6 (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),

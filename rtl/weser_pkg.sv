@@ -18,6 +18,10 @@ package weser_pkg;
   localparam int BAND_ROWS = 16;
   localparam int MAX_BANDS = 64;
 
+  // Exchange link widths
+  localparam int ROW_LINK_BITS = PIXEL_BITS * TAPS;
+  localparam int COLUMN_LINK_BITS = PIXEL_BITS * HALF_TAPS;
+
   // Interpolator pipeline depth
   localparam int INTERP_LATENCY = 4;
 

@@ -193,13 +193,13 @@ module weser_tsc
   logic [7:0] out_valid;
   logic [7:0] out_gap;
   logic [7:0] out_last;
-  logic [63:0] row_tx_data [8];
+  logic [ROW_LINK_BITS-1:0] row_tx_data [8];
   logic [7:0] row_tx_valid;
-  logic [63:0] row_rx_data [8];
+  logic [ROW_LINK_BITS-1:0] row_rx_data [8];
   logic [7:0] row_rx_valid;
-  logic [31:0] col_tx_data [8];
+  logic [COLUMN_LINK_BITS-1:0] col_tx_data [8];
   logic [7:0] col_tx_valid;
-  logic [31:0] col_rx_data [8];
+  logic [COLUMN_LINK_BITS-1:0] col_rx_data [8];
   logic [7:0] col_rx_valid;
   logic [7:0] seq_ready;
   logic [7:0] seq_go;
@@ -746,6 +746,6 @@ module weser_tsc
   assign scan_out = '0;
 
   // Check that both rows deliver their beats together
-  rows_in_step: assert property (@(posedge clk) disable iff (!core_rst_n) lane_valid[0] == lane_valid[4]);
+  rows_in_step: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) lane_valid[0] == lane_valid[4]);
 
 endmodule
