@@ -84,12 +84,24 @@ module seam_tracker
   logic                          step_down;
 
   logic [GAIN_BITS-1:0]          band_gain [BANDS];
-  logic [GAIN_BITS-1:0]          stepped_gain [BANDS];
   logic [BANDS-1:0]              recorded_up;
   logic [BANDS-1:0]              recorded_down;
-  logic [BANDS-1:0]              landing;
-  logic [BANDS-1:0]              raise;
-  logic [BANDS-1:0]              lower;
+
+  logic                          walk_active;
+  logic [WORD_BITS-1:0]          walk_band;
+  logic                          walk_step;
+
+  logic [WORD_BITS-1:0]          horizontal_word;
+  logic [WORD_BITS-1:0]          vertical_word;
+  logic                          horizontal_pending;
+  logic                          vertical_pending;
+
+  logic [WORD_BITS-1:0]          shared_band;
+  logic                          shared_pending;
+  logic [GAIN_BITS-1:0]          shared_gain;
+  logic                          gain_write;
+  logic [GAIN_BITS-1:0]          gain_write_value;
+  logic                          step_clear;
 
   logic                          host_pending;
   logic                          host_write;
@@ -101,6 +113,7 @@ module seam_tracker
   logic                          host_serve;
   logic                          host_sum_read;
   logic                          host_gain_write;
+  logic                          host_gain_serve;
   logic                          host_sum_return;
 
   // Select input
@@ -225,44 +238,89 @@ module seam_tracker
     end
   end
 
-  // Step band gains
-  always_comb begin
-    for (int band = 0; band < BANDS; band++) begin
-      landing[band] = step_valid && step_word == WORD_BITS'(band);
-      raise[band] = (landing[band] ? step_up : recorded_up[band]) && band_gain[band] != GAIN_MAX;
-      lower[band] = (landing[band] ? step_down : recorded_down[band]) && band_gain[band] > GAIN_MIN;
-      stepped_gain[band] = band_gain[band] + {{(GAIN_BITS-1){lower[band]}}, raise[band] | lower[band]};
-    end
-  end
+  // Apply a recorded step
+  function automatic logic [GAIN_BITS-1:0] stepped(input logic [GAIN_BITS-1:0] gain,
+                                                   input logic up,
+                                                   input logic down);
+    logic raise;
+    logic lower;
+    raise = up && gain != GAIN_MAX;
+    lower = down && gain > GAIN_MIN;
+    return gain + {{(GAIN_BITS-1){lower}}, raise | lower};
+  endfunction
 
-  // Write gains, host first
+  // The steps of a frame are not added to all gains at frame_start. A walk writes them back one band
+  // a cycle afterwards, and until it has passed a band, every read of that band adds the step itself.
+
+  // Record band steps
   always_ff @(posedge clk) begin
     for (int band = 0; band < BANDS; band++) begin
-      if (!rst_n) begin
-        band_gain[band] <= GAIN_RESET;
+      if (!rst_n || (step_clear && shared_band == WORD_BITS'(band))) begin
         recorded_up[band] <= 1'b0;
         recorded_down[band] <= 1'b0;
-      end else begin
-        if (host_gain_write && host_band == WORD_BITS'(band)) begin
-          band_gain[band] <= host_wdata;
-        end else if (frame_start) begin
-          band_gain[band] <= stepped_gain[band];
-        end
-
-        if (frame_start) begin
-          recorded_up[band] <= 1'b0;
-          recorded_down[band] <= 1'b0;
-        end else if (landing[band]) begin
-          recorded_up[band] <= step_up;
-          recorded_down[band] <= step_down;
-        end
+      end else if (step_valid && step_word == WORD_BITS'(band)) begin
+        recorded_up[band] <= step_up;
+        recorded_down[band] <= step_down;
       end
     end
   end
 
-  // Read held gains
-  assign gain_horizontal = band_gain[{1'b0, gain_horizontal_band}];
-  assign gain_vertical = band_gain[{1'b1, gain_vertical_band}];
+  // Walk the bands
+  assign walk_step = walk_active & ~host_gain_serve;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+      walk_band <= '0;
+    end else begin
+      if (frame_start) begin
+        walk_active <= 1'b1;
+      end else if (walk_step && walk_band == '1) begin
+        walk_active <= 1'b0;
+      end
+
+      if (walk_step) begin
+        walk_band <= walk_band + WORD_BITS'(1);
+      end
+    end
+  end
+
+  // Read gains for the pixels
+  assign horizontal_word = {1'b0, gain_horizontal_band};
+  assign vertical_word = {1'b1, gain_vertical_band};
+  assign horizontal_pending = walk_active && horizontal_word >= walk_band;
+  assign vertical_pending = walk_active && vertical_word >= walk_band;
+
+  assign gain_horizontal = stepped(band_gain[horizontal_word],
+                                   horizontal_pending & recorded_up[horizontal_word],
+                                   horizontal_pending & recorded_down[horizontal_word]);
+  assign gain_vertical = stepped(band_gain[vertical_word],
+                                 vertical_pending & recorded_up[vertical_word],
+                                 vertical_pending & recorded_down[vertical_word]);
+
+  // Share one port between host and walk
+  assign shared_band = host_gain_serve ? host_band : walk_band;
+  assign shared_pending = walk_active && shared_band >= walk_band;
+  assign shared_gain = stepped(band_gain[shared_band],
+                               shared_pending & recorded_up[shared_band],
+                               shared_pending & recorded_down[shared_band]);
+
+  // A host write drops the step that the walk has not yet written back, and at frame_start the
+  // step that would land with it, so the host value wins.
+  assign gain_write = host_gain_write | walk_step;
+  assign gain_write_value = host_gain_write ? host_wdata : shared_gain;
+  assign step_clear = walk_step | (host_gain_write & (frame_start | shared_pending));
+
+  // Write gains
+  always_ff @(posedge clk) begin
+    for (int band = 0; band < BANDS; band++) begin
+      if (!rst_n) begin
+        band_gain[band] <= GAIN_RESET;
+      end else if (gain_write && shared_band == WORD_BITS'(band)) begin
+        band_gain[band] <= gain_write_value;
+      end
+    end
+  end
 
   // Hold host request
   always_ff @(posedge clk) begin
@@ -290,6 +348,7 @@ module seam_tracker
   assign host_sum_read = host_pending & host_sum_access & ~host_write & ~input_read;
   assign host_serve = host_pending & (~host_sum_access | host_write | ~input_read);
   assign host_gain_write = host_pending & host_gain_access & host_write;
+  assign host_gain_serve = host_pending & host_gain_access;
 
   // Answer host
   always_ff @(posedge clk) begin
@@ -305,15 +364,20 @@ module seam_tracker
   always_ff @(posedge clk) begin
     if (host_sum_return) begin
       track_host_rdata <= host_offset[0] ? read_data[2*SUM_BITS-1:SUM_BITS] : read_data[SUM_BITS-1:0];
-    end else if (host_serve && host_gain_access && !host_write) begin
-      track_host_rdata <= {{(32-GAIN_BITS){1'b0}}, band_gain[host_band]};
+    end else if (host_gain_serve && !host_write) begin
+      track_host_rdata <= {{(32-GAIN_BITS){1'b0}}, shared_gain};
     end else begin
       track_host_rdata <= '0;
     end
   end
 
   // Interface rules
-  assert property (@(posedge clk) disable iff (!rst_n) !(horizontal_valid && vertical_valid && advance));
-  assert property (@(posedge clk) disable iff (!rst_n) !(track_host_valid && (host_pending || host_sum_return)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(horizontal_valid && vertical_valid && advance));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(track_host_valid && (host_pending || host_sum_return)));
+
+  // Walk rules. A step that landed on a band ahead of the walk would be applied a frame early. The
+  // output side decides a band several cycles after reading it, and frames are far longer than the walk.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(frame_start && walk_active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step_valid && walk_active && step_word >= walk_band));
 
 endmodule
