@@ -11,12 +11,20 @@ design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 SEAM_TILE_FILES ?= $(call design_files,seam_tile)
 WESER_TSC_FILES ?= $(call design_files,weser_tsc)
 
-.PHONY: all ci synth-seam_tile place-seam_tile check-seam_tile equiv-seam_tile early-seam_tile image-seam_tile \
+.PHONY: all ci function-seam_tile function-weser_tsc synth-seam_tile place-seam_tile check-seam_tile equiv-seam_tile early-seam_tile image-seam_tile \
   synth-weser_tsc early-weser_tsc FORCE
 
 all: ci
 
-ci: place-seam_tile check-seam_tile equiv-seam_tile early-seam_tile synth-weser_tsc early-weser_tsc
+ci: function-seam_tile function-weser_tsc place-seam_tile check-seam_tile equiv-seam_tile early-seam_tile \
+  synth-weser_tsc early-weser_tsc
+
+# Lock, design, testbench and mutants of each level, each in a folder of its own
+SIGNOFF_CORES ?= 8
+
+function-seam_tile function-weser_tsc: function-%: FORCE
+	@echo "sign-off: $* lock, design, bench and mutants"
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.function -j $(SIGNOFF_CORES)
 
 # Renew a stamp only when the content of its inputs or the given settings change
 define stamp

@@ -303,10 +303,10 @@ module gain_stage (
   assign beat_room = (outstanding + 4'(creates_0) + 4'd3) <= 4'(DEPTH);
 
   // Check that the queue never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) outstanding + 4'(creates_0) <= 4'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 3'(DEPTH) && !pop));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) outstanding + 4'(creates_0) <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 3'(DEPTH) && !pop));
 
   // Check that an event and a completed word never share one entry
-  assert property (@(posedge clk) disable iff (!rst_n) (beat_accept || beat_drop) |-> !(beat_valid && beat_index[0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (beat_accept || beat_drop) |-> !(beat_valid && beat_index[0]));
 
 endmodule

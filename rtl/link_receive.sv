@@ -100,9 +100,9 @@ module link_receive #(
   end
 
   // Check the buffer never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) input_valid |-> count < (POINTER_BITS+1)'(DEPTH) || take);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) input_valid |-> count < (POINTER_BITS+1)'(DEPTH) || take);
 
   // Check the link latency
-  assert property (@(posedge clk) disable iff (!rst_n) take |-> advance && age[read_pointer] < 4'(LATENCY_LIMIT));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> advance && age[read_pointer] < 4'(LATENCY_LIMIT));
 
 endmodule

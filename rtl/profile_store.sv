@@ -220,6 +220,6 @@ module profile_store (
   );
 
   // Check one host access at a time
-  assert property (@(posedge clk) disable iff (!rst_n) profile_request |-> host_state == HOST_IDLE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) profile_request |-> host_state == HOST_IDLE);
 
 endmodule

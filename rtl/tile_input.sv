@@ -354,9 +354,9 @@ module tile_input (
   end
 
   // Check that filler and release run with the input stopped
-  assert property (@(posedge clk) disable iff (!rst_n) (mode == FILL || mode == RELEASE) |-> !s_axis_tready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (mode == FILL || mode == RELEASE) |-> !s_axis_tready);
 
   // Check that a drop never shares a slot with a word-completing beat
-  assert property (@(posedge clk) disable iff (!rst_n) beat_drop |-> !(beat_valid && beat_index[0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_drop |-> !(beat_valid && beat_index[0]));
 
 endmodule

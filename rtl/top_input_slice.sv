@@ -80,6 +80,6 @@ module top_input_slice (
   assign m_tuser = main_beat[33];
 
   // Check the skid buffer never drops a beat
-  skid_never_overwritten: assert property (@(posedge clk) disable iff (!rst_n) accept |-> !skid_valid);
+  skid_never_overwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> !skid_valid);
 
 endmodule

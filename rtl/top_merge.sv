@@ -144,14 +144,14 @@ module top_merge #(
   assign tkeep = {{4{~out_last}}, 12'hFFF};
 
   // Check depth, lockstep lanes and stream rules
-  read_select_one_hot: assert property (@(posedge clk) disable iff (!rst_n) $onehot(read_select));
+  read_select_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(read_select));
 
-  fifo_never_overflows: assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> count < COUNT_BITS'(DEPTH));
+  fifo_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_valid |-> count < COUNT_BITS'(DEPTH));
 
-  lanes_in_step: assert property (@(posedge clk) disable iff (!rst_n)
+  lanes_in_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (lane_valid == 4'b0000) || (lane_valid == 4'b1111 && (lane_gap == 4'b0000 || lane_gap == 4'b1111) && (lane_last == 4'b0000 || lane_last == 4'b1111)));
 
-  beat_held_until_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  beat_held_until_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     tvalid && !tready |=> tvalid && $stable({tdata, tlast, tuser}));
 
 endmodule

@@ -115,6 +115,6 @@ module top_register_bus (
   assign idle = ~busy;
 
   // Check that requests wait for the bus
-  request_only_when_idle: assert property (@(posedge clk) disable iff (!rst_n) request |-> !busy);
+  request_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request |-> !busy);
 
 endmodule

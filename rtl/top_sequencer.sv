@@ -160,8 +160,8 @@ module top_sequencer #(
   end
 
   // Check the command rules
-  go_never_with_hold: assert property (@(posedge clk) disable iff (!rst_n) go_q |-> !hold_q);
+  go_never_with_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) go_q |-> !hold_q);
 
-  commit_only_with_go: assert property (@(posedge clk) disable iff (!rst_n) commit_q |-> go_q);
+  commit_only_with_go: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) commit_q |-> go_q);
 
 endmodule
