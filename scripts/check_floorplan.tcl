@@ -33,12 +33,18 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 read_def $::env(PLACED_DEF)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set core [$block getCoreArea]
 set die [$block getDieArea]
 proc um {value} {
   upvar #0 dbu dbu
   expr {$value / $dbu}
 }
+
+# Take the core as the die less its margin, because a DEF gives only the rows' extent,
+# which stops short of an edge that a macro column covers from end to end
+set margin [expr {round([dict get $settings CORE_MARGIN_UM] * $dbu)}]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
 
 # Check utilization of cells, taps and macros over the core
 puts "checking utilization"
