@@ -1,0 +1,27 @@
+# Top power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell rails and mesh
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
+
+# M7 straps at 40 um a rail, across the partitions' M6 supply straps
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 40.0 -offset 10.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Space the V6 cuts at 0.08 um, because the default arrays break the deck's
+# cut spacing of 0.045 um
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.08
+
+# Partitions take their supply from the M7 straps that cross them
+define_pdn_grid -name partition -macro -cells seam_tile -voltage_domains CORE -halo 1.08
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.08
