@@ -3,7 +3,8 @@
 package weser_model_pkg;
 
   localparam int TILES = 8;
-  localparam int TAPS = 4;
+  localparam int TAPS = weser_pkg::TAPS;
+  localparam int HALF_TAPS = TAPS / 2;
   localparam int ROW_PIXELS = 1024;
   localparam int ROW_BEATS = 512;
   localparam int ROW_SLOTS = 513;
@@ -44,10 +45,11 @@ package weser_model_pkg;
   localparam int SET_A = 1;
   localparam int SET_B = 2;
 
-  localparam bit [31:0] TOP_ID = 32'h5754_0104;
+  localparam bit [31:0] TOP_ID = {28'h5754_010, 4'(TAPS)};
 
   typedef enum int {WAIT_SOF, IN_FRAME} input_state_e;
   typedef enum int {FRAME_OPEN, FRAME_PENDING, FRAME_ACCEPTED, FRAME_DROPPED} frame_state_e;
+  typedef int tap_list_t [$];
 
   typedef struct {
     bit [127:0] data;
@@ -121,8 +123,11 @@ package weser_model_pkg;
     return (value > 65535) ? 65535 : int'(value);
   endfunction
 
-  function automatic int interpolate(int c0, int c1, int c2, int c3, int x0, int x1, int x2, int x3);
-    longint sum = longint'(c0) * x0 + longint'(c1) * x1 + longint'(c2) * x2 + longint'(c3) * x3;
+  function automatic int interpolate(tap_list_t coefficient, tap_list_t pixel);
+    longint sum = 0;
+    foreach (coefficient[tap]) begin
+      sum += longint'(coefficient[tap]) * pixel[tap];
+    end
     return clamp_pixel(floor_divide(sum, 1024));
   endfunction
 
@@ -147,9 +152,32 @@ package weser_model_pkg;
   endfunction
 
   function automatic int reset_coefficient(int set, int tap);
-    int vertical [TAPS] = '{-307, 1024, 512, -205};
-    int east [TAPS] = '{-205, 512, 1024, -307};
+    tap_list_t vertical;
+    tap_list_t east;
+    if (TAPS == 2) begin
+      vertical = '{683, 341};
+      east = '{341, 683};
+    end else begin
+      vertical = '{-307, 1024, 512, -205};
+      east = '{-205, 512, 1024, -307};
+    end
     return (set == SET_B) ? east[tap] : vertical[tap];
+  endfunction
+
+  function automatic bit [31:0] tile_id(int tile);
+    return {20'h0, 4'(TAPS), 5'h0, 3'(tile)};
+  endfunction
+
+  // Taps across a vertical seam, mirrored about column 1023 when the seam is closed
+  function automatic tap_list_t vertical_taps(int own [ROW_PIXELS], int east [ROW_PIXELS], bit open);
+    tap_list_t taps;
+    for (int index = 0; index < HALF_TAPS; index++) begin
+      taps.push_back(own[ROW_PIXELS - HALF_TAPS + index]);
+    end
+    for (int index = 0; index < HALF_TAPS; index++) begin
+      taps.push_back(open ? east[index] : own[ROW_PIXELS - 1 - index]);
+    end
+    return taps;
   endfunction
 
   function automatic int neighbour_tile(int tile);
@@ -239,6 +267,14 @@ package weser_model_pkg;
       consumed[0] = 0;
       consumed[1] = 0;
       label = "single";
+    endfunction
+
+    function int filter(int tile, int set, tap_list_t pixel);
+      tap_list_t taps;
+      for (int tap = 0; tap < TAPS; tap++) begin
+        taps.push_back(coefficient[tile][set][tap]);
+      end
+      return interpolate(taps, pixel);
     endfunction
 
     function output_state copy();
@@ -733,7 +769,7 @@ package weser_model_pkg;
     // Output rows
 
     function bit rows_ready(output_frame frame, int row);
-      int needed = (row == GAP_ROW) ? 2 : row + 1;
+      int needed = (row == GAP_ROW) ? HALF_TAPS : row + 1;
       for (int tile = 0; tile < TILES; tile++) begin
         if (frame.tile[tile].rows.size() < needed) begin
           return 1'b0;
@@ -831,13 +867,12 @@ package weser_model_pkg;
     endfunction
 
     function void build_gap_row(output_state state, output_frame frame);
-      int own [TILES][2][ROW_PIXELS];
+      int own [TILES][HALF_TAPS][ROW_PIXELS];
       int gap [TILES][ROW_PIXELS];
-      expected_row expected [2];
 
-      // Take rows 0 and 1 after the band gain
+      // Take the seam rows after the band gain
       for (int tile = 0; tile < TILES; tile++) begin
-        for (int row = 0; row < 2; row++) begin
+        for (int row = 0; row < HALF_TAPS; row++) begin
           for (int column = 0; column < ROW_PIXELS; column++) begin
             own[tile][row][column] = seam_pixel(state, frame.tile[tile], row, column);
           end
@@ -847,13 +882,15 @@ package weser_model_pkg;
       // Interpolate across the horizontal seam
       for (int tile = 0; tile < TILES; tile++) begin
         int other = horizontal_seam_open(state.seams, tile) ? neighbour_tile(tile) : tile;
-        int c0 = state.coefficient[tile][SET_V][0];
-        int c1 = state.coefficient[tile][SET_V][1];
-        int c2 = state.coefficient[tile][SET_V][2];
-        int c3 = state.coefficient[tile][SET_V][3];
         for (int column = 0; column < ROW_PIXELS; column++) begin
-          gap[tile][column] = interpolate(c0, c1, c2, c3, own[tile][1][column], own[tile][0][column],
-                                          own[other][0][column], own[other][1][column]);
+          tap_list_t taps;
+          for (int row = HALF_TAPS - 1; row >= 0; row--) begin
+            taps.push_back(own[tile][row][column]);
+          end
+          for (int row = 0; row < HALF_TAPS; row++) begin
+            taps.push_back(own[other][row][column]);
+          end
+          gap[tile][column] = state.filter(tile, SET_V, taps);
         end
       end
 
@@ -876,17 +913,9 @@ package weser_model_pkg;
         row.alternative_mask[ROW_BEATS] = '0;
         for (int lane = 0; lane < 3; lane++) begin
           int tile = 4 * out + lane;
-          bit open = east_seam_open(state.seams, tile);
-          int east0 = open ? gap[tile + 1][0] : gap[tile][ROW_PIXELS - 1];
-          int east1 = open ? gap[tile + 1][1] : gap[tile][ROW_PIXELS - 2];
-          int west0 = gap[tile][ROW_PIXELS - 2];
-          int west1 = gap[tile][ROW_PIXELS - 1];
-          int value_a = interpolate(state.coefficient[tile][SET_A][0], state.coefficient[tile][SET_A][1],
-                                    state.coefficient[tile][SET_A][2], state.coefficient[tile][SET_A][3],
-                                    west0, west1, east0, east1);
-          int value_b = interpolate(state.coefficient[tile][SET_B][0], state.coefficient[tile][SET_B][1],
-                                    state.coefficient[tile][SET_B][2], state.coefficient[tile][SET_B][3],
-                                    west0, west1, east0, east1);
+          tap_list_t taps = vertical_taps(gap[tile], gap[tile + 1], east_seam_open(state.seams, tile));
+          int value_a = state.filter(tile, SET_A, taps);
+          int value_b = state.filter(tile, SET_B, taps);
           row.data[ROW_BEATS][32 * lane +: 16] = value_a[15:0];
           row.data[ROW_BEATS][32 * lane + 16 +: 16] = value_b[15:0];
         end
@@ -933,17 +962,9 @@ package weser_model_pkg;
         row.alternative_mask[ROW_BEATS] = '0;
         for (int lane = 0; lane < 3; lane++) begin
           int tile = 4 * out + lane;
-          bit open = east_seam_open(state.seams, tile);
-          int east0 = open ? pixel[tile + 1][0] : pixel[tile][ROW_PIXELS - 1];
-          int east1 = open ? pixel[tile + 1][1] : pixel[tile][ROW_PIXELS - 2];
-          int west0 = pixel[tile][ROW_PIXELS - 2];
-          int west1 = pixel[tile][ROW_PIXELS - 1];
-          int value_a = interpolate(state.coefficient[tile][SET_A][0], state.coefficient[tile][SET_A][1],
-                                    state.coefficient[tile][SET_A][2], state.coefficient[tile][SET_A][3],
-                                    west0, west1, east0, east1);
-          int value_b = interpolate(state.coefficient[tile][SET_B][0], state.coefficient[tile][SET_B][1],
-                                    state.coefficient[tile][SET_B][2], state.coefficient[tile][SET_B][3],
-                                    west0, west1, east0, east1);
+          tap_list_t taps = vertical_taps(pixel[tile], pixel[tile + 1], east_seam_open(state.seams, tile));
+          int value_a = state.filter(tile, SET_A, taps);
+          int value_b = state.filter(tile, SET_B, taps);
           row.data[ROW_BEATS][32 * lane +: 16] = value_a[15:0];
           row.data[ROW_BEATS][32 * lane + 16 +: 16] = value_b[15:0];
         end
@@ -1249,7 +1270,7 @@ package weser_model_pkg;
             profile_writes[index].ack_cycle = now;
           end
         end
-      end else if (offset >= 12'h010 && offset < 12'h01C) begin
+      end else if (offset >= 12'h010 && offset < 12'h01C && offset % 4 < TAPS) begin
         coefficient_stage[tile][(offset - 12'h010) / 4][offset % 4] = signed_field(data, 12);
       end else if (offset >= 12'h030 && offset < 12'h036) begin
         counter[tile][offset - 12'h030] = 0;
@@ -1301,7 +1322,7 @@ package weser_model_pkg;
         return 1'b1;
       end
       if (offset == 12'h000) begin
-        value = 32'h0000_0400 | tile;
+        value = tile_id(tile);
       end else if (offset == 12'h001) begin
         value = control[tile];
       end else if (offset == 12'h002) begin
@@ -1314,9 +1335,9 @@ package weser_model_pkg;
       end else if (offset == 12'h004) begin
         value = profile[tile][profile_address[tile]];
         return profile_known[tile][profile_address[tile]];
-      end else if (offset >= 12'h010 && offset < 12'h01C) begin
+      end else if (offset >= 12'h010 && offset < 12'h01C && offset % 4 < TAPS) begin
         value = coefficient_stage[tile][(offset - 12'h010) / 4][offset % 4];
-      end else if (offset >= 12'h020 && offset < 12'h02C) begin
+      end else if (offset >= 12'h020 && offset < 12'h02C && offset % 4 < TAPS) begin
         value = state.coefficient[tile][(offset - 12'h020) / 4][offset % 4];
       end else if (offset >= 12'h030 && offset < 12'h036) begin
         value = counter[tile][offset - 12'h030];
@@ -1428,12 +1449,36 @@ package weser_model_pkg;
     if (band_correct(1001, 511) != 999) failures++;
     if (band_correct(65535, 1023) != 65535) failures++;
 
-    // Check the interpolator with the reset taps
-    if (interpolate(-307, 1024, 512, -205, 100, 200, 300, 400) != 239) failures++;
-    if (interpolate(-307, 1024, 512, -205, 65535, 0, 0, 65535) != 0) failures++;
-    if (interpolate(-307, 1024, 512, -205, 0, 65535, 65535, 0) != 65535) failures++;
-    if (interpolate(-205, 512, 1024, -307, 1, 0, 0, 0) != 0) failures++;
-    if (interpolate(-1, 0, 0, 0, 1, 0, 0, 0) != 0) failures++;
+    // Check the interpolator with the reset taps of both sizes
+    if (interpolate('{-307, 1024, 512, -205}, '{100, 200, 300, 400}) != 239) failures++;
+    if (interpolate('{-307, 1024, 512, -205}, '{65535, 0, 0, 65535}) != 0) failures++;
+    if (interpolate('{-307, 1024, 512, -205}, '{0, 65535, 65535, 0}) != 65535) failures++;
+    if (interpolate('{-205, 512, 1024, -307}, '{1, 0, 0, 0}) != 0) failures++;
+    if (interpolate('{-1, 0, 0, 0}, '{1, 0, 0, 0}) != 0) failures++;
+    if (interpolate('{683, 341}, '{100, 200}) != 133) failures++;
+    if (interpolate('{341, 683}, '{65535, 65535}) != 65535) failures++;
+    if (interpolate('{683, 341}, '{3, 0}) != 2) failures++;
+    if (interpolate('{-100, 1124}, '{65535, 0}) != 0) failures++;
+
+    // Check the reset taps and the mirrored seam taps of this size
+    if (TAPS == 2 && (reset_coefficient(SET_A, 0) != 683 || reset_coefficient(SET_B, 0) != 341)) failures++;
+    if (TAPS == 4 && (reset_coefficient(SET_V, 3) != -205 || reset_coefficient(SET_B, 2) != 1024)) failures++;
+    if (tile_id(5) != ((TAPS == 2) ? 32'h0000_0205 : 32'h0000_0405)) failures++;
+    begin
+      int own [ROW_PIXELS];
+      int east [ROW_PIXELS];
+      tap_list_t closed;
+      tap_list_t open;
+      foreach (own[column]) begin
+        own[column] = column;
+        east[column] = 5000 + column;
+      end
+      closed = vertical_taps(own, east, 1'b0);
+      open = vertical_taps(own, east, 1'b1);
+      if (closed.size() != TAPS || closed[HALF_TAPS - 1] != 1023 || closed[HALF_TAPS] != 1023) failures++;
+      if (closed[0] != ROW_PIXELS - HALF_TAPS || closed[TAPS - 1] != ROW_PIXELS - HALF_TAPS) failures++;
+      if (open[HALF_TAPS] != 5000 || open[TAPS - 1] != 5000 + HALF_TAPS - 1) failures++;
+    end
 
     // Check the tracker decision
     if (tracker_step(1290, 1280) != 0) failures++;

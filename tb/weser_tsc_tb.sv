@@ -972,12 +972,14 @@ module weser_tsc_tb;
     end
   endtask
 
-  task automatic write_coefficients(input int tile, input int set, input int tap0, input int tap1,
-                                    input int tap2, input int tap3);
-    write_register(tile_address(tile, 12'h010 + 4 * set), tap0);
-    write_register(tile_address(tile, 12'h011 + 4 * set), tap1);
-    write_register(tile_address(tile, 12'h012 + 4 * set), tap2);
-    write_register(tile_address(tile, 12'h013 + 4 * set), tap3);
+  // Write the set for the built size. With two taps the addresses of taps 2 and 3 are written as well,
+  // because they must ignore the value and still read 0.
+  task automatic write_coefficients(input int tile, input int set, input int four_taps [$],
+                                    input int two_taps [$]);
+    for (int tap = 0; tap < 4; tap++) begin
+      int value = (TAPS == 2 && tap < 2) ? two_taps[tap] : four_taps[tap];
+      write_register(tile_address(tile, 12'h010 + 4 * set + tap), value);
+    end
   endtask
 
   // Load gain 512 and offset 0 everywhere and time the busy flag
@@ -1141,12 +1143,12 @@ module weser_tsc_tb;
     // Stage a coefficient set and close the seams 1/5, 1/2 and 5/6 across a frame start, then commit
     wait_output_frame(0, 1);
     wait_rows(0, 12);
-    write_coefficients(1, SET_V, -200, 900, 400, -76);
+    write_coefficients(1, SET_V, '{-200, 900, 400, -76}, '{-200, 1300});
     write_register(top_address(12'h002), 10'h3FF & ~10'h002 & ~10'h020 & ~10'h100);
     write_register(tile_address(1, 12'h014), 12'hF00);
     wait_output_frame(0, 2);
     write_register(tile_address(1, 12'h015), 700);
-    write_coefficients(1, SET_B, 10, 300, 900, -186);
+    write_coefficients(1, SET_B, '{10, 300, 900, -186}, '{300, 724});
     write_register(top_address(12'h004), 1);
     expect_register(top_address(12'h004), 1);
     wait_output_frame(0, 3);
@@ -1155,8 +1157,8 @@ module weser_tsc_tb;
     check_coefficients(1);
 
     // Commit as the next frame starts, so either frame start may take it
-    write_coefficients(4, SET_V, 100, 800, 300, -176);
-    write_coefficients(6, SET_A, -100, 1200, 0, -76);
+    write_coefficients(4, SET_V, '{100, 800, 300, -176}, '{800, 224});
+    write_coefficients(6, SET_A, '{-100, 1200, 0, -76}, '{1200, -176});
     write_register(top_address(12'h002), 10'h3FF);
     last_tile = 0;
     for (int tile = 1; tile < TILES; tile++) begin
@@ -1164,7 +1166,7 @@ module weser_tsc_tb;
         last_tile = tile;
       end
     end
-    while (rows_taken[last_tile] % 16 != 1 || beat_in_row[last_tile] < 480) begin
+    while (rows_taken[last_tile] % 16 != HALF_TAPS - 1 || beat_in_row[last_tile] < 480) begin
       next_cycle();
     end
     write_register(top_address(12'h004), 1);
@@ -1182,7 +1184,7 @@ module weser_tsc_tb;
           register_reset(4);
         end
       join
-      expect_register(tile_address(5, 12'h000), 32'h0000_0405);
+      expect_register(tile_address(5, 12'h000), tile_id(5));
       sample_band_sum(2, 3 + delay, delay % 2);
       reg_phase_step_ns = 0.29;
     end
@@ -1231,7 +1233,7 @@ module weser_tsc_tb;
           register_reset(4);
         end
       join
-      expect_register(tile_address(6, 12'h000), 32'h0000_0406);
+      expect_register(tile_address(6, 12'h000), tile_id(6));
       reg_phase_step_ns = 0.31;
     end
 
@@ -1244,7 +1246,7 @@ module weser_tsc_tb;
     wait_output_frame(0, 1);
     repeat (3000) next_cycle();
     register_reset(4);
-    expect_register(tile_address(3, 12'h000), 32'h0000_0403);
+    expect_register(tile_address(3, 12'h000), tile_id(3));
     check_register(top_address(12'h001));
 
     // Core reset alone in mid-row, then a write in the first reg_clk cycle after it
@@ -1484,7 +1486,7 @@ module weser_tsc_tb;
     end
 
     watchdog_cycles = 300000;
-    $display("[%0t] %s: start", $time, test_name);
+    $display("[%0t] %s: start with %0d taps", $time, test_name, TAPS);
     case (test_name)
       "workload": test_workload();
       "pause_hold": test_pause_hold();
