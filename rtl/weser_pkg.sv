@@ -3,7 +3,7 @@
 package weser_pkg;
 
   // Sizing
-  localparam int TAPS = 4;
+  localparam int TAPS = 2;
   localparam int HALF_TAPS = TAPS / 2;
 
   // Word widths
