@@ -12,7 +12,7 @@ SEAM_TILE_FILES ?= $(call design_files,seam_tile)
 WESER_TSC_FILES ?= $(call design_files,weser_tsc)
 
 .PHONY: all ci function-seam_tile function-weser_tsc synth-seam_tile place-seam_tile check-seam_tile equiv-seam_tile early-seam_tile image-seam_tile \
-  synth-weser_tsc early-weser_tsc FORCE
+  abstract-seam_tile synth-weser_tsc early-weser_tsc place-weser_tsc check-weser_tsc early-weser_tsc-placed image-weser_tsc FORCE
 
 all: ci
 
@@ -101,6 +101,30 @@ $(TILE)/equiv.passed: $(TILE)/equiv.stamp
 	$(call equivalence,seam_tile,$(TILE_EQUIV),$(TILE)/place/placed.v,$(TILE)/synth/stages,$(SEAM_TILE_FILES))
 	touch $@
 
+# Seam tile abstract for the top, one corner a session
+# These views come from the placed partition, with an ideal clock and estimated
+# wires, so they are first views: the top is timed again on the routed ones.
+TILE_ABSTRACT := $(TILE)/abstract
+TILE_VIEWS := $(foreach corner,slow fast typical,$(TILE_ABSTRACT)/seam_tile_$(corner).lib)
+
+abstract-seam_tile: $(TILE_ABSTRACT)/seam_tile.lef $(TILE_VIEWS)
+
+$(TILE)/abstract.stamp: $(TILE_PLACED) FORCE
+	$(call stamp,$(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC) scripts/write_abstract.tcl,)
+
+# Drop the driving cell, which the timing model would add to every arc
+$(TILE_ABSTRACT)/seam_tile.sdc: $(TILE)/abstract.stamp
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $(TILE_SDC) > $@
+
+$(TILE_ABSTRACT)/seam_tile_%.lib: $(TILE_ABSTRACT)/seam_tile.sdc
+	@echo "layout: seam_tile views at the $* corner"
+	CORNER_NAME=$* PLACED_DB=$(TILE_RESULTS)/3_3_place_gp.odb SDC_FILE=$< ABSTRACT_DIR=$(@D) \
+	  $(call layout_script,$(PROJECT_ROOT)/scripts/write_abstract.tcl,$(@D)/$*.log)
+
+$(TILE_ABSTRACT)/seam_tile.lef: $(TILE_ABSTRACT)/seam_tile_slow.lib
+	@test -f $@ || (echo "the slow corner's session wrote no $@"; exit 1)
+
 # Top synthesis with the partitions as black boxes
 TOP := $(BUILD)/weser_tsc
 TOP_NETLIST := $(TOP)/synth/weser_tsc.v
@@ -116,6 +140,41 @@ $(TOP_NETLIST): $(TOP)/synth.stamp
 	@echo "synthesis: weser_tsc with seam_tile boxed"
 	$(call synthesize,weser_tsc,$(TOP)/synth,$(TOP_SDC),$(WESER_TSC_FILES))
 
+# Top layout through global placement on the partition's abstract
+TOP_FLOW := $(TOP)/flow
+TOP_RESULTS := $(TOP_FLOW)/results/asap7/weser_tsc/base
+TOP_PLACED := $(TOP)/place/placed.def
+TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_FLOW) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/weser_tsc/config.mk WORK_HOME=$(TOP_FLOW) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) TOP_NETLIST=$(TOP_NETLIST) TILE_ABSTRACT=$(TILE_ABSTRACT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+place-weser_tsc: $(TOP_PLACED)
+
+$(TOP)/place.stamp: $(TOP_NETLIST) $(TILE_ABSTRACT)/seam_tile.lef $(TILE_VIEWS) FORCE
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TILE_ABSTRACT)/seam_tile.lef $(TILE_VIEWS) $(wildcard flow/weser_tsc/* flow/common/*) scripts/check_placed.tcl scripts/check_top_placed.tcl,$(LAYOUT_DONT_USE))
+
+$(TOP_PLACED): $(TOP)/place.stamp
+	@echo "layout: weser_tsc through global placement"
+	rm -rf $(TOP_FLOW) $(TOP)/place
+	mkdir -p $(TOP_FLOW) $(TOP)/place
+	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
+	TILE_LIB=$(TILE_ABSTRACT)/seam_tile_slow.lib PLACED_DB=$(TOP_RESULTS)/3_3_place_gp.odb PLACED_DIR=$(TOP)/place SDC_FILE=$(TOP_SDC) \
+	  $(call layout_script,$(PROJECT_ROOT)/scripts/check_top_placed.tcl,$(TOP)/place/check.log)
+	grep -h "^FAIL\|^worst slack\|^tns\|^cells\|^placed design\|^functional" $(TOP)/place/check.log
+
+# Top outline, slots, pins and link stages
+check-weser_tsc: $(TOP)/check/passed
+
+$(TOP)/check.stamp: $(TOP_PLACED) FORCE
+	$(call stamp,$(TOP_PLACED) $(TILE_ABSTRACT)/seam_tile.lef scripts/check_top_outline.sh scripts/check_top_outline.tcl flow/weser_tsc/outline.tcl flow/weser_tsc/links.tcl,)
+
+$(TOP)/check/passed: $(TOP)/check.stamp
+	@echo "check: weser_tsc outline"
+	mkdir -p $(@D)
+	sh scripts/check_top_outline.sh $(TOP_PLACED) $(TILE_ABSTRACT)/seam_tile.lef > $(TOP)/check/outline.log 2>&1 || (grep "^FAIL" $(TOP)/check/outline.log; tail -3 $(TOP)/check/outline.log; exit 1)
+	grep -h "^FAIL\| passed, " $(TOP)/check/outline.log
+	touch $@
+
 # Early sign-off of constraints and taps
 early-seam_tile: $(TILE_PLACED)
 	signoff run signoff/seam_tile.toml --early $(TILE_PLACED)
@@ -123,10 +182,23 @@ early-seam_tile: $(TILE_PLACED)
 early-weser_tsc: $(TOP_NETLIST)
 	signoff run signoff/weser_tsc.toml --early $(TOP_NETLIST)
 
+early-weser_tsc-placed: $(TOP_PLACED) abstract-seam_tile
+	signoff run signoff/weser_tsc.toml --early $(TOP_PLACED) --out $(BUILD)/signoff/weser_tsc.early_placed
+
 # Picture of the placed partition
 image-seam_tile: $(PROJECT_ROOT)/doc/images/seam_tile_placed.png
 
 $(PROJECT_ROOT)/doc/images/seam_tile_placed.png: $(TILE_PLACED) $(PROJECT_ROOT)/scripts/placed_image.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TILE_PLACED) IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TILE_PLACED) IMAGE_FILE=$(TILE)/place/image.png \
 	  openroad -exit -no_splash $(PROJECT_ROOT)/scripts/placed_image.tcl > $(TILE)/place/image.log 2>&1
+	convert $(TILE)/place/image.png -resize 480x -colors 64 $@
+
+# Picture of the placed top
+image-weser_tsc: $(PROJECT_ROOT)/doc/images/weser_tsc_placed.png
+
+$(PROJECT_ROOT)/doc/images/weser_tsc_placed.png: $(TOP_PLACED) $(PROJECT_ROOT)/scripts/placed_top_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_PLACED) TILE_LEF=$(TILE_ABSTRACT)/seam_tile.lef IMAGE_FILE=$(TOP)/place/image.png \
+	  openroad -exit -no_splash $(PROJECT_ROOT)/scripts/placed_top_image.tcl > $(TOP)/place/image.log 2>&1
+	convert $(TOP)/place/image.png -resize 900x -colors 64 $@

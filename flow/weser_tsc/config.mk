@@ -29,13 +29,15 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
 
-# Floorplan
-# The die is an L: a 660 x 440 um box less the serializer's corner east of
-# x = 396 um and south of y = 264 um. The core keeps 1.08 um off every edge.
-export DIE_AREA = 0 0 396 0 396 264 660 264 660 440 0 440
-export CORE_AREA = 1.08 1.08 394.92 1.08 394.92 265.08 658.92 265.08 658.92 438.92 1.08 438.92
+# Floorplan. The L is sized from the partition's outline in the first hook,
+# and its core keeps 1.08 um off every edge.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die_area.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(TOP_ROOT)/flow/common/tapcell.tcl
+
+# Scan flops in place of plain ones, but for the synchronizer stages
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
+export SCAN_EXCLUDE = *.stage_0* *.stage_1*
 
 # Partitions
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
@@ -48,11 +50,16 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/first_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placement_repair.tcl
 export PLACE_DENSITY = 0.55
+export SPARE_PITCH_UM = 30
+export SPARE_FOCUS = u_sequencer.* u_registers.*
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Repeatable runs
+export NUM_CORES = 6
 export SKIP_REPORT_METRICS = 1

@@ -126,3 +126,38 @@ proc output_registers {bus} {
   }
   return $pairs
 }
+
+# Return the registers whose outputs reach a register's data inputs through
+# at most depth levels of logic
+proc fanin_registers {inst depth} {
+  set found {}
+  set visited [dict create [$inst getName] 1]
+  set front [list $inst]
+  for {set level 0} {$level <= $depth && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [signal_iterms $cell input] {
+        if {[string match CLK* [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        foreach source [[$iterm getNet] getITerms] {
+          if {![$source isOutputSignal]} {
+            continue
+          }
+          set source_inst [$source getInst]
+          if {[dict exists $visited [$source_inst getName]]} {
+            continue
+          }
+          dict set visited [$source_inst getName] 1
+          if {[[$source_inst getMaster] isSequential]} {
+            lappend found $source_inst
+          } elseif {[[$source_inst getMaster] getType] != "BLOCK"} {
+            lappend next $source_inst
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}

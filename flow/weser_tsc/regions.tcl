@@ -97,14 +97,6 @@ foreach tile {0 1 2 4 5} {
   spread_along "column_link_$tile" $box y [list [by_bit $links col$tile]]
 }
 
-# Links around the notch in the strip above it
-set band_low [expr {$notch_y + $halo + 4.0}]
-set band_high [expr {[edge $outline 3 south] - $halo}]
-spread_along "row_link_3" [list [edge $outline 3 east] $band_low [edge $outline 7 east] $band_high] x \
-  [list [by_bit $links row3] [by_bit $links row7]]
-spread_along "column_link_6" [list $notch_x $band_low [edge $outline 3 east] $band_high] x \
-  [list [by_bit $links col6]]
-
 # Output registers in a row beside their pins, each in a piece of the edge
 # that holds its own pin
 # The row is 1.62 um deep and the lower merge stops as far again from it, so
@@ -117,7 +109,9 @@ foreach {bus side} {upper notch_top lower notch_side} {
     lassign $pair chain bterm
     set box [$bterm getBBox]
     set position [microns [expr {$side == "notch_top" ? [$box xCenter] : [$box yCenter]}]]
-    dict lappend pieces [expr {int(floor($position / $::piece_length))}] [lindex $chain 0]
+    set piece [expr {int(floor($position / $::piece_length))}]
+    dict lappend pieces $piece [lindex $chain 0]
+    dict set output_piece $bus [lindex $chain 0] $piece
   }
   dict for {piece cells} $pieces {
     set low [expr {$piece * $::piece_length}]
@@ -132,6 +126,34 @@ foreach {bus side} {upper notch_top lower notch_side} {
   puts [format "Regions: %s output, %d registers beside their pins in %d pieces" \
     $bus [llength [concat {*}[dict values $pieces]]] [dict size $pieces]]
 }
+
+# Upper merge storage in a band above its output row, each bit over the
+# piece of its own output register
+# The merge's read mux then stays beside the registers it feeds. Gathered at
+# the inner corner, its far output registers missed by 270 ps.
+set storage_low [expr {$notch_y + $halo + $row_depth + $halo}]
+set storage_high [expr {$storage_low + 5.4}]
+set storage {}
+dict for {register piece} [dict get $output_piece upper] {
+  foreach source [fanin_registers $register 8] {
+    if {[string match "u_upper_merge.storage*" [$source getName]] && [$source getGroup] == "NULL"} {
+      dict lappend storage $piece $source
+    }
+  }
+}
+dict for {piece cells} $storage {
+  set low [expr {$piece * $::piece_length}]
+  make_region "upper_storage_$piece" [list $low $storage_low [expr {$low + $::piece_length}] $storage_high] [lsort -unique $cells]
+}
+puts [format "Regions: upper merge storage, %d registers over their output pieces" [llength [concat {*}[dict values $storage]]]]
+
+# Links around the notch in the strip above the storage
+set band_low [expr {$storage_high + $halo}]
+set band_high [expr {[edge $outline 3 south] - $halo}]
+spread_along "row_link_3" [list [edge $outline 3 east] $band_low [edge $outline 7 east] $band_high] x \
+  [list [by_bit $links row3] [by_bit $links row7]]
+spread_along "column_link_6" [list $notch_x $band_low [edge $outline 3 east] $band_high] x \
+  [list [by_bit $links col6]]
 
 # Input slices of tiles 4 to 6 in the north margin beside their pins
 set die_height [microns [[$block getDieArea] dy]]

@@ -1,0 +1,38 @@
+# Partition abstract views
+
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER_NAME)
+set out_dir $::env(ABSTRACT_DIR)
+
+# Read the placed partition and one corner's cells
+read_db $::env(PLACED_DB)
+set design [[ord::get_db_block] getName]
+set process [dict get {slow SS fast FF typical TT} $corner]
+foreach pattern {AO INVBUF OA SIMPLE SEQ} {
+  foreach vt {LVT SLVT} {
+    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${pattern}_${vt}_${process}_nldm_2*.lib*] {
+      if {![string match *250407* $file]} {
+        read_liberty $file
+      }
+    }
+  }
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Read the constraints with scan free, so that the views also carry the
+# arcs of scan_in, scan_en and test_mode for the top's shift mode
+set ::env(SCAN_FREE) 1
+read_sdc $::env(SDC_FILE)
+
+# Estimate wires from the placement
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing view, and the outline with the slow corner
+write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+}
+puts "abstract: $design at the $corner corner"
