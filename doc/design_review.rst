@@ -7,7 +7,8 @@ architecture alone. The review looked for failures in normal operation, at
 limits, errors and mode changes, and against the area, pin and timing budgets,
 and it kept only faults shown with a concrete case. Each finding below was fixed
 in the architecture before the RTL was written. Finding R12 was found later, in
-the handling of a reset near a frame start, and was treated the same way.
+the handling of a reset near a frame start, and R13 in the RTL of the gap
+filter's final adder. Both were treated the same way.
 
 Test runs named below are runs of the top-level testbench (``+test=NAME``).
 
@@ -66,8 +67,8 @@ Test runs named below are runs of the top-level testbench (``+test=NAME``).
        channel crossings.
      - serious
      - Each link has one top stage, spread along the channel segment it
-       crosses (718 flops with the 32-bit column links). The 8-cycle rule then
-       has 4 cycles of margin.
+       crosses (366 flops with TAPS = 2). The 8-cycle rule then has 4 cycles
+       of margin.
      - the placed top's link stages and an RTL assertion of the 8-cycle rule
    * - R6
      - An early or missing start of frame, or a frame shorter than the seam
@@ -125,3 +126,12 @@ Test runs named below are runs of the top-level testbench (``+test=NAME``).
        otherwise all tiles drop it (*Weser-TSC specification*, section Frame
        alignment).
      - ``alignment``
+   * - R13
+     - The carry into the integer part alone could not round half to even,
+       because the fraction's carry and the round-up can together add two to
+       the truncated integer.
+     - serious
+     - The final adder has a second carry input, ``round_carry``, tied low in
+       A0 through a metal option. Rounding then takes about eight spare gates
+       a lane.
+     - the A1 ECO's equivalence (later)

@@ -83,9 +83,12 @@ throughput is checked with streams up to 64 cycles apart.
 Outline and pins
 ================
 
-The block is an L in a 660 × 440 um box (a first estimate) whose southeast
-corner, 40% of the width by 60% of the height, is left to the transmit
-serializer. The block places no cell, wire or pin in that notch.
+The block is an L in a 3:2 box whose southeast corner, 40% of the width by 60%
+of the height, is left to the transmit serializer. The block places no cell,
+wire or pin in that notch. The box is somewhat larger than the first estimate
+of 660 × 440 um, because its height follows from the partition's height of
+160.9 um (see *Weser-TSC specification*, section Floorplan). Its exact size
+comes with the block's abstract.
 
 .. list-table::
    :header-rows: 1

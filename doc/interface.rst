@@ -240,8 +240,8 @@ Partition ports (seam_tile)
 
 All partition ports are in ``clk``. The partition takes no parameter, and
 ``TAPS`` comes from the project's package. Each input and output is registered
-next to its pin, except ``clk``, ``rst_n``, the static inputs and the scan
-ports.
+next to its pin, except ``clk`` and the scan ports. The link widths below are
+given for TAPS = 2.
 
 .. list-table::
    :header-rows: 1
@@ -316,22 +316,22 @@ ports.
      - the beat is a gap beat
    * - ``row_tx_data``, ``row_tx_valid``
      - out
-     - 64, 1
+     - 32, 1
      - valid 0
-     - row link to the vertical neighbour
+     - row link to the vertical neighbour, 16 × TAPS data bits
    * - ``row_rx_data``, ``row_rx_valid``
      - in
-     - 64, 1
+     - 32, 1
      -
      - row link from the vertical neighbour
    * - ``col_tx_data``, ``col_tx_valid``
      - out
-     - 32, 1
+     - 16, 1
      - valid 0
-     - column link to the west neighbour
+     - column link to the west neighbour, 16 × TAPS/2 data bits
    * - ``col_rx_data``, ``col_rx_valid``
      - in
-     - 32, 1
+     - 16, 1
      -
      - column link from the east neighbour, tied 0 for tiles 3 and 7
    * - ``seq_ready``
@@ -416,7 +416,7 @@ interpolator and the tracker of every tile for one cycle, and ``out_valid`` is 0
 in that cycle. The input side goes on.
 
 A tile raises ``seq_ready`` when it can take a go for its next output row, that
-is when the row is complete in its bank, or for a gap row when rows 0 and 1 are
+is when the row is complete in its bank, or for a gap row when row 0 is
 complete and the frame has been accepted. Once raised, ``seq_ready`` stays 1
 until the tile takes a go, and a go comes only while it is 1. The sequencer
 issues a go when all eight ``seq_ready`` bits, seen through its pipelines, are 1.
@@ -437,8 +437,8 @@ A link word is valid in a cycle with its valid bit at 1. The layout of the words
 is internal to ``seam_tile``, and the top forwards them unchanged through one
 register stage. In a held cycle a tile sends no word. A word reaches the
 receiver's filter at most 8 cycles without hold after it leaves the transmit
-register, and the 8-entry skew buffer never overflows. Both rules are RTL
-assertions.
+register, and the receiver's skew buffer (8 entries on the row link, 2 on the
+column link) never overflows. Both rules are RTL assertions.
 
 Register bus
 ------------
@@ -475,7 +475,7 @@ The top registers have ``reg_addr[15]`` = 1 and offset ``reg_addr[11:0]``.
    * - 0x000
      - ID
      - ro
-     - 0x5754_0104
+     - 0x5754_0102
      - block identity, TAPS in [3:0]
    * - 0x001
      - FRAME_BANDS
@@ -548,7 +548,7 @@ Tile t has ``reg_addr[15]`` = 0, ``reg_addr[14:12]`` = t and offset
    * - 0x000
      - ID
      - ro
-     - 0x400 + t
+     - 0x200 + t
      - TAPS in [11:8], tile in [2:0]
    * - 0x001
      - CONTROL
@@ -574,7 +574,7 @@ Tile t has ``reg_addr[15]`` = 0, ``reg_addr[14:12]`` = t and offset
      - COEF_STAGE
      - rw [11:0] signed
      - see below
-     - set s (0 V, 1 A, 2 B), tap k
+     - set s (0 V, 1 A, 2 B), tap k < TAPS
    * - 0x020 + 4s + k
      - COEF_ACTIVE
      - ro [11:0] signed
@@ -624,25 +624,22 @@ Tile t has ``reg_addr[15]`` = 0, ``reg_addr[14:12]`` = t and offset
 The repair counters are 16 bits and saturate at 65535. A write of any value
 clears one.
 
+Coefficient addresses with k ≥ TAPS read 0 and ignore writes. The
+coefficients reset as follows (1024 = 1.0).
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 40 30 30
 
-   * - coefficient reset value
+   * - set
      - tap 0
      - tap 1
-     - tap 2
-     - tap 3
-   * - set 0 (V), set 1 (A)
-     - -307
-     - 1024
-     - 512
-     - -205
-   * - set 2 (B)
-     - -205
-     - 512
-     - 1024
-     - -307
+   * - 0 (V), 1 (A)
+     - 683
+     - 341
+   * - 2 (B)
+     - 341
+     - 683
 
 A profile entry holds the gain in [15:6] and the offset in [5:0]. Entries 0 to
 2047 are the row profile (row × 1024 + column) and 2048 to 4095 the column

@@ -15,10 +15,11 @@ partitions, the exchange switch between neighbours, the two output merges, the
 row sequencer and the register port. You will find the ports and registers in
 *Weser-TSC interface*.
 
-The sizing parameter ``TAPS`` is 4, so the seam filters have four taps and
-T = TAPS/2 = 2 rows or columns are taken from each side of a seam. The row
-store limits TAPS to 2 or 4. Pixels are 16-bit unsigned, all arithmetic is exact
-integer arithmetic, and floor() rounds toward minus infinity.
+The sizing parameter ``TAPS`` in ``weser_pkg`` is 2, so each seam filter takes
+T = TAPS/2 = 1 row or column from each side of a seam and interpolates
+linearly. The row store also allows TAPS = 4 (see `Four taps`_). Pixels are
+16-bit unsigned, all arithmetic is exact integer arithmetic, and floor() rounds
+toward minus infinity.
 
 
 Geometry
@@ -111,7 +112,7 @@ Partition seam_tile
      - 4,500
    * - exchange ports
      - row and column link transmit and receive registers, first-pixels and
-       last-pixels registers, 8-entry skew buffers
+       last-pixels registers, skew buffers
      - 2,000
    * - interpolator
      - two lanes of TAPS taps, 16-bit pixels by signed 12-bit coefficients
@@ -132,7 +133,10 @@ Partition seam_tile
      - spare gates and scan flops
      - 300
 
-The estimate is 26,200 cells. Each further pair of taps would add about 3,000.
+The estimate was 26,200 cells. Synthesis gives 24,291 cells, 5,474 of them
+registers, and 9,335 um² with the macros (runs/tile-synthesis-taps.rst). The
+tracker alone came out at 8,929 cells in its own synthesis, about twice its
+estimate.
 
 Input
 -----
@@ -189,7 +193,8 @@ same phase in all eight tiles, because they leave reset in the same cycle.
      - the input writes one word (four pixels) into the bank being filled
    * - 1 (read)
      - the output reads one word from each bank that the current output row
-       needs (one for a tile row, two for the gap row)
+       needs (its own bank for a tile row, the T seam-row banks for the gap
+       row)
 
 A bank is thus written at most once and read at most once in two cycles,
 which carries the two pixels a cycle of each side. Read data arrives two cycles
@@ -197,12 +202,12 @@ after the read (the macro cycle and a register next to the macro). No unit other
 than the input and the output reads or writes a bank.
 
 Rows are written in ring order across frame boundaries. At a frame start the
-banks of rows 0 and 1 (the seam rows) are held while the gap row is computed,
-and each is read a second time for its own output row. With T = 2, two banks
-hold the seam rows, one fills, and one gives the input a row of lead over the
-slowest tile. With TAPS = 6 the fourth row would arrive about 20 cycles behind
-the read of row 0, so a tile leading by more would stall. For this reason TAPS
-is 2 or 4.
+bank of row 0, the seam row, is held while the gap row is computed, and it is
+read a second time for its own output row. The other three banks fill behind
+it. With TAPS = 4 the banks of rows 0 and 1 are held, one bank fills and one
+gives the input a row of lead over the slowest tile. With TAPS = 6 the fourth
+row would arrive about 20 cycles behind the read of row 0, so a tile leading by
+more would stall. For this reason TAPS is 2 or 4.
 
 A bank becomes free for the input when the output has begun the last read pass
 of its row. The input may then refill it behind the reader, at word addresses
@@ -215,13 +220,13 @@ Output side and lockstep row schedule
 
 The output sides of all eight tiles run in lockstep. Each tile raises
 ``seq_ready`` when it can start its next output row. This means that the row is
-complete in its bank, or for a gap row that rows 0 and 1 are complete and the
-frame has been accepted (see `Frame alignment`_). The row sequencer collects the
-eight ready bits over equal pipelines and, when all are 1 and no hold is asked
-for, sends ``seq_go`` to all tiles so that it arrives in the same cycle. Each
-tile starts the row as soon as its previous row is done, on the same schedule
-in all tiles. The rows of a frame are
-the gap row and then rows 0 to R-1. The first go after reset is a gap row.
+complete in its bank, or for a gap row that row 0 is complete and the frame has
+been accepted (see `Frame alignment`_). The row sequencer collects the eight
+ready bits over equal pipelines and, when all are 1 and no hold is asked for,
+sends ``seq_go`` to all tiles so that it arrives in the same cycle. Each tile
+starts the row as soon as its previous row is done, on the same schedule in all
+tiles. The rows of a frame are the gap row and then rows 0 to R-1. The first go
+after reset is a gap row.
 
 Because the schedule is the same in all tiles, the exchanges between
 neighbours have a fixed latency and need no flow control. When the skid FIFO of
@@ -247,7 +252,7 @@ truncated value::
 
     result = clamp(floor(S / 1024), 0, 65535)
 
-S fits in 30 bits signed, and floor(S/1024) is an arithmetic shift by 10. A
+S fits in 29 bits signed, and floor(S/1024) is an arithmetic shift by 10. A
 16×12 product takes two pipeline stages. All pixels below are taken after the
 band gain.
 
@@ -260,16 +265,16 @@ band gain.
      - taps, in order
    * - gap row, column x
      - V
-     - own[1][x], own[0][x], nbr[0][x], nbr[1][x]
+     - own[0][x], nbr[0][x]
    * - vertical gap of row r, west pixel
      - A
-     - own[r][1022], own[r][1023], east[r][0], east[r][1]
+     - own[r][1023], east[r][0]
    * - vertical gap of row r, east pixel
      - B
      - same taps as A
    * - corner pixels (gap beat of the gap row)
      - A and B
-     - G_own[1022], G_own[1023], G_east[0], G_east[1]
+     - G_own[1023], G_east[0]
 
 The vertical neighbour (nbr) is tile c+4 for c below 4 and tile c-4 otherwise.
 The east neighbour is tile j+1. The gap pixels of a vertical gap are computed by
@@ -279,17 +284,20 @@ pass through the interpolator, and the gap beat of the gap row comes a fixed
 number of cycles later than that of a tile row.
 
 A closed seam makes the tile mirror its own pixels. With the horizontal seam
-closed, nbr[i][x] = own[i][x]. With the east seam closed, east[r][0] =
-own[r][1023] and east[r][1] = own[r][1022], and the gap-row values likewise.
+closed, nbr[i][x] = own[i][x]. With the east seam closed, east[r][i] =
+own[r][1023-i], so east[r][0] = own[r][1023], and the gap-row values likewise.
 Tiles 3 and 7 have their east seam closed at all times, and their gap-beat lanes
 are not sent.
 
-The reset value of V and A is (-307, 1024, 512, -205) and of B is (-205, 512,
-1024, -307), for the staged and the active copies.
+The reset value of V and A is (683, 341) and of B is (341, 683), for the
+staged and the active copies. The gap pixel next to a tile is thus weighted 2:1
+toward that tile.
 
-Each lane ends in a final adder, a kept module whose fraction bits S[9:0] and
-carry into the integer part are named nets. The respin A1 uses them to round
-half to even (see `Spares and the A1 hooks`_).
+Each lane ends in a final adder, ``gap_final_adder``, which is kept whole
+through synthesis. It adds the high and low partial sums of the lane with two
+carries into the integer part: ``integer_carry`` from the fraction bits and
+``round_carry``, which is tied low in A0. The respin A1 uses both to round half
+to even (see `Spares and the A1 hooks`_).
 
 Tracker and band gain
 ---------------------
@@ -334,16 +342,22 @@ the tile's sum O and the neighbour's sum N:
    * - otherwise
      - 0
 
-A step is recorded only while CONTROL.tracker_enable is 1 (its reset value). The
-steps recorded during output frame F are applied at the go of the gap row of
-frame F+1, so a frame uses the gains held at its start. A step lowers a gain
-only above 256 and raises it only below 1023. Vertical bands at and above R/16
-are not touched. In tiles 3 and 7 the vertical sums are equal, because their
-east seam is closed, and the steps are 0. A host write to BAND_GAIN changes the
-held gain at once.
+A step is recorded only while CONTROL.tracker_enable is 1 (its reset value). A
+step lowers a gain only above 256 and raises it only below 1023. Vertical bands
+at and above R/16 are not touched. In tiles 3 and 7 the vertical sums are equal,
+because their east seam is closed, and the steps are 0.
 
-The band update has one enable net per seam direction, kept through synthesis
-for the respin A1.
+The steps recorded during output frame F take effect at the go of the gap row
+of frame F+1, so a frame uses the gains held at its start. They are not added
+to all 128 gains in that cycle. A walk writes them back one band a cycle from
+the frame start, so it takes 128 cycles, and a read of a band that the walk has
+not yet passed adds the band's pending step on the way out. A host access to a
+band gain holds the walk for that cycle. A host write to BAND_GAIN changes the
+held gain at once and drops a step still pending for that band.
+
+The recording of a step is gated by one register per seam direction,
+``update_enable_horizontal`` or ``update_enable_vertical``. Both follow
+CONTROL.tracker_enable in A0 and are kept through synthesis for the respin A1.
 
 Memories
 --------
@@ -372,6 +386,33 @@ Memories
 Each macro sits behind a wrapper module. The SRAM outputs are registered next
 to their macros, except the register file's. The seven macros of a partition
 give 56 in the block, and the top has none.
+
+Four taps
+---------
+
+The design also builds with TAPS = 4 (T = 2), the largest value that the row
+store allows. Only the items below change. Synthesis then gives 31,037 cells
+(runs/tile-synthesis-taps.rst), and throughput stays the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - item
+     - TAPS = 4
+   * - gap row taps (V)
+     - own[1][x], own[0][x], nbr[0][x], nbr[1][x]
+   * - vertical gap and corner taps (A, B)
+     - own[r][1022], own[r][1023], east[r][0], east[r][1], and likewise with
+       the gap rows
+   * - reset coefficients
+     - V = A = (-307, 1024, 512, -205), B = (-205, 512, 1024, -307)
+   * - seam rows held in the row store during the gap row
+     - rows 0 and 1
+   * - row link, column link
+     - 64 bits, 32 bits
+   * - top and tile ID
+     - 0x5754_0104, 0x400 + tile
 
 
 Top weser_tsc
@@ -406,17 +447,20 @@ Top weser_tsc
      - pipeline stages from the tiles to the merges, equal within a tile row
      - 1,000
 
-The estimate is 14,000 cells. With the eight partitions the block has about
-223,600 cells and 56 macros.
+The estimate was 14,000 cells. Synthesis of the top with the partitions as
+black boxes gives 10,566 cells (runs/tile-synthesis-taps.rst), so with the
+eight partitions the block has about 204,900 cells and 56 macros.
 
 Exchange links
 --------------
 
-A row link joins tiles c and c+4 in both directions and carries 64 bits (four
-pixels) a cycle. During the gap row each tile sends its rows 0 and 1 column pair
-by column pair. A column link runs from tile j+1 to tile j (j = 0, 1, 2, 4, 5,
-6) and carries the 32-bit first-pixels register at the end of each row. Each of
-the 14 links has one top register stage, 718 flops in all.
+A row link joins tiles c and c+4 in both directions and carries 16 × TAPS =
+32 bits a cycle, the even and odd pixel of one column pair of row 0. During the
+gap row each tile sends its seam row column pair by column pair. A column link
+runs from tile j+1 to tile j (j = 0, 1, 2, 4, 5, 6) and carries the first-pixels
+register of 16 × T = 16 bits once a row, at the row's end. Each of the 14 links
+has one top register stage for its data and valid bit, 8 × 33 + 6 × 17 = 366
+flops in all.
 
 An edge pixel must reach the receiver's filter at most 8 cycles after it leaves
 the sender's transmit register. The path takes 4:
@@ -447,8 +491,10 @@ the sender's transmit register. The path takes 4:
 This leaves 4 cycles of margin. A hold stops sender and receiver in the same
 cycle, and a held transmit register sends nothing, but the words already past
 it (at most three, in the transmit register's output, the link stage and the
-input register) land in the skew buffer while the filter stands still. The
-8-entry buffer therefore never overflows. Both rules are RTL assertions.
+input register) land in the skew buffer while the filter stands still. The row
+link's buffer holds 8 entries and never overflows. The column link carries one
+word a row, and only one transfer is in flight at a time, so its buffer holds 2
+entries. Both rules are RTL assertions.
 
 The switch also opens or closes each seam at a frame start. SEAM_ACTIVE drives
 the ``seam_open`` inputs of the tiles, bit 0 for the tile's horizontal seam and
@@ -503,16 +549,19 @@ most. In a long frame the input must not run faster than the output, or its lead
 grows with each row until no bank is free. Hence 512 + L ≥ 528, and the line
 blanking L must be at least 16 cycles.
 
-**Frame blanking.** The gap row can start only when rows 0 and 1 are complete in
-every tile, 1,040 cycles after the SOF, and row 0 follows one output row later.
-At P = 528 the output then trails the input by two row times and does not gain
-this back inside the frame. The last row of a frame starts 1,056 + λ cycles
-after its last input beat and keeps the output busy for one more row time. The
-next gap row can start when rows 0 and 1 of the next frame are complete, F +
-1,040 + λ cycles after that last beat, where F is the frame blanking. The lag
+**Frame blanking.** The gap row can start only when row 0, the seam row, is
+complete in every tile, 512 cycles after the SOF, and row 0 follows one output
+row later. At P = 528 the output then trails the input by one row time and does
+not gain this back inside the frame. The last row of a frame starts 528 + λ
+cycles after its last input beat and keeps the output busy for one more row
+time. The next gap row can start when row 0 of the next frame is complete, F +
+512 + λ cycles after that last beat, where F is the frame blanking. The lag
 stays bounded from frame to frame if::
 
-    F + 1,040 ≥ 1,056 + 528, that is F ≥ 544 cycles
+    F + 512 ≥ 528 + 528, that is F ≥ 544 cycles
+
+Each further seam row adds one row time to both sides, so the bound does not
+depend on TAPS.
 
 The minimum frame blanking is set to two row times (1,056 cycles). The remaining
 512 cycles cover the longer gap row, whose data beats wait for the row link and
@@ -521,13 +570,14 @@ more at the output than at the input, and with this blanking the input frame
 period of 528 × R + 1,040 cycles still exceeds the output frame of 528 × (R+1)
 cycles. At R = 1,024 the block takes about 1,850 frames a second.
 
-**Bank margin.** With the output trailing by two rows, the read of row n starts
-512 + λ cycles after the start of row n+2. Input row n+4 starts 1,056 cycles
-after row n+2, less up to 64 cycles of input offset for the leading tile. The
-leading tile therefore finds its bank free about 480 - λ cycles early, and
-``tready`` never falls in the sustained workload. The bank holding row 0 is
-read twice at a frame start, but since row 0's own read starts one output row
-after the gap row, the same margin holds for row 4.
+**Bank margin.** With the output trailing by one row, the read of row n starts
+about 1,040 + λ cycles after the start of input row n. Input row n+4 starts
+2,112 cycles after row n, less up to 64 cycles of input offset for the leading
+tile. The leading tile therefore finds its bank free about 1,008 - λ cycles
+early, and ``tready`` never falls in the sustained workload. A second seam row
+would take 528 cycles of this margin. The bank holding row 0 is read twice at a
+frame start, but since row 0's own read starts one output row after the gap
+row, the same margin holds for row 4.
 
 **Sustained workload.** With rows of 512 beats and 16 idle cycles, 1,056 cycles
 of frame blanking, the inputs of the tiles started up to 64 cycles apart and the
@@ -643,8 +693,11 @@ Resets
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each asserts at
 once into its domain's reset synchronizer and is released through it. Either may
 be asserted at any time, alone or with the other. The core reset reaches the
-eight partitions and the top over equal pipelines, so all leave reset in the
-same cycle. Both sides of the register bridge are reset when either domain is.
+eight partitions and the top's own registers over pipelines of equal delay.
+Each partition registers ``rst_n`` at its pin, so the top's pipeline to the
+partitions is one stage shorter than its pipeline to its own registers, and
+every level leaves reset in the same cycle. Both sides of the register bridge
+are reset when either domain is.
 
 .. list-table::
    :header-rows: 1
@@ -777,9 +830,15 @@ outputs but the register file's are registered next to their macros, and the
 multipliers have two stages, so no path crosses a macro and a multiplier in one
 cycle. The tracker's accumulate (register file read, bypass mux, 32-bit add,
 write data) is one cycle at about 650 ps with the register file beside the
-adder, an estimate until placed timing. The partition ports are registered
-inside the partition, each link has its one top stage, and the output paths take
-as many stages as their routes need.
+adder. The partition ports are registered inside the partition, each link has
+its one top stage, and the output paths take as many stages as their routes
+need.
+
+The placed partition with TAPS = 2 meets the clock at the slow corner with a
+worst slack of +30.8 ps (runs/tile-place-static-inputs.rst). The first
+placement, with TAPS = 4, showed the accumulate with 113 ps of slack. Both
+figures come from global placement with ideal clocks, before the clock tree and
+routing.
 
 Synthesis maps to LVT. Repair may use SLVT where a path needs it, up to 25% of
 the cells.
@@ -792,17 +851,20 @@ Partition
 ---------
 
 **Area.** The seven macros cover 5,899 um² (four 16.72 × 42 um row banks, two
-16.72 × 84 um profile SRAMs and an 8.36 × 33.6 um register file). The 26,200
-cells take about 4,060 um² at an assumed mean of 0.155 um² a cell. At 54%
-utilization of cells and macros over the core, the partition needs
-(4,060 + 5,899) / 0.54 ≈ 18,400 um². These figures are estimates until
-synthesis and placement replace them.
+16.72 × 84 um profile SRAMs and an 8.36 × 33.6 um register file). The cells of
+the synthesized partition take 3,956 um² when each flop is counted as the scan
+flop that replaces it in the layout. At 54% utilization of cells and macros
+over the core, the partition needs (3,956 + 5,899) / 0.54 ≈ 18,250 um².
 
 **Outline.** The partition is a rectangle, taller than wide, with an aspect
 between 1:1 and 1:2. Each macro has its pins on one long edge and faces the
 core with that edge. The east column (profile SRAM, row bank and register file,
-159.6 um) sets the height at about 160 um, so the outline is about 115 × 160 um
-(aspect 1.4), an estimate.
+84 + 42 + 33.6 = 159.6 um) is taller than the 157 um that an aspect of 1.35
+would give this area, so it sets the height. Rounded up to whole rows, the core
+is 114.21 × 159.84 um, and with a margin of 0.54 um the die is 115.29 × 160.92
+um (aspect 1.40). After global placement the cells, tap cells and macros fill
+55.3% of the core. These figures come from the placement run with TAPS = 2 in
+runs/tile-place-static-inputs.rst, before the clock tree and routing.
 
 **Macros.** Data flows north to south, from the tile input to the output and
 link pins.
@@ -824,7 +886,7 @@ has none.
    * - edge
      - ports
      - pins
-     - free edge (estimate)
+     - free edge
    * - north
      - ``s_axis_``
      - 36
@@ -832,29 +894,36 @@ has none.
    * - south
      - ``out_``, ``col_tx_`` (west of the banks), ``row_tx_``, ``row_rx_``,
        ``col_rx_`` (east of the banks)
-     - 231
-     - about 61 um
+     - 135
+     - about 63 um
    * - west
      - ``seq_``, ``cfg_``, ``clk``, ``rst_n``, ``tile_id``, ``frame_bands``,
        ``seam_open``, ``scan_``, ``test_mode``
      - 118
      - 34 um below the west row bank
 
-The densest edge, the west, needs a pin every 0.29 um, about six M4 tracks
-(48 nm pitch). The south edge needs one every 0.26 um, about five M5 tracks.
-Both fit.
+The densest edge, the west, spreads its pins over about 31 um of the free
+34 um, one every 0.26 um or about five M4 tracks (48 nm pitch). The south edge
+needs one every 0.47 um, about ten M5 tracks. Both fit.
 
 Top
 ---
 
-**Outline.** The top is an L in a 3:2 box, 660 × 440 um as a first estimate. Its
-southeast corner, 40% of the width by 60% of the height (264 × 264 um), is left
-to the transmit serializer. No cell, wire or pin of the block lies there. With
-partitions of about 115 × 160 um the north row needs 5 × 115 + 4 × 12 = 623 um
-of the 660 um, and the west row 3 × 115 + 2 × 12 = 369 um of the 396 um beside
-the notch. In height, the notch (264 um), a strip of about 14 um for the routes
-around it and the north row (160 um) take 438 um of the 440 um, so the partition
-height is the tightest figure of the top.
+**Outline.** The top is an L in a 3:2 box of width W and height H. Its
+southeast corner, 0.4 W by 0.6 H, is left to the transmit serializer. No cell,
+wire or pin of the block lies there. The box is sized from the partition's die
+of 115.29 × 160.92 um by two rules:
+
+* The north row holds five partitions and four channels of at most 12 um,
+  5 × 115.29 + 4 × 12 = 624.5 um, inside W less the margins at the edges.
+* The north row stands above the notch with a strip of about 14 um between
+  them for the links of tiles 3 and 7, so 0.4 H ≥ 160.92 + 14 um + the margin
+  at the north edge.
+
+The west row (3 × 115.29 + 2 × 12 = 369.9 um) then fits beside the notch. The
+height rule decides, because the partition is 160.9 um tall, and the box comes
+out somewhat larger than the first estimate of 660 × 440 um. The exact box is
+derived from the partition's abstract when the top is floorplanned.
 
 .. list-table::
    :header-rows: 1
@@ -904,17 +973,18 @@ sequencer or register bus pipeline stage, or an input slice. Tiles 0 to 3 and 7
 take their inputs straight from the top's pins, whose 450 ps input delay plus a
 short wire stays inside the budget below.
 
-Of the 1,000 ps cycle, 30 ps go to setup uncertainty. The top keeps 570 ps for
-its flop's clock-to-output and the channel wire. The longest wire between two
-registers is a half of the column link from tile 7 to tile 6, about 75 um,
-because the link stage splits its route of about 150 um. The partition keeps
-400 ps for the wire between its port register and its pin. The clk inputs of
-the partition therefore have an input delay of 570 ps and its clk outputs an
-output delay of 570 ps, counted from the clock at the registers, because the top
-balances its register groups to the partitions' registers. For ``s_axis_tready``
-of a tile without a slice, 400 ps in the partition, a short wire and the top
-port's 350 ps output delay still fit in the cycle. The figures are estimates
-until the placed top confirms them.
+Of the 1,000 ps cycle, 30 ps go to setup uncertainty, and 970 ps remain
+between the partition's port register and the top's register at the other end.
+The partition's share is 400 ps for its flop's clock-to-output, the buffer at
+its pin and about 40 um of wire. The top keeps 570 ps for its own flop and the
+channel wire. The longest wire between two top registers is half of the column
+link from tile 7 to tile 6, about 75 um, because the link stage splits its route
+of about 150 um. The partition's ports therefore have an input and output delay
+of 570 ps in func and 3.0 ns in shift, counted from the clock at the registers,
+because the top balances its register groups to the partitions' registers. For
+``s_axis_tready`` of a tile without a slice, 400 ps in the partition, a short
+wire and the top port's 350 ps output delay still fit in the cycle. The figures
+are estimates until the placed top confirms them.
 
 Power
 -----
@@ -935,11 +1005,23 @@ The metal-only respin A1 changes two things in the partition, and both are
 prepared in A0.
 
 * Gap fill rounds half to even instead of truncating. The final adder of each
-  lane is kept whole, with its fraction bits and the carry into the integer part
-  as nets. The change takes about 24 spare gates per adder, about 50 in all. *
-  The tracker skips a band's update in a frame in which a contributing pixel hit
-  full scale. Each seam direction has an update-enable net of its own, so two
-  spare flops (sticky full-scale flags) and about 20 gates can gate it.
+  lane keeps the nets ``fraction[9:0]`` and ``integer_carry`` (bits 7:0 of the
+  fraction are the low sum's own bits) and has a second carry input
+  ``round_carry`` into the integer part. In A0 a tie-low cell behind the wrapper
+  ``metal_option_low`` drives it. A1 moves the tie's net to a spare gate that
+  drives::
+
+      round_up = fraction[9] & (|fraction[8:0] | lsb)
+
+  Here lsb, the LSB of the truncated integer, is the XOR of the integer adder's
+  LSB inputs and ``integer_carry``. This takes about eight spare gates a lane.
+  The second carry input is needed because the fraction's carry and the
+  round-up can both be 1, which adds two to the truncated integer.
+* The tracker skips a band's update in a frame in which a contributing pixel hit
+  full scale. The kept registers ``update_enable_horizontal`` and
+  ``update_enable_vertical`` gate the recording of steps per seam direction, so
+  two spare flops (sticky full-scale flags) and about 20 gates can drive
+  them.
 
 Spare gates and spare scan flops (on clock leaves and in the chains) sit on a
 regular grid in each partition and in the top, denser beside gap fill and the
