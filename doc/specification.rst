@@ -134,7 +134,7 @@ Partition seam_tile
      - 300
 
 The estimate was 26,200 cells. Synthesis gives 24,291 cells, 5,474 of them
-registers, and 9,335 um² with the macros (runs/tile-synthesis-taps.rst). The
+registers, and 9,335 um² with the macros (run record *Partition synthesis and the choice of TAPS*). The
 tracker alone came out at 8,929 cells in its own synthesis, about twice its
 estimate.
 
@@ -392,7 +392,7 @@ Four taps
 
 The design also builds with TAPS = 4 (T = 2), the largest value that the row
 store allows. Only the items below change. Synthesis then gives 31,037 cells
-(runs/tile-synthesis-taps.rst), and throughput stays the same.
+(run record *Partition synthesis and the choice of TAPS*), and throughput stays the same.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +448,7 @@ Top weser_tsc
      - 1,000
 
 The estimate was 14,000 cells. Synthesis of the top with the partitions as
-black boxes gives 10,566 cells (runs/tile-synthesis-taps.rst), so with the
+black boxes gives 10,566 cells (run record *Partition synthesis and the choice of TAPS*), so with the
 eight partitions the block has about 204,900 cells and 56 macros.
 
 Exchange links
@@ -835,7 +835,7 @@ its one top stage, and the output paths take as many stages as their routes
 need.
 
 The placed partition with TAPS = 2 meets the clock at the slow corner with a
-worst slack of +30.8 ps (runs/tile-place-static-inputs.rst). The first
+worst slack of +30.8 ps (run record *Partition placement: static inputs without a register*). The first
 placement, with TAPS = 4, showed the accumulate with 113 ps of slack. Both
 figures come from global placement with ideal clocks, before the clock tree and
 routing.
@@ -864,7 +864,7 @@ would give this area, so it sets the height. Rounded up to whole rows, the core
 is 114.21 × 159.84 um, and with a margin of 0.54 um the die is 115.29 × 160.92
 um (aspect 1.40). After global placement the cells, tap cells and macros fill
 55.3% of the core. These figures come from the placement run with TAPS = 2 in
-runs/tile-place-static-inputs.rst, before the clock tree and routing.
+the run record *Partition placement: static inputs without a register*, before the clock tree and routing.
 
 **Macros.** Data flows north to south, from the tile input to the output and
 link pins.

@@ -31,7 +31,7 @@ Area is the standard-cell area without macros.
      - not kept
      - not routed
      - 5,398 (synthesis, at scan size)
-     - tile-place-static-inputs
+     - *Partition placement: static inputs without a register*
    * - b4e9577
      - seam_tile, TAPS = 2
      - global placement
@@ -41,7 +41,7 @@ Area is the standard-cell area without macros.
      - 0.099
      - not routed
      - 4,119
-     - tile-place-static-inputs, tile-synthesis-taps
+     - *Partition placement: static inputs without a register*; *Partition synthesis and the choice of TAPS*
    * - b4e9577
      - weser_tsc (functional mode)
      - global placement and repair
@@ -51,7 +51,7 @@ Area is the standard-cell area without macros.
      - 0.084
      - not routed
      - 3,264
-     - top-place-first
+     - *Top placement from the partition's abstract*
 
 The top's row also shows the flow's own view, in which ``scan_en`` is left
 free: there the worst slack is -772.9 ps, from ``scan_en`` into the
