@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 Partition placement: static inputs without a register
-====================================================
+=====================================================
 
 The first placement of ``seam_tile`` through global placement (commit f852d08,
 TAPS = 4, core 124.5 x 168.5 um, 55.5% utilization) missed setup at the slow

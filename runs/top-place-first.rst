@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Top placement from the partition's abstract
-==========================================
+===========================================
 
 The top ``weser_tsc`` was placed through global placement and repair with the
 eight partitions as macros, from the LEF and per-corner timing views written
