@@ -20,7 +20,7 @@ ci: function-seam_tile function-weser_tsc place-seam_tile check-seam_tile equiv-
   synth-weser_tsc early-weser_tsc
 
 # Lock, design, testbench and mutants of each level, each in a folder of its own
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 
 function-seam_tile function-weser_tsc: function-%: FORCE
 	@echo "sign-off: $* lock, design, bench and mutants"
