@@ -56,7 +56,8 @@ TILE_FLOW := $(TILE)/flow
 TILE_RESULTS := $(TILE_FLOW)/results/asap7/seam_tile/base
 TILE_PLACED := $(TILE)/place/placed.def
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQN* DFFHQx4* DFFL* DFFASR* DHL* DLL*
-ORFS = $(MAKE) --no-print-directory -C $(TILE_FLOW) -f $(FLOW_HOME)/Makefile \
+# The stock flow's own stages are not safe to run in parallel, so its make runs one job at a time
+ORFS = $(MAKE) -j1 --no-print-directory -C $(TILE_FLOW) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/seam_tile/config.mk WORK_HOME=$(TILE_FLOW) \
   OPENROAD_EXE=$(LAYOUT_TOOL) SEAM_TILE_NETLIST=$(TILE_NETLIST) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
@@ -144,7 +145,7 @@ $(TOP_NETLIST): $(TOP)/synth.stamp
 TOP_FLOW := $(TOP)/flow
 TOP_RESULTS := $(TOP_FLOW)/results/asap7/weser_tsc/base
 TOP_PLACED := $(TOP)/place/placed.def
-TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_FLOW) -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(TOP_FLOW) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/weser_tsc/config.mk WORK_HOME=$(TOP_FLOW) \
   OPENROAD_EXE=$(LAYOUT_TOOL) TOP_NETLIST=$(TOP_NETLIST) TILE_ABSTRACT=$(TILE_ABSTRACT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
