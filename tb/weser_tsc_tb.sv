@@ -154,6 +154,7 @@ module weser_tsc_tb;
   int failures;
   bit checking;
   bit hold_inputs;
+  bit hold_outputs;
   bit randomize_inputs;
   bit measure_rows;
   longint watchdog_cycles;
@@ -657,6 +658,7 @@ module weser_tsc_tb;
     reset_positions();
     checking = 1'b1;
     $display("[%0t] %s: out of reset", $time, test_name);
+    check_register(top_address(12'h001));
   endtask
 
   task automatic idle_inputs();
@@ -879,7 +881,9 @@ module weser_tsc_tb;
   end
 
   task automatic drive_ready(input int out);
-    if (stalls[out].size() > 0 && next_beat_is(out, stalls[out][0])) begin
+    if (hold_outputs) begin
+      out_tready[out] <= 1'b0;
+    end else if (stalls[out].size() > 0 && next_beat_is(out, stalls[out][0])) begin
       stall_t stall = stalls[out].pop_front();
       int held = 0;
       out_tready[out] <= 1'b0;
@@ -1010,6 +1014,21 @@ module weser_tsc_tb;
     end
   endtask
 
+  // Fill two memory words with a pattern and its complement, so that every data bit of every entry
+  // position is seen at 0 and at 1
+  task automatic check_profile_words(input int tile, input int first_entry);
+    int values [$];
+    for (int index = 0; index < 16; index++) begin
+      bit [15:0] value = 16'h3C96 ^ 16'((index % 8) * 16'h1357);
+      values.push_back(index < 8 ? value : ~value);
+    end
+    write_profile(tile, first_entry, values);
+    write_register(tile_address(tile, 12'h003), first_entry);
+    for (int index = 0; index < 16; index++) begin
+      check_register(tile_address(tile, 12'h004));
+    end
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -1037,6 +1056,11 @@ module weser_tsc_tb;
     check_gains(0);
     check_gains(5);
     check_sums(2, 8);
+
+    // Read band sums of every tile
+    for (int tile = 0; tile < TILES; tile++) begin
+      check_sums(tile, 2);
+    end
   endtask
 
   task automatic test_pause_hold();
@@ -1138,13 +1162,17 @@ module weser_tsc_tb;
     data_mode = DATA_RANDOM;
     model.keep_history = 1'b1;
     random_offsets(offset, 30);
+
+    // Hold the outputs before the last row of frame 2, so that the next gap row, and with it the
+    // committed seams, starts while that row still runs
+    add_stall(0, 2, 14, 0, 2500);
     run_frames(0, 5, offset);
 
-    // Stage a coefficient set and close the seams 1/5, 1/2 and 5/6 across a frame start, then commit
+    // Stage a coefficient set and close the seams 1/5, 1/2, 2/3 and 5/6 across a frame start, then commit
     wait_output_frame(0, 1);
     wait_rows(0, 12);
     write_coefficients(1, SET_V, '{-200, 900, 400, -76}, '{-200, 1300});
-    write_register(top_address(12'h002), 10'h3FF & ~10'h002 & ~10'h020 & ~10'h100);
+    write_register(top_address(12'h002), 10'h3FF & ~10'h002 & ~10'h020 & ~10'h040 & ~10'h100);
     write_register(tile_address(1, 12'h014), 12'hF00);
     wait_output_frame(0, 2);
     write_register(tile_address(1, 12'h015), 700);
@@ -1249,11 +1277,19 @@ module weser_tsc_tb;
     expect_register(tile_address(3, 12'h000), tile_id(3));
     check_register(top_address(12'h001));
 
-    // Core reset alone in mid-row, then a write in the first reg_clk cycle after it
+    // Core reset alone in mid-row while the outputs are stopped and the inputs wait for the row store.
+    // No beat taken before the reset may show up after it.
     wait_rows(3, 20);
     repeat (137) next_cycle();
+    hold_outputs = 1'b1;
+    repeat (2500) next_cycle();
     hold_inputs = 1'b1;
     core_reset(16);
+    hold_outputs = 1'b0;
+    check_register(top_address(12'h001));
+    for (int tile = 0; tile < TILES; tile++) begin
+      check_register(tile_address(tile, 12'h034));
+    end
     set_frame_bands(1);
     hold_inputs = 1'b0;
 
@@ -1367,6 +1403,12 @@ module weser_tsc_tb;
     write_profile(7, 4093, values);
     write_profile(2, 100, values);
 
+    // Cover every entry position of both profile memories
+    for (int tile = 0; tile < TILES; tile++) begin
+      check_profile_words(tile, 1000);
+      check_profile_words(tile, 2048 + 16);
+    end
+
     // Read some entries back through the auto-increment
     write_register(tile_address(0, 12'h003), 2047);
     for (int index = 0; index < 8; index++) begin
@@ -1390,7 +1432,11 @@ module weser_tsc_tb;
     write_register(tile_address(6, 12'h10A), 1000);
     write_register(tile_address(6, 12'h140), 1023);
     write_register(tile_address(2, 12'h105), 900);
+    write_register(tile_address(0, 12'h107), 800);
+    write_register(tile_address(0, 12'h147), 300);
     check_register(tile_address(1, 12'h103));
+    check_register(tile_address(0, 12'h107));
+    check_register(tile_address(0, 12'h147));
     for (int tile = 0; tile < TILES; tile++) begin
       check_register(tile_address(tile, 12'h001));
     end
@@ -1440,6 +1486,7 @@ module weser_tsc_tb;
     failures = 0;
     checking = 1'b0;
     hold_inputs = 1'b0;
+    hold_outputs = 1'b0;
     randomize_inputs = 1'b0;
     measure_rows = 1'b0;
     cycle = 0;
