@@ -72,7 +72,7 @@ Mutants
 =======
 
 The sign-off command draws mutants from the RTL and counts those that make a
-run fail. The last draw of the top (commit 7485403) caught 28 of 30 mutants
+run fail. The last draw of the top (commit 0cfb6b8) caught 28 of 30 mutants
 over all modules and 19 of 20 in control logic, against bars of 26 and 14. The
 partition's draw at the same commit caught 26 of 30 and 18 of 20. Both figures
 come from the continuous integration's run on a clean checkout.
