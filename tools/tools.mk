@@ -39,3 +39,17 @@ define equivalence
 	sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" $(EQUIV_TEMPLATE) > $(2)/job.yaml
 	cd $(2) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" $(2)/run.log | cut -c1-300; exit $$status
 endef
+
+# Simulator, in four states
+SIM_TOOL := poppy
+SIM_THREADS := 3
+
+# Simulate a placed netlist on the kit's cell models with timing off: $(1) file list, $(2) bench, $(3) log
+define simulate_netlist
+	$(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) --seed 1 > $(3) 2>&1
+endef
+
+# Simulate RTL with every register unknown at the start: $(1) sources, $(2) bench, $(3) log
+define simulate_rtl
+	$(SIM_TOOL) sim $(1) --top $(2) --threads $(SIM_THREADS) --seed 1 > $(3) 2>&1
+endef
