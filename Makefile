@@ -203,3 +203,65 @@ $(PROJECT_ROOT)/doc/images/weser_tsc_placed.png: $(TOP_PLACED) $(PROJECT_ROOT)/s
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_PLACED) TILE_LEF=$(TILE_ABSTRACT)/seam_tile.lef IMAGE_FILE=$(TOP)/place/image.png \
 	  openroad -exit -no_splash $(PROJECT_ROOT)/scripts/placed_top_image.tcl > $(TOP)/place/image.log 2>&1
 	convert $(TOP)/place/image.png -resize 900x -colors 64 $@
+
+# Scan shift through every chain of the placed netlists
+.PHONY: scan-seam_tile scan-weser_tsc xcheck-weser_tsc
+
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv
+SCAN_CHECKER := tests/scan/scan_shift_checker.sv
+SCAN_CUT_CHAIN := 3
+
+# Shift the netlist, then a copy with one chain cut, which must fail:
+# $(1) level, $(2) folder, $(3) scan_chains.py arguments
+define scan_shift
+	@echo "scan: $(1) chains in shift at 100 MHz"
+	rm -rf $(2)
+	python3 scripts/scan_chains.py $(3) --kit $(CELL_MODELS) --macros $(MACRO_MODELS) \
+	  --bench $(SCAN_CHECKER) tests/scan/$(1)_scan_tb.sv --cut $(SCAN_CUT_CHAIN) --out $(2)
+	$(call simulate_netlist,$(2)/files.f,$(1)_scan_tb,$(2)/shift.log) || (grep -v warning $(2)/shift.log | tail -20; exit 1)
+	grep -h "^chain\|^scan shift" $(2)/shift.log
+	@echo "scan: $(1) with chain $(SCAN_CUT_CHAIN) cut, which must fail"
+	! $(call simulate_netlist,$(2)/cut/files.f,$(1)_scan_tb,$(2)/cut/shift.log) || (echo "FAIL: the cut chain passed"; exit 1)
+	grep -h "chains failed" $(2)/cut/shift.log
+	touch $(2)/passed
+endef
+
+scan-seam_tile: $(TILE)/scan/passed
+
+$(TILE)/scan.stamp: $(TILE_PLACED) FORCE
+	$(call stamp,$(TILE)/place/placed.v $(MACRO_MODELS) $(SCAN_CHECKER) tests/scan/seam_tile_scan_tb.sv scripts/scan_chains.py tools/tools.mk,$(SCAN_CUT_CHAIN))
+
+$(TILE)/scan/passed: $(TILE)/scan.stamp
+	$(call scan_shift,seam_tile,$(@D),--netlist $(TILE)/place/placed.v --top seam_tile --chains 8)
+
+scan-weser_tsc: $(TOP)/scan/passed
+
+$(TOP)/scan.stamp: $(TOP_PLACED) $(TILE_PLACED) FORCE
+	$(call stamp,$(TOP)/place/placed.v $(TILE)/place/placed.v $(MACRO_MODELS) $(SCAN_CHECKER) tests/scan/weser_tsc_scan_tb.sv scripts/scan_chains.py tools/tools.mk,$(SCAN_CUT_CHAIN))
+
+$(TOP)/scan/passed: $(TOP)/scan.stamp
+	$(call scan_shift,weser_tsc,$(@D),--netlist $(TOP)/place/placed.v --top weser_tsc --chains 9 --block seam_tile=$(TILE)/place/placed.v:8)
+
+# Top control outputs after reset from an unknown start, and a copy with one
+# register's reset removed, which must fail
+XCHECK_SOURCES = $(WESER_TSC_FILES) $(wildcard sim/*.sv) tests/xcheck/weser_tsc_xcheck_tb.sv
+XCHECK_MUTANT_FILE := rtl/top_merge.sv
+XCHECK_MUTANT_REGISTER := out_last
+
+xcheck-weser_tsc: $(TOP)/xcheck/passed
+
+$(TOP)/xcheck.stamp: FORCE
+	$(call stamp,$(XCHECK_SOURCES) scripts/drop_reset.py tools/tools.mk,$(XCHECK_MUTANT_FILE) $(XCHECK_MUTANT_REGISTER))
+
+$(TOP)/xcheck/passed: $(TOP)/xcheck.stamp
+	@echo "reset: weser_tsc control outputs from an unknown start"
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call simulate_rtl,$(XCHECK_SOURCES),weser_tsc_xcheck_tb,$(@D)/reset.log) || (grep -v warning $(@D)/reset.log | tail -20; exit 1)
+	grep -h "^reset check" $(@D)/reset.log
+	@echo "reset: weser_tsc without the reset of $(XCHECK_MUTANT_REGISTER), which must fail"
+	python3 scripts/drop_reset.py $(XCHECK_MUTANT_FILE) $(XCHECK_MUTANT_REGISTER) $(@D)/mutant/$(notdir $(XCHECK_MUTANT_FILE))
+	! $(call simulate_rtl,$(patsubst $(XCHECK_MUTANT_FILE),$(@D)/mutant/$(notdir $(XCHECK_MUTANT_FILE)),$(XCHECK_SOURCES)),weser_tsc_xcheck_tb,$(@D)/mutant/reset.log) || (echo "FAIL: the copy passed"; exit 1)
+	grep -h "unknown in\|outputs unknown" $(@D)/mutant/reset.log
+	touch $@
