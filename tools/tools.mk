@@ -40,6 +40,9 @@ define equivalence
 	cd $(2) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" $(2)/run.log | cut -c1-300; exit $$status
 endef
 
+# Clock tree options of the router, with the skew bound in ps
+LAYOUT_TREE_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
+
 # Simulator, in four states
 SIM_TOOL := poppy
 SIM_THREADS := 3
