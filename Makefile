@@ -126,6 +126,89 @@ $(TILE_ABSTRACT)/seam_tile_%.lib: $(TILE_ABSTRACT)/seam_tile.sdc
 $(TILE_ABSTRACT)/seam_tile.lef: $(TILE_ABSTRACT)/seam_tile_slow.lib
 	@test -f $@ || (echo "the slow corner's session wrote no $@"; exit 1)
 
+# Seam tile layout from the placement to the routed database, a folder a stage
+.PHONY: route-seam_tile views-seam_tile
+
+TILE_FINAL := $(TILE)/final
+ROUTE_ORFS = $(ORFS) CTS_ARGS="$(LAYOUT_TREE_ARGS)"
+
+# Start detailed routing only from global routes that nearly meet timing (ps)
+GLOBAL_ROUTE_LEAST_SETUP := -10
+GLOBAL_ROUTE_LEAST_HOLD := -2
+
+# Report a stage at both corners: $(1) stage, $(2) database, $(3) SDC, $(4) wires, $(5) least slacks
+define stage_report
+	STAGE_NAME=$(1) STAGE_DIR=$(TILE)/$(1) STAGE_DB=$(TILE_RESULTS)/$(2) STAGE_SDC=$(TILE_RESULTS)/$(3) STAGE_WIRES=$(4) STAGE_LEAST_SLACK="$(5)" \
+	  $(call layout_script,$(PROJECT_ROOT)/scripts/report_stage.tcl,$(TILE)/$(1)/report.log)
+	grep -h "^Design area\|^slow \|^fast \|^FAIL" $(TILE)/$(1)/report.log
+endef
+
+route-seam_tile: $(TILE_FINAL)/seam_tile.def $(TILE_FINAL)/routed.png
+
+$(TILE)/route.stamp: $(TILE_PLACED) FORCE
+	$(call stamp,$(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC) $(wildcard flow/seam_tile/* flow/common/*) scripts/report_stage.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
+
+$(TILE)/detail/report.log: $(TILE)/route.stamp
+	@echo "layout: seam_tile repair and detailed placement"
+	rm -rf $(TILE)/detail $(TILE)/cts $(TILE)/groute $(TILE)/route $(TILE_FINAL)
+	mkdir -p $(@D)
+	$(ROUTE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call stage_report,detail,3_place.odb,3_place.sdc,placement)
+
+$(TILE)/cts/report.log: $(TILE)/detail/report.log
+	@echo "layout: seam_tile clock tree and repair"
+	mkdir -p $(@D)
+	$(ROUTE_ORFS) do-4_1_cts do-4_cts
+	$(call stage_report,cts,4_cts.odb,4_cts.sdc,placement)
+
+$(TILE)/groute/report.log: $(TILE)/cts/report.log
+	@echo "layout: seam_tile global route"
+	mkdir -p $(@D)
+	$(ROUTE_ORFS) do-5_1_grt
+	$(call stage_report,groute,5_1_grt.odb,5_1_grt.sdc,global,$(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
+
+$(TILE)/route/report.log: $(TILE)/groute/report.log
+	@echo "layout: seam_tile detailed route and fill"
+	mkdir -p $(@D)
+	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_report,route,5_route.odb,5_route.sdc,extracted)
+
+$(TILE_FINAL)/seam_tile.def: $(TILE)/route/report.log
+	@echo "layout: seam_tile final database, DEF, GDS and netlist"
+	mkdir -p $(@D)
+	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ROUTE_ORFS) elapsed | tee $(@D)/elapsed.txt
+	cp $(TILE_RESULTS)/6_final.odb $(@D)/seam_tile.odb
+	cp $(TILE_RESULTS)/6_final.gds $(@D)/seam_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(@D)/seam_tile.v
+	cp $(TILE_RESULTS)/6_final.sdc $(@D)/seam_tile.sdc
+	cp $(TILE_RESULTS)/6_final.def $@
+
+# Routed partition views, one corner a session
+TILE_ROUTED_VIEWS := $(TILE)/views
+
+views-seam_tile: $(TILE_ROUTED_VIEWS)/seam_tile.lef $(foreach corner,slow fast typical,$(TILE_ROUTED_VIEWS)/seam_tile_$(corner).lib)
+
+$(TILE)/views.stamp: $(TILE_FINAL)/seam_tile.def FORCE
+	$(call stamp,$(TILE_FINAL)/seam_tile.odb $(TILE_SDC) scripts/write_abstract.tcl,)
+
+$(TILE_ROUTED_VIEWS)/seam_tile.sdc: $(TILE)/views.stamp
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $(TILE_SDC) > $@
+
+$(TILE_ROUTED_VIEWS)/seam_tile_%.lib: $(TILE_ROUTED_VIEWS)/seam_tile.sdc
+	@echo "layout: routed seam_tile views at the $* corner"
+	CORNER_NAME=$* PLACED_DB=$(TILE_FINAL)/seam_tile.odb ROUTED=1 SDC_FILE=$< ABSTRACT_DIR=$(@D) \
+	  $(call layout_script,$(PROJECT_ROOT)/scripts/write_abstract.tcl,$(@D)/$*.log)
+
+$(TILE_ROUTED_VIEWS)/seam_tile.lef: $(TILE_ROUTED_VIEWS)/seam_tile_slow.lib
+	@test -f $@ || (echo "the slow corner's session wrote no $@"; exit 1)
+
+# Picture of the routed partition
+$(TILE_FINAL)/routed.png: $(TILE_FINAL)/seam_tile.def $(PROJECT_ROOT)/scripts/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$< IMAGE_FILE=$@ \
+	  openroad -exit -no_splash $(PROJECT_ROOT)/scripts/routed_image.tcl > $(@D)/image.log 2>&1
+
 # Top synthesis with the partitions as black boxes
 TOP := $(BUILD)/weser_tsc
 TOP_NETLIST := $(TOP)/synth/weser_tsc.v

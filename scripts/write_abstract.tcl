@@ -23,12 +23,23 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 
 # Read the constraints with scan free, so that the views also carry the
 # arcs of scan_in, scan_en and test_mode for the top's shift mode
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 set ::env(SCAN_FREE) 1
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
 
-# Estimate wires from the placement
+# Extract the routed metal, or estimate wires from the placement
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $out_dir/${design}_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view, and the outline with the slow corner
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib

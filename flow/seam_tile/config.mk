@@ -30,6 +30,10 @@ export KEEP_CELLS = *u_round_option.u_tie
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/seam_tile/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/seam_tile/footprint.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+# A row between each profile memory and the bank below it. Abutted, the
+# router can't reach the profile memory's lowest pin (rd_out[0], 48 nm above
+# its edge) without an M4 spacing fault against the bank.
+export MACRO_STACK_GAP_UM = 0.27
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/tapcell.tcl
@@ -45,6 +49,27 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/first_placeme
 export SCAN_CHAINS = 8
 export SPARE_PITCH_UM = 20
 export SPARE_FOCUS = *u_final_adder/* u_seam_tracker.*
+
+# Detailed placement
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/seam_tile/release_strips.tcl
+
+# Wire estimates, with the clock on M5
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/wire_rc.tcl
+
+# Clock tree. The memories are taken off the clock for the tree, and each gets
+# a buffer of its own afterwards, fed two stages above the nearest leaf buffer
+# so that it is clocked one stage ahead of its registers. The constraints are
+# read again after the tree, so that the port budgets count from its mean arrival.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/detach_macro_clocks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_tree.tcl
+export TIMING_SDC = $(PROJECT_ROOT)/constraints/seam_tile.sdc
+export MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+export MACRO_CLOCK_AHEAD = 2
+
+# Repair at both corners. Hold keeps 10 ps in hand, because hold in the
+# partition reads up to 6 ps worse in the top's flat timing.
+export HOLD_SLACK_MARGIN = 10
 
 # Repeatable runs
 export NUM_CORES = 8

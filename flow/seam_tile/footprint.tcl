@@ -38,13 +38,16 @@ lassign [macro_size fakeregfile_128x64] sums_width sums_height
 
 # Pins of every macro are on its west edge, so MY turns them east.
 
+# Keep a gap between each profile memory and the bank below it
+set stack_gap $::env(MACRO_STACK_GAP_UM)
+
 # Place the west column: profile memory at the north end, a row bank below
-set west_bank_bottom [expr {$core_top - $profile_height - $bank_height}]
+set west_bank_bottom [expr {$core_top - $profile_height - $stack_gap - $bank_height}]
 place_macro -macro_name [lindex $profiles 0] -location [list $core_left [expr {$core_top - $profile_height}]] -orientation MY
 place_macro -macro_name [lindex $row_banks 2] -location [list $core_left $west_bank_bottom] -orientation MY
 
 # Place the east column: profile memory, row bank, then the band sum file
-set east_bank_bottom [expr {$core_top - $profile_height - $bank_height}]
+set east_bank_bottom [expr {$core_top - $profile_height - $stack_gap - $bank_height}]
 place_macro -macro_name [lindex $profiles 1] -location [list [expr {$core_right - $profile_width}] [expr {$core_top - $profile_height}]] -orientation R0
 place_macro -macro_name [lindex $row_banks 3] -location [list [expr {$core_right - $bank_width}] $east_bank_bottom] -orientation R0
 place_macro -macro_name [lindex $band_sums 0] -location [list [expr {$core_right - $sums_width}] [expr {$east_bank_bottom - $sums_height}]] -orientation R0

@@ -33,12 +33,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $::env(CORE_TARGET_UTILIZATION)}]
 
-# Fit the east column: profile memory, row bank and band sum file
+# Fit the east column: profile memory, gap, row bank and band sum file
 proc macro_height {name} {
   set master [[ord::get_db] findMaster $name]
   expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
-set east_stack [expr {[macro_height fakeram_256x128] + [macro_height fakeram_256x64] + [macro_height fakeregfile_128x64]}]
+set east_stack [expr {[macro_height fakeram_256x128] + $::env(MACRO_STACK_GAP_UM) + [macro_height fakeram_256x64] + [macro_height fakeregfile_128x64]}]
 
 # Take the target aspect unless the east column needs more height
 set row_height 0.270

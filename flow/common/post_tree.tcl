@@ -1,0 +1,126 @@
+# Timing after the clock tree
+
+set block [ord::get_db_block]
+
+# Count the inverters between a clock net and the port, or return -1 where a
+# clock gate or any other cell lies on the way
+proc clock_inversions {net} {
+  set count 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $count
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      incr count
+    } elseif {![string match BUF* $master]} {
+      return -1
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return -1
+    }
+  }
+}
+
+# Step up a clock net through the given number of tree buffers
+proc feed_net {net stages} {
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Find the buffers that drive register clock pins
+set leaf_feeds {}
+set seen [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set leaf [$iterm getInst]
+    if {[dict exists $seen [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    dict set seen [$leaf getName] 1
+    set feed [feed_net [[$leaf findITerm A] getNet] [expr {$::env(MACRO_CLOCK_AHEAD) - 1}]]
+    set inversions [clock_inversions $feed]
+    if {$inversions >= 0 && $inversions % 2 == 0} {
+      lassign [$leaf getLocation] x y
+      lappend leaf_feeds [list $x $y $feed [$leaf getName]]
+    }
+  }
+}
+if {![llength $leaf_feeds]} {
+  utl::error FLW 942 "no leaf buffer of the register tree to hang the macros on"
+}
+
+# Give each memory a clock buffer of its own beside its clock pins, fed from the
+# tree the given number of stages above the nearest leaf buffer. The early
+# clock takes some of the 50 ps hold of the memory inputs off the hold buffers
+# and gives the 218 ps read more time, and the 25 fF pins stay off the trunk.
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set memories [dict create]
+foreach pin $::detached_macro_clocks {
+  lassign $pin inst_name pin_name
+  dict lappend memories $inst_name $pin_name
+}
+set index 0
+dict for {inst_name pin_names} $memories {
+  set inst [$block findInst $inst_name]
+  set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach feed $leaf_feeds {
+    lassign $feed leaf_x leaf_y net leaf_name
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net $leaf_name]
+    }
+  }
+  lassign $best distance feed_net leaf_name
+
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  set clock_net [odb::dbNet_create $block macro_clock_$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $clock_net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $clock_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "macro clocks: %s from %s, beside %s" $inst_name [$feed_net getName] $leaf_name]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Read the constraints again, so that port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

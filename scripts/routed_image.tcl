@@ -1,0 +1,13 @@
+# Routed partition picture
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(ROUTED_DEF)
+
+# Show the signal layers without the supply grid
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
