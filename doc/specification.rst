@@ -835,10 +835,11 @@ its one top stage, and the output paths take as many stages as their routes
 need.
 
 The placed partition with TAPS = 2 meets the clock at the slow corner with a
-worst slack of +30.8 ps (run record *Partition placement: static inputs without a register*). The first
-placement, with TAPS = 4, showed the accumulate with 113 ps of slack. Both
-figures come from global placement with ideal clocks, before the clock tree and
-routing.
+worst slack of +36.9 ps at global placement with ideal clocks (commit a6a62f8).
+The first placement, with TAPS = 4, showed the accumulate with 113 ps of slack.
+Routed and extracted, the partition meets setup by 61 ps at the slow corner and
+hold by 8 ps at the fast corner in the sign-off command's timing (run record
+*Partition routing, first pass*).
 
 Synthesis maps to LVT. Repair may use SLVT where a path needs it, up to 25% of
 the cells.
@@ -858,13 +859,18 @@ over the core, the partition needs (3,956 + 5,899) / 0.54 ≈ 18,250 um².
 
 **Outline.** The partition is a rectangle, taller than wide, with an aspect
 between 1:1 and 1:2. Each macro has its pins on one long edge and faces the
-core with that edge. The east column (profile SRAM, row bank and register file,
-84 + 42 + 33.6 = 159.6 um) is taller than the 157 um that an aspect of 1.35
-would give this area, so it sets the height. Rounded up to whole rows, the core
-is 114.21 × 159.84 um, and with a margin of 0.54 um the die is 115.29 × 160.92
-um (aspect 1.40). After global placement the cells, tap cells and macros fill
-55.3% of the core. These figures come from the placement run with TAPS = 2 in
-the run record *Partition placement: static inputs without a register*, before the clock tree and routing.
+core with that edge. The east column (profile SRAM, a gap of one row, row
+bank and register file, 84 + 0.27 + 42 + 33.6 = 159.87 um) is taller than the
+157 um that an aspect of 1.35 would give this area, so it sets the height. The
+gap keeps the router's M4 wires clear between the profile SRAM's lowest pin and
+the bank below. Rounded up to whole rows, the core is 114.0 × 160.11 um, and
+with a margin of 0.54 um the die is 115.07 × 161.19 um (aspect 1.40). After
+global placement the cells, tap cells and macros fill 55.3% of the core. Note
+that the sign-off command's placement check reads 61.1%, because it takes the
+core from the extent of the rows, and no row reaches the east edge past the
+east column, which spans the full height. These figures come from the
+placement at commit a6a62f8 (see the run table), before the clock tree and
+routing.
 
 **Macros.** Data flows north to south, from the tile input to the output and
 link pins.
@@ -912,18 +918,21 @@ Top
 **Outline.** The top is an L in a 3:2 box of width W and height H. Its
 southeast corner, 0.4 W by 0.6 H, is left to the transmit serializer. No cell,
 wire or pin of the block lies there. The box is sized from the partition's die
-of 115.29 × 160.92 um by two rules:
+of 115.07 × 161.19 um by two rules:
 
 * The north row holds five partitions and four channels of at most 12 um,
-  5 × 115.29 + 4 × 12 = 624.5 um, inside W less the margins at the edges.
+  5 × 115.07 + 4 × 12 = 623.4 um, inside W less the margins at the edges.
 * The north row stands above the notch with a strip of about 14 um between
-  them for the links of tiles 3 and 7, so 0.4 H ≥ 160.92 + 14 um + the margin
+  them for the links of tiles 3 and 7, so 0.4 H ≥ 161.19 + 14 um + the margin
   at the north edge.
 
-The west row (3 × 115.29 + 2 × 12 = 369.9 um) then fits beside the notch. The
-height rule decides, because the partition is 160.9 um tall, and the box comes
+The west row (3 × 115.07 + 2 × 12 = 369.2 um) then fits beside the notch. The
+height rule decides, because the partition is 161.2 um tall, and the box comes
 out somewhat larger than the first estimate of 660 × 440 um. The exact box is
-derived from the partition's abstract when the top is floorplanned.
+derived from the partition's abstract when the top is floorplanned. With the
+115.07 × 161.19 um partition it is 696.60 × 464.40 um, with a notch of
+278.64 × 278.64 um, the north row 15.12 um above the notch and channels of at
+most 11.93 um (placement at commit a6a62f8).
 
 .. list-table::
    :header-rows: 1

@@ -5,9 +5,10 @@ Runs
 Every layout run that decided something, newest last. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with scan flops, clock gates and 5% derates in;
 before the clock tree the clocks are ideal and the parasitics are those of
-placement. Overflow is the global placer's final density overflow; no run has
-reached global routing, so there is no routing overflow or DRC count yet.
-Area is the standard-cell area without macros.
+placement, and after routing they are extracted. Overflow is the global
+placer's final density overflow at placement and the global router's overflow
+after routing; DRC counts the router's violations. Area is the standard-cell
+area without macros, fill and tap cells.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +53,37 @@ Area is the standard-cell area without macros.
      - not routed
      - 3,264
      - *Top placement from the partition's abstract*
+   * - a6a62f8
+     - seam_tile, TAPS = 2, one-row gap in the macro columns
+     - global placement
+     - +36.9
+     - 0
+     - +14.8
+     - 0.099
+     - not routed
+     - 4,119
+     - *Partition routing, first pass*
+   * - 5fd2686
+     - seam_tile
+     - routed, extracted (slow setup, fast hold)
+     - +52.3 (sign-off +61.0)
+     - 0
+     - +8.1 (sign-off +8.2)
+     - 0
+     - 0
+     - 4,247
+     - *Partition routing, first pass*
+   * - a6a62f8
+     - weser_tsc (functional mode)
+     - global placement and repair
+     - +142.2
+     - 0
+     - +16.7
+     - 0.085
+     - not routed
+     - 2,947
+     - *Top placement from the partition's abstract*
 
-The top's row also shows the flow's own view, in which ``scan_en`` is left
-free: there the worst slack is -772.9 ps, from ``scan_en`` into the
-partitions' scan flops (see the record).
+In the flow's own view of the top, in which ``scan_en`` is left free, the
+worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from
+``scan_en`` into the partitions' scan flops (see the record).
