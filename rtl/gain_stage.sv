@@ -302,11 +302,21 @@ module gain_stage (
   // Leave room for one more beat, the beat already on its way and one sequencer event
   assign beat_room = (outstanding + 4'(creates_0) + 4'd3) <= 4'(DEPTH);
 
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the queue never overflows
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) outstanding + 4'(creates_0) <= 4'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 3'(DEPTH) && !pop));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) outstanding + 4'(creates_0) <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(push && count == 3'(DEPTH) && !pop));
 
   // Check that an event and a completed word never share one entry
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (beat_accept || beat_drop) |-> !(beat_valid && beat_index[0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (beat_accept || beat_drop) |-> !(beat_valid && beat_index[0]));
 
 endmodule

@@ -99,10 +99,20 @@ module link_receive #(
     end
   end
 
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the buffer never overflows
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) input_valid |-> count < (POINTER_BITS+1)'(DEPTH) || take);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) input_valid |-> count < (POINTER_BITS+1)'(DEPTH) || take);
 
   // Check the link latency
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> advance && age[read_pointer] < 4'(LATENCY_LIMIT));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) take |-> advance && age[read_pointer] < 4'(LATENCY_LIMIT));
 
 endmodule

@@ -219,7 +219,17 @@ module profile_store (
     .read_data  (column_word)
   );
 
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check one host access at a time
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) profile_request |-> host_state == HOST_IDLE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) profile_request |-> host_state == HOST_IDLE);
 
 endmodule

@@ -206,16 +206,26 @@ module row_store
     assign read_data[row] = bank_data[read_bank_late + 2'(row)];
   end
 
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check slot and stream rules
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_request |-> slot);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_request |-> bank_full[read_bank]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_request && read_pair |-> !read_final);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_word |-> store_last == (write_address == LAST_WORD));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_word && store_first |-> write_address == 8'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) frame_drop |-> !completes_row);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) read_request |-> slot);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) read_request |-> bank_full[read_bank]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) read_request && read_pair |-> !read_final);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) take_word |-> store_last == (write_address == LAST_WORD));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) take_word && store_first |-> write_address == 8'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) frame_drop |-> !completes_row);
 
   for (genvar row = 1; row < HALF_TAPS; row++) begin : g_check_row
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_request && read_pair |-> bank_full[read_bank + 2'(row)]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) read_request && read_pair |-> bank_full[read_bank + 2'(row)]);
   end
 
 endmodule

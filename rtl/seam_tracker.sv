@@ -371,13 +371,23 @@ module seam_tracker
     end
   end
 
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Interface rules
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(horizontal_valid && vertical_valid && advance));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(track_host_valid && (host_pending || host_sum_return)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(horizontal_valid && vertical_valid && advance));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(track_host_valid && (host_pending || host_sum_return)));
 
   // Walk rules. A step that landed on a band ahead of the walk would be applied a frame early. The
   // output side decides a band several cycles after reading it, and frames are far longer than the walk.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(frame_start && walk_active));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step_valid && walk_active && step_word >= walk_band));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(frame_start && walk_active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(step_valid && walk_active && step_word >= walk_band));
 
 endmodule

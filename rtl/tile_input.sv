@@ -353,10 +353,20 @@ module tile_input (
     end
   end
 
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that filler and release run with the input stopped
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (mode == FILL || mode == RELEASE) |-> !s_axis_tready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (mode == FILL || mode == RELEASE) |-> !s_axis_tready);
 
   // Check that a drop never shares a slot with a word-completing beat
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_drop |-> !(beat_valid && beat_index[0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) beat_drop |-> !(beat_valid && beat_index[0]));
 
 endmodule

@@ -643,18 +643,28 @@ module tile_output
     end
   end
 
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the go handshake
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) go |-> ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) go |-> ready);
 
   // Check the prefetch level
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) advance && beat_active |-> fifo_count != '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_valid |-> fifo_count < 3'(FIFO_DEPTH) || fifo_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) advance && beat_active |-> fifo_count != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) read_valid |-> fifo_count < 3'(FIFO_DEPTH) || fifo_pop);
 
   // Check neighbour pixels arrive in time
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) row_pop && feed_seam[0] |-> row_head_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) column_pop && feed_seam[1] |-> column_head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) row_pop && feed_seam[0] |-> row_head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) column_pop && feed_seam[1] |-> column_head_valid);
 
   // Check one beat source
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(data_beat && interp_out_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(data_beat && interp_out_valid));
 
 endmodule

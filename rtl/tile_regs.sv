@@ -243,7 +243,17 @@ module tile_regs (
     end
   end
 
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the top keeps at most one request open
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(cfg_valid && (profile_request || track_host_valid)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(cfg_valid && (profile_request || track_host_valid)));
 
 endmodule

@@ -79,7 +79,17 @@ module top_input_slice (
   assign m_tlast = main_beat[32];
   assign m_tuser = main_beat[33];
 
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the skid buffer never drops a beat
-  skid_never_overwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> !skid_valid);
+  skid_never_overwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) accept |-> !skid_valid);
 
 endmodule

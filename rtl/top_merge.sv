@@ -143,15 +143,25 @@ module top_merge #(
   assign tuser = {out_gap, out_first};
   assign tkeep = {{4{~out_last}}, 12'hFFF};
 
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check depth, lockstep lanes and stream rules
-  read_select_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(read_select));
+  read_select_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot(read_select));
 
-  fifo_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_valid |-> count < COUNT_BITS'(DEPTH));
+  fifo_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) beat_valid |-> count < COUNT_BITS'(DEPTH));
 
-  lanes_in_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  lanes_in_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (lane_valid == 4'b0000) || (lane_valid == 4'b1111 && (lane_gap == 4'b0000 || lane_gap == 4'b1111) && (lane_last == 4'b0000 || lane_last == 4'b1111)));
 
-  beat_held_until_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beat_held_until_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     tvalid && !tready |=> tvalid && $stable({tdata, tlast, tuser}));
 
 endmodule

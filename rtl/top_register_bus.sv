@@ -114,7 +114,17 @@ module top_register_bus (
 
   assign idle = ~busy;
 
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that requests wait for the bus
-  request_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request |-> !busy);
+  request_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) request |-> !busy);
 
 endmodule

@@ -159,9 +159,19 @@ module top_sequencer #(
     end
   end
 
-  // Check the command rules
-  go_never_with_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) go_q |-> !hold_q);
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
 
-  commit_only_with_go: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) commit_q |-> go_q);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Check the command rules
+  go_never_with_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) go_q |-> !hold_q);
+
+  commit_only_with_go: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) commit_q |-> go_q);
 
 endmodule

@@ -745,7 +745,17 @@ module weser_tsc
   // Scan chains are stitched in the layout
   assign scan_out = '0;
 
+  // Arm the checks once a reset has been seen, because a random start state
+  // can show the pipelined reset high before the first reset arrives
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that both rows deliver their beats together
-  rows_in_step: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) lane_valid[0] == lane_valid[4]);
+  rows_in_step: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_armed) lane_valid[0] == lane_valid[4]);
 
 endmodule
