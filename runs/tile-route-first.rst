@@ -90,3 +90,23 @@ and LVS among them) and failed four:
 The whole run was not repeated on the final layout. The utilisation figure of
 61.1% takes the core from the rows' extent, which stops at the east macro
 column; over the floorplan's core the figure is 55.3%.
+
+Whole sign-off run
+==================
+
+After the RTL assertions were armed only once a reset has been seen (commit
+fc0d509, no change to the logic), a whole run of the sign-off command on the
+same routed layout, with ``--record``, passed every check::
+
+    PASS  gatesim      18 of 18 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+            note: unread inputs that are listed: 16
+    PASS  mutants      2 of 2 items passed
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS seam_tile: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+The recorded figures (runs/signoff.csv) are those of this run: setup slack
++61.0 ps, hold slack +8.2 ps, 24,284 synthesized cells, 4,247 um2 of cells,
+72.6 mW at the workload.
