@@ -20,15 +20,7 @@ if {$count < $chains} {
   utl::error FLW 931 "$count scan flops for $chains chains"
 }
 
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
-    $iterm connect $net
-  }
-  return $net
-}
+source $::env(PROJECT_ROOT)/flow/common/scan_nets.tcl
 
 # Cut the order into equal chains, from scan_in[i] to scan_out[i]
 for {set chain 0} {$chain < $chains} {incr chain} {

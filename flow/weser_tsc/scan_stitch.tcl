@@ -57,15 +57,7 @@ proc release {object} {
   }
 }
 
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
-    $iterm connect $net
-  }
-  return $net
-}
+source $::env(PROJECT_ROOT)/flow/common/scan_nets.tcl
 
 # Sort the scan flops by clock along a serpentine of horizontal bands from
 # north to south, the northmost band running east from the west row's side
