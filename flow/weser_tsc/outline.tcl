@@ -61,6 +61,24 @@ set ::max_channel 12.0
 # output registers and the links of tiles 3, 6 and 7
 set ::notch_strip 14.0
 
+# Return the offset from the grid that puts a mirrored partition's M4 pins
+# on the M4 tracks. Mirrored, a pin comes to the origin plus the height less
+# its own offset, and the height is no whole number of M4 pitches.
+set ::m4_pitch 0.048
+set ::m4_offset 0.012
+set ::row_height 0.27
+
+proc mirrored_offset_y {height} {
+  for {set rows 0} {$rows * $::row_height < $::partition_grid_y} {incr rows} {
+    set offset [expr {$rows * $::row_height}]
+    set track [expr {($offset + $height - 2 * $::m4_offset) / $::m4_pitch}]
+    if {abs($track - round($track)) < 1e-3} {
+      return $offset
+    }
+  }
+  error "no row offset puts the mirrored partition's pins on the M4 tracks"
+}
+
 # Return each tile's slot as {x y orientation}, lower left corner in microns
 proc partition_slots {} {
   set block [ord::get_db_block]
@@ -81,7 +99,8 @@ proc partition_slots {} {
   }
 
   # West row of three, one channel below
-  set west_y [snap_up [expr {$north_y - $::max_channel - $height}] $::partition_grid_y]
+  set mirror_y [mirrored_offset_y $height]
+  set west_y [expr {[snap_up [expr {$north_y - $::max_channel - $height - $mirror_y}] $::partition_grid_y] + $mirror_y}]
   if {$west + 2 * $pitch + $width > $notch_x - 2.0 || $west_y < 2.0} {
     error "the west row does not fit beside the notch"
   }
