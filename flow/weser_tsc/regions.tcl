@@ -183,3 +183,30 @@ set box [list [expr {$merge_east - $merge_width}] $core_margin $merge_east [expr
 set cells [cells_under u_lower_merge]
 make_region lower_merge $box $cells
 puts [format "Regions: lower merge, %d cells south of tile 6" [llength $cells]]
+
+# First output stage of the west row south of its partition, under its pins
+# Mirrored, these partitions face their outputs into the channel between the
+# rows, which the north row's lanes and every row link already fill. With the
+# first stage south of the partition, each lane runs straight across it on M7,
+# the one layer that the partitions leave free.
+set stage_depth 3.24
+foreach tile {4 5 6} {
+  set master [[$block findInst u_tile$tile] getMaster]
+  set xs {}
+  foreach mterm [$master getMTerms] {
+    if {[string match out_* [$mterm getName]]} {
+      lappend xs [expr {[edge $outline $tile west] + [microns [[$mterm getBBox] xCenter]]}]
+    }
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match "output_path\\\[$tile\\\].u_*.stage\\\[0\\\]*" $name] && [$inst getGroup] == "NULL"} {
+      lappend cells $inst
+    }
+  }
+  set top [expr {[edge $outline $tile south] - $halo}]
+  set box [list [expr {[tcl::mathfunc::min {*}$xs] - 2.0}] [expr {$top - $stage_depth}] [expr {[tcl::mathfunc::max {*}$xs] + 2.0}] $top]
+  make_region "output_stage_$tile" $box $cells
+  puts [format "Regions: first output stage of tile %d, %d registers south of the partition" $tile [llength $cells]]
+}
