@@ -12,7 +12,7 @@ SEAM_TILE_FILES ?= $(call design_files,seam_tile)
 WESER_TSC_FILES ?= $(call design_files,weser_tsc)
 
 .PHONY: all ci function-seam_tile function-weser_tsc synth-seam_tile place-seam_tile check-seam_tile equiv-seam_tile early-seam_tile image-seam_tile \
-  abstract-seam_tile synth-weser_tsc early-weser_tsc place-weser_tsc check-weser_tsc early-weser_tsc-placed image-weser_tsc FORCE
+  synth-weser_tsc early-weser_tsc place-weser_tsc check-weser_tsc early-weser_tsc-placed image-weser_tsc FORCE
 
 all: ci
 
@@ -102,30 +102,6 @@ $(TILE)/equiv.passed: $(TILE)/equiv.stamp
 	$(call equivalence,seam_tile,$(TILE_EQUIV),$(TILE)/place/placed.v,$(TILE)/synth/stages,$(SEAM_TILE_FILES))
 	touch $@
 
-# Seam tile abstract for the top, one corner a session
-# These views come from the placed partition, with an ideal clock and estimated
-# wires, so they are first views: the top is timed again on the routed ones.
-TILE_ABSTRACT := $(TILE)/abstract
-TILE_VIEWS := $(foreach corner,slow fast typical,$(TILE_ABSTRACT)/seam_tile_$(corner).lib)
-
-abstract-seam_tile: $(TILE_ABSTRACT)/seam_tile.lef $(TILE_VIEWS)
-
-$(TILE)/abstract.stamp: $(TILE_PLACED) FORCE
-	$(call stamp,$(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC) scripts/write_abstract.tcl,)
-
-# Drop the driving cell, which the timing model would add to every arc
-$(TILE_ABSTRACT)/seam_tile.sdc: $(TILE)/abstract.stamp
-	mkdir -p $(@D)
-	grep -v "^set_driving_cell" $(TILE_SDC) > $@
-
-$(TILE_ABSTRACT)/seam_tile_%.lib: $(TILE_ABSTRACT)/seam_tile.sdc
-	@echo "layout: seam_tile views at the $* corner"
-	CORNER_NAME=$* PLACED_DB=$(TILE_RESULTS)/3_3_place_gp.odb SDC_FILE=$< ABSTRACT_DIR=$(@D) \
-	  $(call layout_script,$(PROJECT_ROOT)/scripts/write_abstract.tcl,$(@D)/$*.log)
-
-$(TILE_ABSTRACT)/seam_tile.lef: $(TILE_ABSTRACT)/seam_tile_slow.lib
-	@test -f $@ || (echo "the slow corner's session wrote no $@"; exit 1)
-
 # Seam tile layout from the placement to the routed database, a folder a stage
 .PHONY: route-seam_tile views-seam_tile
 
@@ -187,7 +163,9 @@ $(TILE_FINAL)/seam_tile.def: $(TILE)/route/report.log
 # Routed partition views, one corner a session
 TILE_ROUTED_VIEWS := $(TILE)/views
 
-views-seam_tile: $(TILE_ROUTED_VIEWS)/seam_tile.lef $(foreach corner,slow fast typical,$(TILE_ROUTED_VIEWS)/seam_tile_$(corner).lib)
+TILE_ROUTED_LIBS := $(foreach corner,slow fast typical,$(TILE_ROUTED_VIEWS)/seam_tile_$(corner).lib)
+
+views-seam_tile: $(TILE_ROUTED_VIEWS)/seam_tile.lef $(TILE_ROUTED_LIBS)
 
 $(TILE)/views.stamp: $(TILE_FINAL)/seam_tile.def FORCE
 	$(call stamp,$(TILE_FINAL)/seam_tile.odb $(TILE_SDC) scripts/write_abstract.tcl,)
@@ -224,25 +202,25 @@ $(TOP_NETLIST): $(TOP)/synth.stamp
 	@echo "synthesis: weser_tsc with seam_tile boxed"
 	$(call synthesize,weser_tsc,$(TOP)/synth,$(TOP_SDC),$(WESER_TSC_FILES))
 
-# Top layout through global placement on the partition's abstract
+# Top layout through global placement on the routed partition's views
 TOP_FLOW := $(TOP)/flow
 TOP_RESULTS := $(TOP_FLOW)/results/asap7/weser_tsc/base
 TOP_PLACED := $(TOP)/place/placed.def
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(TOP_FLOW) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/weser_tsc/config.mk WORK_HOME=$(TOP_FLOW) \
-  OPENROAD_EXE=$(LAYOUT_TOOL) TOP_NETLIST=$(TOP_NETLIST) TILE_ABSTRACT=$(TILE_ABSTRACT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+  OPENROAD_EXE=$(LAYOUT_TOOL) TOP_NETLIST=$(TOP_NETLIST) TILE_ABSTRACT=$(TILE_ROUTED_VIEWS) TILE_GDS=$(TILE_FINAL)/seam_tile.gds DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 place-weser_tsc: $(TOP_PLACED)
 
-$(TOP)/place.stamp: $(TOP_NETLIST) $(TILE_ABSTRACT)/seam_tile.lef $(TILE_VIEWS) FORCE
-	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TILE_ABSTRACT)/seam_tile.lef $(TILE_VIEWS) $(wildcard flow/weser_tsc/* flow/common/*) scripts/check_placed.tcl scripts/check_top_placed.tcl,$(LAYOUT_DONT_USE))
+$(TOP)/place.stamp: $(TOP_NETLIST) views-seam_tile FORCE
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TILE_ROUTED_VIEWS)/seam_tile.lef $(TILE_ROUTED_LIBS) $(TILE_FINAL)/seam_tile.gds $(wildcard flow/weser_tsc/* flow/common/*) scripts/check_placed.tcl scripts/check_top_placed.tcl,$(LAYOUT_DONT_USE))
 
 $(TOP_PLACED): $(TOP)/place.stamp
 	@echo "layout: weser_tsc through global placement"
 	rm -rf $(TOP_FLOW) $(TOP)/place
 	mkdir -p $(TOP_FLOW) $(TOP)/place
 	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
-	TILE_LIB=$(TILE_ABSTRACT)/seam_tile_slow.lib PLACED_DB=$(TOP_RESULTS)/3_3_place_gp.odb PLACED_DIR=$(TOP)/place SDC_FILE=$(TOP_SDC) \
+	TILE_LIB=$(TILE_ROUTED_VIEWS)/seam_tile_slow.lib PLACED_DB=$(TOP_RESULTS)/3_3_place_gp.odb PLACED_DIR=$(TOP)/place SDC_FILE=$(TOP_SDC) \
 	  $(call layout_script,$(PROJECT_ROOT)/scripts/check_top_placed.tcl,$(TOP)/place/check.log)
 	grep -h "^FAIL\|^worst slack\|^tns\|^cells\|^placed design\|^functional" $(TOP)/place/check.log
 
@@ -250,14 +228,68 @@ $(TOP_PLACED): $(TOP)/place.stamp
 check-weser_tsc: $(TOP)/check/passed
 
 $(TOP)/check.stamp: $(TOP_PLACED) FORCE
-	$(call stamp,$(TOP_PLACED) $(TILE_ABSTRACT)/seam_tile.lef scripts/check_top_outline.sh scripts/check_top_outline.tcl flow/weser_tsc/outline.tcl flow/weser_tsc/links.tcl,)
+	$(call stamp,$(TOP_PLACED) $(TILE_ROUTED_VIEWS)/seam_tile.lef scripts/check_top_outline.sh scripts/check_top_outline.tcl flow/weser_tsc/outline.tcl flow/weser_tsc/links.tcl,)
 
 $(TOP)/check/passed: $(TOP)/check.stamp
 	@echo "check: weser_tsc outline"
 	mkdir -p $(@D)
-	sh scripts/check_top_outline.sh $(TOP_PLACED) $(TILE_ABSTRACT)/seam_tile.lef > $(TOP)/check/outline.log 2>&1 || (grep "^FAIL" $(TOP)/check/outline.log; tail -3 $(TOP)/check/outline.log; exit 1)
+	sh scripts/check_top_outline.sh $(TOP_PLACED) $(TILE_ROUTED_VIEWS)/seam_tile.lef > $(TOP)/check/outline.log 2>&1 || (grep "^FAIL" $(TOP)/check/outline.log; tail -3 $(TOP)/check/outline.log; exit 1)
 	grep -h "^FAIL\| passed, " $(TOP)/check/outline.log
 	touch $@
+
+# Top layout from the placement to the routed database, a folder a stage
+.PHONY: route-weser_tsc
+
+TOP_FINAL := $(TOP)/final
+TOP_ROUTE_ORFS = $(TOP_ORFS) CTS_ARGS="$(LAYOUT_TREE_ARGS)"
+
+# Report a top stage at both corners: $(1) stage, $(2) database, $(3) SDC, $(4) wires, $(5) least slacks
+define top_stage_report
+	STAGE_NAME=$(1) STAGE_DIR=$(TOP)/$(1) STAGE_DB=$(TOP_RESULTS)/$(2) STAGE_SDC=$(TOP_RESULTS)/$(3) STAGE_WIRES=$(4) STAGE_LEAST_SLACK="$(5)" \
+	  TILE_VIEWS=$(TILE_ROUTED_VIEWS) $(call layout_script,$(PROJECT_ROOT)/scripts/report_top_stage.tcl,$(TOP)/$(1)/report.log)
+	grep -h "^Design area\|^slow \|^fast \|^FAIL" $(TOP)/$(1)/report.log
+endef
+
+route-weser_tsc: $(TOP_FINAL)/weser_tsc.def
+
+$(TOP)/route.stamp: $(TOP_PLACED) FORCE
+	$(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SDC) $(wildcard flow/weser_tsc/* flow/common/*) scripts/report_top_stage.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
+
+$(TOP)/detail/report.log: $(TOP)/route.stamp
+	@echo "layout: weser_tsc repair and detailed placement"
+	rm -rf $(TOP)/detail $(TOP)/cts $(TOP)/groute $(TOP)/route $(TOP_FINAL)
+	mkdir -p $(@D)
+	$(TOP_ROUTE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call top_stage_report,detail,3_place.odb,3_place.sdc,placement)
+
+$(TOP)/cts/report.log: $(TOP)/detail/report.log
+	@echo "layout: weser_tsc clock trees and repair"
+	mkdir -p $(@D)
+	$(TOP_ROUTE_ORFS) do-4_1_cts do-4_cts
+	$(call top_stage_report,cts,4_cts.odb,4_cts.sdc,placement)
+
+$(TOP)/groute/report.log: $(TOP)/cts/report.log
+	@echo "layout: weser_tsc global route"
+	mkdir -p $(@D)
+	$(TOP_ROUTE_ORFS) do-5_1_grt
+	$(call top_stage_report,groute,5_1_grt.odb,5_1_grt.sdc,global,$(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
+
+$(TOP)/route/report.log: $(TOP)/groute/report.log
+	@echo "layout: weser_tsc detailed route and fill"
+	mkdir -p $(@D)
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_stage_report,route,5_route.odb,5_route.sdc,extracted)
+
+$(TOP_FINAL)/weser_tsc.def: $(TOP)/route/report.log
+	@echo "layout: weser_tsc final database, DEF, merged GDS and netlist"
+	mkdir -p $(@D)
+	$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(TOP_ROUTE_ORFS) elapsed | tee $(@D)/elapsed.txt
+	cp $(TOP_RESULTS)/6_final.odb $(@D)/weser_tsc.odb
+	cp $(TOP_RESULTS)/6_final.gds $(@D)/weser_tsc.gds
+	cp $(TOP_RESULTS)/6_final.v $(@D)/weser_tsc.v
+	cp $(TOP_RESULTS)/6_final.sdc $(@D)/weser_tsc.sdc
+	cp $(TOP_RESULTS)/6_final.def $@
 
 # Early sign-off of constraints and taps
 early-seam_tile: $(TILE_PLACED)
@@ -266,7 +298,7 @@ early-seam_tile: $(TILE_PLACED)
 early-weser_tsc: $(TOP_NETLIST)
 	signoff run signoff/weser_tsc.toml --early $(TOP_NETLIST)
 
-early-weser_tsc-placed: $(TOP_PLACED) abstract-seam_tile
+early-weser_tsc-placed: $(TOP_PLACED)
 	signoff run signoff/weser_tsc.toml --early $(TOP_PLACED) --out $(BUILD)/signoff/weser_tsc.early_placed
 
 # Picture of the placed partition
@@ -283,11 +315,11 @@ image-weser_tsc: $(PROJECT_ROOT)/doc/images/weser_tsc_placed.png
 
 $(PROJECT_ROOT)/doc/images/weser_tsc_placed.png: $(TOP_PLACED) $(PROJECT_ROOT)/scripts/placed_top_image.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_PLACED) TILE_LEF=$(TILE_ABSTRACT)/seam_tile.lef IMAGE_FILE=$(TOP)/place/image.png \
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(TOP_PLACED) TILE_LEF=$(TILE_ROUTED_VIEWS)/seam_tile.lef IMAGE_FILE=$(TOP)/place/image.png \
 	  openroad -exit -no_splash $(PROJECT_ROOT)/scripts/placed_top_image.tcl > $(TOP)/place/image.log 2>&1
 	convert $(TOP)/place/image.png -resize 900x -colors 64 $@
 
-# Scan shift through every chain of the placed netlists
+# Scan shift through every chain of the routed netlists
 .PHONY: scan-seam_tile scan-weser_tsc xcheck-weser_tsc
 
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -312,19 +344,19 @@ endef
 
 scan-seam_tile: $(TILE)/scan/passed
 
-$(TILE)/scan.stamp: $(TILE_PLACED) FORCE
-	$(call stamp,$(TILE)/place/placed.v $(MACRO_MODELS) $(SCAN_CHECKER) tests/scan/seam_tile_scan_tb.sv scripts/scan_chains.py tools/tools.mk,$(SCAN_CUT_CHAIN))
+$(TILE)/scan.stamp: $(TILE_FINAL)/seam_tile.def FORCE
+	$(call stamp,$(TILE_FINAL)/seam_tile.v $(MACRO_MODELS) $(SCAN_CHECKER) tests/scan/seam_tile_scan_tb.sv scripts/scan_chains.py tools/tools.mk,$(SCAN_CUT_CHAIN))
 
 $(TILE)/scan/passed: $(TILE)/scan.stamp
-	$(call scan_shift,seam_tile,$(@D),--netlist $(TILE)/place/placed.v --top seam_tile --chains 8)
+	$(call scan_shift,seam_tile,$(@D),--netlist $(TILE_FINAL)/seam_tile.v --top seam_tile --chains 8)
 
 scan-weser_tsc: $(TOP)/scan/passed
 
-$(TOP)/scan.stamp: $(TOP_PLACED) $(TILE_PLACED) FORCE
-	$(call stamp,$(TOP)/place/placed.v $(TILE)/place/placed.v $(MACRO_MODELS) $(SCAN_CHECKER) tests/scan/weser_tsc_scan_tb.sv scripts/scan_chains.py tools/tools.mk,$(SCAN_CUT_CHAIN))
+$(TOP)/scan.stamp: $(TOP_FINAL)/weser_tsc.def $(TILE_FINAL)/seam_tile.def FORCE
+	$(call stamp,$(TOP_FINAL)/weser_tsc.v $(TILE_FINAL)/seam_tile.v $(MACRO_MODELS) $(SCAN_CHECKER) tests/scan/weser_tsc_scan_tb.sv scripts/scan_chains.py tools/tools.mk,$(SCAN_CUT_CHAIN))
 
 $(TOP)/scan/passed: $(TOP)/scan.stamp
-	$(call scan_shift,weser_tsc,$(@D),--netlist $(TOP)/place/placed.v --top weser_tsc --chains 9 --block seam_tile=$(TILE)/place/placed.v:8)
+	$(call scan_shift,weser_tsc,$(@D),--netlist $(TOP_FINAL)/weser_tsc.v --top weser_tsc --chains 9 --block seam_tile=$(TILE_FINAL)/seam_tile.v:8)
 
 # Top control outputs after reset from an unknown start, and a copy with one
 # register's reset removed, which must fail
@@ -348,3 +380,28 @@ $(TOP)/xcheck/passed: $(TOP)/xcheck.stamp
 	! $(call simulate_rtl,$(patsubst $(XCHECK_MUTANT_FILE),$(@D)/mutant/$(notdir $(XCHECK_MUTANT_FILE)),$(XCHECK_SOURCES)),weser_tsc_xcheck_tb,$(@D)/mutant/reset.log) || (echo "FAIL: the copy passed"; exit 1)
 	grep -h "unknown in\|outputs unknown" $(@D)/mutant/reset.log
 	touch $@
+
+# Top supply feed points for the drop analysis, from the routed top's M7 straps
+.PHONY: power-sources-weser_tsc
+POWER_SOURCES := signoff/weser_tsc.sources.toml
+
+power-sources-weser_tsc: $(TOP_FINAL)/weser_tsc.def
+	@echo "layout: weser_tsc supply feed points"
+	FINAL_DB=$(TOP_FINAL)/weser_tsc.odb SOURCES_FILE=$(TOP)/sources.toml \
+	  $(call layout_script,$(PROJECT_ROOT)/scripts/power_sources.tcl,$(TOP)/sources.log)
+	grep -h "^feed points" $(TOP)/sources.log
+	cmp -s $(TOP)/sources.toml $(POWER_SOURCES) || (cp $(TOP)/sources.toml $(POWER_SOURCES); echo "changed: $(POWER_SOURCES)")
+
+# Whole sign-off of both levels from a clean checkout, partition first, with
+# the project's own checks
+.PHONY: signoff signoff-seam_tile signoff-weser_tsc
+
+signoff-seam_tile: route-seam_tile views-seam_tile
+	@echo "sign-off: seam_tile, every check"
+	signoff run signoff/seam_tile.toml -j $(SIGNOFF_CORES)
+
+signoff-weser_tsc: route-weser_tsc power-sources-weser_tsc signoff-seam_tile
+	@echo "sign-off: weser_tsc, every check"
+	signoff run signoff/weser_tsc.toml -j $(SIGNOFF_CORES)
+
+signoff: signoff-seam_tile signoff-weser_tsc scan-seam_tile scan-weser_tsc xcheck-weser_tsc

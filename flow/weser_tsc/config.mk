@@ -9,18 +9,19 @@ TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 # Inputs from synthesis and from the hardened partition
 TOP_NETLIST ?= $(TOP_ROOT)/build/weser_tsc/synth/weser_tsc.v
 TOP_SDC ?= $(TOP_ROOT)/constraints/weser_tsc.sdc
-TILE_ABSTRACT ?= $(TOP_ROOT)/build/seam_tile/abstract
+TILE_ABSTRACT ?= $(TOP_ROOT)/build/seam_tile/views
 TILE_LEF ?= $(TILE_ABSTRACT)/seam_tile.lef
 TILE_LIB_SLOW ?= $(TILE_ABSTRACT)/seam_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE_ABSTRACT)/seam_tile_fast.lib
-TILE_GDS ?= $(TILE_ABSTRACT)/seam_tile.gds
+TILE_GDS ?= $(TOP_ROOT)/build/seam_tile/final/seam_tile.gds
 
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_SDC)
 export SCAN_FREE = 1
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW)
-export ADDITIONAL_GDS = $(wildcard $(TILE_GDS))
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # Libraries: LVT with SLVT for repair, slow and fast corners
 export ASAP7_USE_VT = LVT SLVT
@@ -56,10 +57,26 @@ export PLACE_DENSITY = 0.55
 export SPARE_PITCH_UM = 30
 export SPARE_FOCUS = u_sequencer.* u_registers.*
 
+# Wire estimates, with the clock on M5
+export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/common/wire_rc.tcl
+
+# Clock tree. The tree builder balances each partition's clock pin against
+# the insertion delay in its timing view. Repair runs in the hook, with scan
+# held off for setup, because scan_en reaches the partitions' own scan enable
+# trees with no path that repair could mend.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_tree.tcl
+export TIMING_SDC = $(TOP_SDC)
+export HOLD_SLACK_MARGIN = 10
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Global route, with repair in the hook for the reason above
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+
 # Repeatable runs
-export NUM_CORES = 6
+export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1
