@@ -1,6 +1,6 @@
 # Weser-TSC top sign-off
 
-include = "signoff/weser_tsc.limits.toml"
+include = ["signoff/weser_tsc.limits.toml", "signoff/weser_tsc.sources.toml"]
 design = "designs/weser_tsc.json"
 
 [files]
@@ -16,12 +16,17 @@ sdc = ["constraints/weser_tsc.sdc"]
 name = "shift"
 sdc = ["constraints/weser_tsc_shift.sdc"]
 
+# Supply feed points, renewed from the routed top by make power-sources-weser_tsc
+[[rebuilt]]
+committed = "signoff/weser_tsc.sources.toml"
+built = "build/weser_tsc/sources.toml"
+
 # Hardened partition, placed eight times
 [[macro]]
 name = "seam_tile"
-lef = "build/seam_tile/abstract/seam_tile.lef"
-gds = "build/seam_tile/abstract/seam_tile.gds"
-lib = { slow = "build/seam_tile/abstract/seam_tile_slow.lib", typical = "build/seam_tile/abstract/seam_tile_typical.lib", fast = "build/seam_tile/abstract/seam_tile_fast.lib" }
+lef = "build/seam_tile/views/seam_tile.lef"
+gds = "build/seam_tile/final/seam_tile.gds"
+lib = { slow = "build/seam_tile/views/seam_tile_slow.lib", typical = "build/seam_tile/views/seam_tile_typical.lib", fast = "build/seam_tile/views/seam_tile_fast.lib" }
 
 # Memories inside the partition
 [[macro]]
