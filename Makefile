@@ -404,4 +404,12 @@ signoff-weser_tsc: route-weser_tsc power-sources-weser_tsc signoff-seam_tile
 	@echo "sign-off: weser_tsc, every check"
 	signoff run signoff/weser_tsc.toml -j $(SIGNOFF_CORES)
 
-signoff: signoff-seam_tile signoff-weser_tsc scan-seam_tile scan-weser_tsc xcheck-weser_tsc
+signoff: signoff-seam_tile signoff-weser_tsc scan-seam_tile scan-weser_tsc xcheck-weser_tsc \
+  checks-seam_tile checks-weser_tsc failing-checks-seam_tile failing-checks-weser_tsc
+
+# Project checks of the routed levels, which sign-off does not make
+include $(PROJECT_ROOT)/scripts/checks.mk
+
+$(addprefix $(TILE_CHECKS)/,parasitics.stamp clocks.stamp spares.stamp targets.stamp) failing-checks-seam_tile: $(TILE_FINAL)/seam_tile.def
+$(addprefix $(TOP_CHECKS)/,parasitics.stamp clocks.stamp spares.stamp targets.stamp flat_timing.stamp) failing-checks-weser_tsc: \
+  $(TOP_FINAL)/weser_tsc.def $(TILE_FINAL)/seam_tile.def views-seam_tile
