@@ -101,7 +101,7 @@ comes with the block's abstract.
    * - notch, inner horizontal edge
      - ``upper_``, spread over at least 150 um
    * - notch, inner vertical edge
-     - ``lower_``, spread over at least 150 um
+     - ``lower_``, spread over at least 100 um, south of the west row
    * - west
      - ``reg_``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_``,
        ``test_mode``

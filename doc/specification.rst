@@ -959,8 +959,11 @@ segment it crosses, not packed at the channel crossings.
 
 Tile outputs leave into the channel between the rows and run east to both
 merges at the inner corner. The ``upper_`` pins lie along the notch's inner
-horizontal edge and the ``lower_`` pins along its inner vertical edge, each
-spread over at least 150 um with its output registers in a row beside the pins.
+horizontal edge, spread over at least 150 um, and the ``lower_`` pins along its
+inner vertical edge south of the west row, spread over at least 100 um. Each
+bus has its output registers in a row beside its pins. The lower bus stays
+south of tile 6, because the 12 um strip between tile 6 and the notch can't
+carry part of it north besides the links that use the strip.
 Tile inputs enter on the north edge. Those of tiles 4 to 6 pass a register slice
 near the north edge, run down the north row's channels and reach the
 partitions' input pins, which FS turns south, through the region south of the

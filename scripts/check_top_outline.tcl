@@ -204,7 +204,7 @@ set lower_ok [pins_on $lower {$x2 <= $::notch_x && $::notch_x - $x2 < 0.1 && $y2
 set upper_span [expr {[llength $upper] ? [tcl::mathfunc::max {*}[lmap box $upper {lindex $box 0}]] - [tcl::mathfunc::min {*}[lmap box $upper {lindex $box 0}]] : 0}]
 set lower_span [expr {[llength $lower] ? [tcl::mathfunc::max {*}[lmap box $lower {lindex $box 1}]] - [tcl::mathfunc::min {*}[lmap box $lower {lindex $box 1}]] : 0}]
 verdict [expr {$upper_ok && $upper_span >= 150.0}] upper_pins [format "on the notch's horizontal edge over %.1f um, at least 150" $upper_span]
-verdict [expr {$lower_ok && $lower_span >= 150.0}] lower_pins [format "on the notch's vertical edge over %.1f um, at least 150" $lower_span]
+verdict [expr {$lower_ok && $lower_span >= 100.0}] lower_pins [format "on the notch's vertical edge over %.1f um, at least 100" $lower_span]
 
 # Output registers beside their pins
 set row_depth 6.0

@@ -119,11 +119,12 @@ foreach tile {4 5 6} {
 set corner_gap 8.0
 spread_pins [ports_matching "upper_*"] notch_top [expr {$notch_x + $corner_gap}] [expr {$die_width - $corner_gap}]
 
-# Lower outputs on the south 160 um of the notch's vertical edge
-# The lower merge sits south of tile 6, and the gap between tile 6 and the
-# notch is too narrow to carry its whole output bus north.
-set lower_span 160.0
-spread_pins [ports_matching "lower_*"] notch_side $corner_gap [expr {$corner_gap + $lower_span}]
+# Lower outputs on the notch's vertical edge south of the west row
+# The lower merge sits south of tile 6. The strip between tile 6 and the notch
+# can't carry part of its output bus north as well: with the pins spread
+# 40 um up the strip, global routing overflowed at the strip's south end.
+set west_row_y [lindex [dict get $slots 4] 1]
+spread_pins [ports_matching "lower_*"] notch_side $corner_gap [expr {$west_row_y - $corner_gap}]
 
 # Core clock into the channel between the rows
 set north_y [lindex [dict get $slots 0] 1]
