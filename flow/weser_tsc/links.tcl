@@ -161,3 +161,36 @@ proc fanin_registers {inst depth} {
   }
   return $found
 }
+
+# Return the combinational cells that no region holds in the fan-in of the
+# given registers, up to the given depth
+proc fanin_logic {registers depth} {
+  set found {}
+  set visited [dict create]
+  set front $registers
+  for {set level 0} {$level < $depth && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [signal_iterms $cell input] {
+        if {[string match CLK* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach source [[$iterm getNet] getITerms] {
+          set source_inst [$source getInst]
+          if {![$source isOutputSignal] || [dict exists $visited [$source_inst getName]]} {
+            continue
+          }
+          dict set visited [$source_inst getName] 1
+          set master [$source_inst getMaster]
+          if {[$master isSequential] || [$master getType] == "BLOCK" || [$source_inst getGroup] != "NULL"} {
+            continue
+          }
+          lappend found $source_inst
+          lappend next $source_inst
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}

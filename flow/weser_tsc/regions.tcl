@@ -181,8 +181,19 @@ set merge_width 100.0
 set merge_east [expr {$notch_x - $halo - 2 * $row_depth}]
 set box [list [expr {$merge_east - $merge_width}] $core_margin $merge_east [expr {[edge $outline 6 south] - $halo}]]
 set cells [cells_under u_lower_merge]
-make_region lower_merge $box $cells
-puts [format "Regions: lower merge, %d cells south of tile 6" [llength $cells]]
+
+# Take in the merge's read mux and pointer logic, which synthesis leaves
+# without the merge's name. Left out, the placer put about 330 of its cells in
+# the strip beside tile 6, and global routing overflowed at the strip's end.
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match "u_lower_merge.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend registers $inst
+  }
+}
+set logic [fanin_logic $registers 8]
+make_region lower_merge $box [concat $cells $logic]
+puts [format "Regions: lower merge, %d cells and %d cells of its logic south of tile 6" [llength $cells] [llength $logic]]
 
 # First output stage of the west row south of its partition, under its pins
 # Mirrored, these partitions face their outputs into the channel between the
