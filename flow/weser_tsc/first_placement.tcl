@@ -57,6 +57,34 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
 }
 puts "spare cells: [expr {$index - $first_cluster}] clusters on the top's free grid points"
 
+# Place clusters along the channels between the partitions of each row
+# The grid's points seldom fall into a 12 um channel, which holds the link
+# stages and the lanes' buffers. The strip between tile 6 and the notch gets
+# none: it carries the lower output north, and clusters there made its south
+# end overflow in global routing.
+set first_channel_cluster $index
+foreach left $partition_boxes {
+  lassign $left left_x1 left_y1 left_x2 left_y2
+  set nearest ""
+  foreach right $partition_boxes {
+    lassign $right right_x1 right_y1
+    if {$right_y1 != $left_y1 || $right_x1 <= $left_x2} continue
+    if {$nearest eq "" || $right_x1 < $nearest} {
+      set nearest $right_x1
+    }
+  }
+  if {$nearest eq ""} continue
+  set x [expr {($left_x2 + $nearest) / 2}]
+  for {set y [expr {$left_y1 + $pitch / 2}]} {$y < $left_y2} {incr y $pitch} {
+    set spot [free_spot $x $y $cluster_width]
+    if {$spot ne {} && [lindex $spot 0] <= $reach} {
+      add_cluster $index $x $y
+      incr index
+    }
+  }
+}
+puts "spare cells: [expr {$index - $first_channel_cluster}] clusters along the channels"
+
 # Clock the spare flops from the core clock's root
 set clock_root [[$block findBTerm clk] getNet]
 foreach inst [$block getInsts] {
