@@ -54,7 +54,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placement_repair.tcl
 export PLACE_DENSITY = 0.55
-export SPARE_PITCH_UM = 30
+export SPARE_PITCH_UM = 40
 export SPARE_FOCUS = u_sequencer.* u_registers.*
 
 # Wire estimates, with the clock on M5
@@ -76,6 +76,11 @@ export MAX_ROUTING_LAYER = M7
 # Global route, with repair in the hook for the reason above
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+
+# Timing ECO after detailed routing, in both modes, with hold held 5 ps
+# clear of sign-off's limit
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
+export ECO_HOLD_MARGIN = 5
 
 # Repeatable runs
 export NUM_CORES = 8

@@ -14,6 +14,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Repair hold with scan free, so that shift paths are mended as well
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Mend the slew and load that the hold buffers left on long wires
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 

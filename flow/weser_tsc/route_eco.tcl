@@ -1,0 +1,23 @@
+# Top timing ECO on the routed database
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Mend hold on the scan paths with the chains shifting
+# Scan held on times the shift paths without the scan enable's own path from
+# the port, which no repair can mend at the functional period.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Mend setup and hold in the functional mode
+# Slew and load are left to the repair after the tree: on routed wires the
+# repair buffered some 1,100 nets that cross the partitions, for edge rates
+# that no limit asks for, and the router then did not converge.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design
+
+# Show the result
+extract_parasitics -ext_model_file $rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+unset_case_analysis [get_ports {scan_en test_mode}]
