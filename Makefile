@@ -319,6 +319,19 @@ $(PROJECT_ROOT)/doc/images/weser_tsc_placed.png: $(TOP_PLACED) $(PROJECT_ROOT)/s
 	  openroad -exit -no_splash $(PROJECT_ROOT)/scripts/placed_top_image.tcl > $(TOP)/place/image.log 2>&1
 	convert $(TOP)/place/image.png -resize 900x -colors 64 $@
 
+# Pictures of both routed levels for the README
+.PHONY: images-routed
+
+images-routed: $(PROJECT_ROOT)/doc/images/seam_tile_routed.png $(PROJECT_ROOT)/doc/images/weser_tsc_routed.png
+
+$(PROJECT_ROOT)/doc/images/seam_tile_routed.png: $(TILE_FINAL)/routed.png
+	convert $< -resize 480x -colors 64 $@
+
+$(PROJECT_ROOT)/doc/images/weser_tsc_routed.png: $(TOP_FINAL)/weser_tsc.def $(PROJECT_ROOT)/scripts/routed_top_image.tcl
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$< TILE_LEF=$(TILE_ROUTED_VIEWS)/seam_tile.lef IMAGE_FILE=$(TOP_FINAL)/routed.png \
+	  openroad -exit -no_splash $(PROJECT_ROOT)/scripts/routed_top_image.tcl > $(TOP_FINAL)/image.log 2>&1
+	convert $(TOP_FINAL)/routed.png -resize 900x -colors 64 $@
+
 # Scan shift through every chain of the routed netlists
 .PHONY: scan-seam_tile scan-weser_tsc xcheck-weser_tsc
 
