@@ -14,18 +14,27 @@ at the first mismatch, and a watchdog ends a run that hangs.
 Runs
 ====
 
-Select a run with ``+test=NAME``. Every run except the workload uses frames of
-16 or 32 rows (FRAME_BANDS = 1 or 2), to keep all nine under the sign-off
-command's budget of 40 seconds. The times are those of the sign-off command's
-build of the bench at TAPS = 2.
+Select a run with ``+test=NAME``. The gains run takes one frame of 240 rows
+(FRAME_BANDS = 15), the shortest frame that reaches vertical band 14. Every
+other run uses frames of 16 or 32 rows (FRAME_BANDS = 1 or 2), so that all nine
+stay under the sign-off command's aim of 40 seconds in all. The table gives the
+simulated time of each run and its processor time in the sign-off command's
+build of the bench at TAPS = 2, from the bench stage of the top (35.3 s in
+all). The processor time depends on the load of the machine. Three bench
+stages of this bench on a shared machine gave 24.7 to 35.7 s in all, and the
+bench before the 240-row frame was added took about 28 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 12 9 7 72
 
    * - run
+     - simulated
+     - CPU
      - what it checks
    * - workload
+     - 61 us
+     - 4.6 s
      - Three frames of 32 rows at the minimum blankings (16 cycles a row, 1,056
        cycles a frame) with the eight inputs started up to 64 cycles apart and
        both outputs always ready. Every beat, the counters, gains and sums are
@@ -35,90 +44,190 @@ build of the bench at TAPS = 2.
        ``+bands=64`` runs full 1,024-row frames (about 125 s, outside the
        budget).
    * - pause_hold
+     - 36 us
+     - 2.6 s
      - Two input pauses of 2,000 cycles, and output holds of 700 to 2,000
        cycles in mid-row and in a gap row, checked pixel by pixel with every
        gap row and its corners.
    * - tready
+     - 37 us
+     - 3.2 s
      - One-cycle and 400-cycle holds in mid-row, at gap beats and at a frame's
        first beat on each output, then a frame of random ``tready``.
    * - repair
-     - Short rows (one beat included), long rows, doubled, early and missing
-       starts of frame, beats after a frame, the repair counters and their
-       clear by write.
+     - 50 us
+     - 2.8 s
+     - Short rows (one beat included, and a start of frame that is also its
+       row's last beat), long rows ended by ``tlast``, long rows without
+       ``tlast`` that the next frame or an early start of frame ends, a long
+       last row, doubled, early and missing starts of frame, a restart of
+       row 0 after its frame was accepted but inside the window, beats after a
+       frame, the repair counters and their clear by write.
    * - commit
+     - 52 us
+     - 3.2 s
      - Coefficient sets and seam switches written across a frame start, a
        commit whose gap row starts while the previous row is still being sent,
        and ``reg_rst_n`` stepped across a band-sum read.
    * - resets
+     - 49 us
+     - 2.6 s
      - Minimum-length resets from a random start state, each reset stepped
        across a register transfer while the phase of ``reg_clk`` moves, each
        reset alone and both together in traffic (the core reset also with the
        inputs backed up), and an access in the first cycle after each reset.
    * - contention
-     - Profile entries rewritten while their pixels pass, and 120 band-sum
-       reads in traffic checked against the tracker's history.
+     - 38 us
+     - 2.9 s
+     - Column-profile entries rewritten while their pixels pass, row-profile
+       entries rewritten and read back while row 0 reads the same memory (with
+       the phase of ``reg_clk`` moved between writes, so that some writes wait
+       for a pixel read), and 120 band-sum reads in traffic checked against
+       the tracker's history.
    * - alignment
+     - 31 us
+     - 1.7 s
      - Tile 0 leads tile 1 by 100 cycles and ``rst_n`` falls between their
        first beats of a frame. Exactly one frame is dropped, and every output
        frame then joins the same input frame in all eight tiles.
    * - gains
-     - PROFILE_INIT, profile writes and read-back at every word position of
-       both profile memories in every tile, band gains with a saturating clamp,
-       the tracker over three frames and a sweep of the register map.
+     - 178 us
+     - 11.8 s
+     - PROFILE_INIT started in all tiles at once (busy just after each start,
+       clear 600 cycles after the last), profile writes and read-back at every
+       word position of both profile memories in every tile (while the long
+       frame runs in the four tiles whose pixels do not read their profiles),
+       and a sweep of the register map. Bright and dark tiles alternate, so that each seam
+       steps its gains both ways, and two trackers are held. One frame of 240
+       rows records steps in all 15 vertical bands, with bands 11 and 14 set
+       at and near both limits and below 256. After it FRAME_BANDS is set to
+       1, and two frames of 16 rows must apply those steps exactly once and
+       leave vertical bands 1 to 14 alone. The vertical band gains of every tile are
+       read back between and after the frames.
 
-Every run reads FRAME_BANDS before writing it and expects the reset value.
+Every run reads FRAME_BANDS before writing it and expects the reset value. The
+gains run changes FRAME_BANDS between frames with the inputs stopped and the
+outputs idle, as *Weser-TSC specification*, section Geometry, allows.
+
+Coverage
+========
+
+The sign-off command measures line and branch coverage of the RTL over all
+nine runs, with a bar of 90% for each. You run it for each level with
+``signoff run signoff/NAME.toml --only coverage``. The figures below come from
+the sign-off command 1.6d on an uncommitted working tree of commit bbad2dd, with
+this bench and model. The RTL, memory models and design files are the same at
+commit 32a9924. No exclusion is configured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - lines
+     - branches
+     - with the previous bench
+   * - weser_tsc
+     - 99.6% (1,273 of 1,278)
+     - 98.3% (530 of 539)
+     - 98.5% and 97.2%
+   * - seam_tile
+     - 99.5% (1,030 of 1,035)
+     - 98.2% (428 of 436)
+     - 98.2% and 96.8%
+
+The points that no run reaches are the same at both levels, except that the
+reset synchronizer belongs to the top alone. None of them can be reached from
+the ports in functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - point
+     - why no run reaches it
+   * - ``profile_store.sv:103``, ``tile_input.sv:210`` (``default`` arms)
+     - The state registers hold no other code after reset. In the input, a
+       beat is taken only with ``tready`` at 1, which is 0 in the filler and
+       release modes that the default arm would serve.
+   * - ``tile_input.sv:144`` (drop during filler)
+     - Filler after an early start of frame begins at least 512 beats after
+       the frame's report, while the alignment answers every report within the
+       256-cycle window and its pipelines. No frame is pending by then.
+   * - ``seam_tracker.sv:173`` (pixel read of the band-sum file)
+     - The output side sends each band's pixels in a run, and the word that a
+       pixel adds to was written last by the band's previous pixel, so the
+       bypass serves it and the pixel path never reads the register file.
+   * - ``reset_synchronizer.sv:25``, the ``else`` arms in
+       ``link_receive.sv:65`` and ``tile_output.sv:507``, ``:635``, ``:641``
+     - Only ``test_mode`` reaches them. It bypasses the reset synchronizer and
+       opens the clock gates, whose registers otherwise see a clock only when
+       their enable is 1. The bench holds ``test_mode`` at 0.
 
 Mutants
 =======
 
 The sign-off command draws mutants from the RTL and counts those that make a
-run fail. The last draw of the top (commit 0cfb6b8) caught 28 of 30 mutants
-over all modules and 19 of 20 in control logic, against bars of 26 and 14. The
-partition's draw at the same commit caught 26 of 30 and 18 of 20. Both figures
-come from the continuous integration's run on a clean checkout.
+run fail. The draws below were made on the same working tree as the coverage,
+with ``signoff run signoff/NAME.toml --only mutants``.
 
-These survivors were examined with the mutation applied by hand and all nine
-runs repeated. Two change behaviour that no run reaches yet:
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - level
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+     - before, all
+     - before, control
+   * - weser_tsc
+     - 29 of 30
+     - 19 of 20
+     - 28 of 30
+     - 19 of 20
+   * - seam_tile
+     - 26 of 30
+     - 19 of 20
+     - 26 of 30
+     - 18 of 20
+
+Two survivors of the previous draws blocked the recording of a step down in a
+vertical band that frames of 16 or 32 rows never reach: band 11 in tile 2 at
+the top and band 14 at the partition. The gains run now reaches both with its
+240-row frame, and both mutants make it fail. The two short frames after it
+also check that the walk clears each step once it has applied it. The columns
+headed "before" give the same draws with the bench before the 240-row frame
+was added.
+
+The remaining survivors change nothing at the ports, for the reasons below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - mutant
-     - why it survives
-   * - step clear of a vertical band's recorded step (bands 11 and 14 of the
-       vertical seam)
-     - Frames of 16 or 32 rows have only one or two vertical bands. A frame of
-       at least 192 or 240 rows reaches them, which costs about 11 s more than
-       the budget leaves.
-
-The others have no effect at the top's ports, for the reasons below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - mutant
+   * - survivor
      - reason
-   * - the row store's accepted flag set for any bank, or set at reset
-     - The flag is read only for full banks. A row takes at least 512 cycles to
+   * - the row store's accepted flag set for any bank at an accept
+       (top), or set at reset (partition)
+     - The flag is read only together with the bank's full flag, and the
+       completion of a row writes it. A row takes at least 512 cycles to
        store, and a frame is accepted or dropped within 256 cycles of its
        report, so every complete row is already accepted.
-   * - the reset value of the output side's pending commit
-     - It is read only through the row start, which needs a queued go, and the
-       go that queues loads it.
-   * - one held bit of the tracker's host offset
-     - The held value matters only when a host request waits behind a register
-       file read of the pixel path, and the bypass serves every band word in the
-       order the output side sends them.
-   * - the tracker's bypass valid held low
+   * - the tracker's bypass valid held low (top)
      - A missed bypass becomes a register file read of the same word, which
        holds the same sum. Only the acknowledge of a band-sum read can come one
        cycle later, and its latency is free.
-   * - the reset of the input's report age
+   * - one held bit of the tracker's host offset (partition)
+     - The held value is used only when a band-sum read waits behind a pixel
+       read of the register file, and the pixel path never reads it (see
+       Coverage).
+   * - the reset value of the output side's pending commit (partition)
+     - It is read only through the row start, which needs a queued go, and the
+       go that queues loads it.
+   * - the reset of the input's report age (partition)
      - Every frame start that can later restart reports first, and the report
        loads the age.
-   * - the test enable of the column link's clock gate held high
+   * - the test enable of the column link's clock gate held high (partition)
      - The transmit register then loads every cycle, but the receiver takes its
        value only with the link's valid bit.
 
@@ -127,8 +236,11 @@ Known gaps
 
 The following are not tested by any run: counter saturation at 65,535 and
 the wrap of FRAMES_ACCEPTED and FRAMES_DROPPED, FRAME_BANDS values of 0 or
-above 64, a long row as a frame's last row, a restart of row 0 after the frame
-is accepted, BAND_GAIN writes while a step is pending, PROFILE_DATA reads in
-traffic, and scan and test mode. Model checks of band-sum reads in traffic and
-of profile writes that meet their pixels accept any value the specification
-allows, so they are looser than the quiet-time checks.
+above 64, frames longer than 240 rows in the sign-off runs, BAND_GAIN writes
+while a step is pending, and scan and test mode. No run writes BAND_GAIN
+between frames after a frame that recorded a step for that band. The RTL then
+adds the step to the written value at the next frame start, and the model does
+the same, although *Weser-TSC specification*, section Tracker and band gain,
+can be read to mean that the write drops the step. Model checks of band-sum reads
+in traffic and of profile writes that meet their pixels accept any value the
+specification allows, so they are looser than the quiet-time checks.

@@ -141,12 +141,14 @@ package weser_model_pkg;
     return 0;
   endfunction
 
-  function automatic int saturate_gain(int gain);
-    if (gain < GAIN_LOW) begin
-      return GAIN_LOW;
+  // A step lowers a gain only above 256 and raises it only below 1023, so a host value below 256 can
+  // only rise
+  function automatic int stepped_gain(int gain, int step);
+    if (step > 0 && gain < GAIN_HIGH) begin
+      return gain + 1;
     end
-    if (gain > GAIN_HIGH) begin
-      return GAIN_HIGH;
+    if (step < 0 && gain > GAIN_LOW) begin
+      return gain - 1;
     end
     return gain;
   endfunction
@@ -803,7 +805,7 @@ package weser_model_pkg;
     function void start_output_frame(output_state state);
       for (int tile = 0; tile < TILES; tile++) begin
         for (int word = 0; word < GAIN_WORDS; word++) begin
-          state.gain[tile][word] = saturate_gain(state.gain[tile][word] + state.step[tile][word]);
+          state.gain[tile][word] = stepped_gain(state.gain[tile][word], state.step[tile][word]);
           state.step[tile][word] = 0;
         end
       end
@@ -1485,7 +1487,8 @@ package weser_model_pkg;
     if (tracker_step(1291, 1280) != -1) failures++;
     if (tracker_step(1280, 1291) != 1) failures++;
     if (tracker_step(1280, 1290) != 0) failures++;
-    if (saturate_gain(1024) != 1023 || saturate_gain(255) != 256) failures++;
+    if (stepped_gain(1023, 1) != 1023 || stepped_gain(256, -1) != 256 || stepped_gain(257, -1) != 256) failures++;
+    if (stepped_gain(200, -1) != 200 || stepped_gain(200, 1) != 201 || stepped_gain(200, 0) != 200) failures++;
 
     // Check field and floor helpers
     if (signed_field(12'hECD, 12) != -307) failures++;

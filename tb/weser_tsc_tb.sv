@@ -15,7 +15,8 @@ module weser_tsc_tb;
     DEFECT_NO_SOF,
     DEFECT_DOUBLE_SOF,
     DEFECT_EXTRA_BEATS,
-    DEFECT_PAUSE
+    DEFECT_PAUSE,
+    DEFECT_NO_TLAST
   } defect_kind_e;
 
   typedef struct {
@@ -785,6 +786,10 @@ module weser_tsc_tb;
         beats = defect.value;
         last_beat = defect.value - 1;
       end
+      if (find_defect(frame, tile, DEFECT_NO_TLAST, row, defect)) begin
+        beats = defect.value;
+        last_beat = -1;
+      end
       if (find_defect(frame, tile, DEFECT_END_MIDROW, row, defect)) begin
         send_row(tile, frame, row, defect.value, -1, sof && row == 0);
         return;
@@ -986,24 +991,20 @@ module weser_tsc_tb;
     end
   endtask
 
-  // Load gain 512 and offset 0 everywhere and time the busy flag
-  task automatic init_profile(input int tile);
-    bit [31:0] rdata;
+  // Load gain 512 and offset 0 everywhere in some tiles at once. Each busy flag must read 1 just after
+  // its start and 0 once 600 cycles have passed since the last start.
+  task automatic init_profiles(input int tiles [$]);
     longint started;
-    write_register(tile_address(tile, 12'h002), 0);
-    started = cycle;
-    forever begin
-      read_register(tile_address(tile, 12'h002), rdata);
-      if (!rdata[0]) begin
-        break;
-      end
-      if (cycle - started > 2000) begin
-        fail($sformatf("tile %0d PROFILE_INIT busy after 2000 cycles", tile));
-        break;
-      end
+    foreach (tiles[index]) begin
+      write_register(tile_address(tiles[index], 12'h002), 0);
+      started = cycle;
+      expect_register(tile_address(tiles[index], 12'h002), 1);
     end
-    if (cycle - started > INIT_CYCLES + 4 * (reg_latency_max + 2) * 4) begin
-      fail($sformatf("tile %0d PROFILE_INIT busy for %0d cycles", tile, cycle - started));
+    while (cycle - started < INIT_CYCLES) begin
+      next_cycle();
+    end
+    foreach (tiles[index]) begin
+      expect_register(tile_address(tiles[index], 12'h002), 0);
     end
   endtask
 
@@ -1139,6 +1140,17 @@ module weser_tsc_tb;
 
     // Missing start of frame
     add_defect(2, 5, DEFECT_NO_SOF, -1, 0, 0);
+
+    // Long rows without tlast, one ended by the next frame and one by an early start of frame,
+    // and a long last row that tlast ends
+    add_defect(0, 1, DEFECT_NO_TLAST, 15, 530, 0);
+    add_defect(1, 2, DEFECT_NO_TLAST, 12, 520, 0);
+    add_defect(3, 3, DEFECT_LONG_ROW, 15, 515, 0);
+
+    // A start of frame that is also the last beat of its row, and a restart of row 0 after the frame
+    // has been accepted but inside the window
+    add_defect(3, 4, DEFECT_SHORT_ROW, 0, 1, 0);
+    add_defect(3, 6, DEFECT_DOUBLE_SOF, -1, 150, 0);
 
     run_frames(0, 4, offset);
     wait_quiet(40000);
@@ -1314,7 +1326,7 @@ module weser_tsc_tb;
     set_frame_bands(2);
     data_mode = DATA_RANDOM;
     model.keep_history = 1'b1;
-    init_profile(0);
+    init_profiles('{0});
     write_register(tile_address(0, 12'h001), 3);
     random_offsets(offset, 30);
     offset[0] = 0;
@@ -1329,6 +1341,22 @@ module weser_tsc_tb;
       end
       write_register(tile_address(0, 12'h003), 2048 + row);
       write_register(tile_address(0, 12'h004), ((400 + 20 * row) << 6) | (row % 64));
+    end
+
+    // Rewrite row-1 entries of tile 0 while row 0 of the next frame reads the same memory, then read
+    // them back in traffic. Move reg_clk after each write, because a row reads the memory every fourth
+    // cycle and reg_clk keeps a fixed phase to it, so the writes would otherwise never meet a read.
+    while (rows_taken[0] < 32 || (rows_taken[0] == 32 && beat_in_row[0] < 8)) begin
+      next_cycle();
+    end
+    write_register(tile_address(0, 12'h003), 1024 + 600);
+    for (int index = 0; index < 16; index++) begin
+      write_register(tile_address(0, 12'h004), ((450 + 9 * index) << 6) | index);
+      reg_phase_step_ns = 0.29;
+    end
+    write_register(tile_address(0, 12'h003), 1024 + 600);
+    for (int index = 0; index < 16; index++) begin
+      check_register(tile_address(0, 12'h004));
     end
 
     // Read band sums while the tracker updates them
@@ -1380,18 +1408,21 @@ module weser_tsc_tb;
   task automatic test_gains();
     int offset [TILES];
     int values [$];
+    int profiled [4] = '{0, 2, 5, 7};
+    int unprofiled [4] = '{1, 3, 4, 6};
+    watchdog_cycles = 260000;
     power_up(20, 5);
-    set_frame_bands(1);
+    set_frame_bands(15);
     data_mode = DATA_LEVEL;
+
+    // Alternate bright and dark tiles, so that every seam steps its gains both ways
     for (int tile = 0; tile < TILES; tile++) begin
-      level[tile] = 20000 + 900 * tile;
+      level[tile] = ((tile + tile / 4) % 2 == 0) ? 40000 : 10000;
     end
     level[2] = 45000;
 
     // Load profiles and change a few entries
-    for (int tile = 0; tile < TILES; tile++) begin
-      init_profile(tile);
-    end
+    init_profiles('{0, 1, 2, 3, 4, 5, 6, 7});
     values = '{(600 << 6) | 5, (300 << 6) | 6'h3B, (1023 << 6) | 31, (512 << 6) | 6'h20, (700 << 6)};
     write_profile(0, 0, values);
     write_profile(0, 1020, values);
@@ -1403,10 +1434,10 @@ module weser_tsc_tb;
     write_profile(7, 4093, values);
     write_profile(2, 100, values);
 
-    // Cover every entry position of both profile memories
-    for (int tile = 0; tile < TILES; tile++) begin
-      check_profile_words(tile, 1000);
-      check_profile_words(tile, 2048 + 16);
+    // Cover every entry position of both profile memories in the tiles whose pixels will use them
+    foreach (profiled[index]) begin
+      check_profile_words(profiled[index], 1000);
+      check_profile_words(profiled[index], 2048 + 16);
     end
 
     // Read some entries back through the auto-increment
@@ -1423,10 +1454,10 @@ module weser_tsc_tb;
 
     // Enable the profiles, hold two trackers, and set a few band gains
     write_register(tile_address(0, 12'h001), 3);
-    write_register(tile_address(2, 12'h001), 1);
+    write_register(tile_address(2, 12'h001), 3);
     write_register(tile_address(5, 12'h001), 3);
-    write_register(tile_address(7, 12'h001), 3);
-    write_register(tile_address(6, 12'h001), 0);
+    write_register(tile_address(7, 12'h001), 1);
+    write_register(tile_address(3, 12'h001), 0);
     write_register(tile_address(1, 12'h103), 700);
     write_register(tile_address(4, 12'h140), 300);
     write_register(tile_address(6, 12'h10A), 1000);
@@ -1434,6 +1465,14 @@ module weser_tsc_tb;
     write_register(tile_address(2, 12'h105), 900);
     write_register(tile_address(0, 12'h107), 800);
     write_register(tile_address(0, 12'h147), 300);
+
+    // Set vertical bands 11 and 14 at and near both limits, and below the lower one
+    write_register(tile_address(0, 12'h14B), 257);
+    write_register(tile_address(0, 12'h14E), 256);
+    write_register(tile_address(1, 12'h14B), 1022);
+    write_register(tile_address(1, 12'h14E), 1023);
+    write_register(tile_address(4, 12'h14E), 100);
+    write_register(tile_address(5, 12'h14B), 200);
     check_register(tile_address(1, 12'h103));
     check_register(tile_address(0, 12'h107));
     check_register(tile_address(0, 12'h147));
@@ -1441,9 +1480,35 @@ module weser_tsc_tb;
       check_register(tile_address(tile, 12'h001));
     end
 
+    // Record steps in all 15 vertical bands of a 240-row frame; they apply at the next frame start
     random_offsets(offset, 50);
-    run_frames(0, 3, offset);
+    run_frames(0, 1, offset);
+
+    // Meanwhile cover the entry positions in the tiles whose pixels never read their profiles
+    foreach (unprofiled[index]) begin
+      check_profile_words(unprofiled[index], 1000);
+      check_profile_words(unprofiled[index], 2048 + 16);
+    end
     wait_quiet(30000);
+    for (int tile = 0; tile < TILES; tile++) begin
+      check_register(tile_address(tile, 12'h14B));
+      check_register(tile_address(tile, 12'h14E));
+    end
+    check_register(tile_address(5, 12'h200 + 2 * 78));
+    check_register(tile_address(5, 12'h200 + 2 * 78 + 1));
+    check_register(tile_address(0, 12'h200 + 2 * 75));
+    check_register(tile_address(0, 12'h200 + 2 * 75 + 1));
+
+    // Two frames of 16 rows apply those steps once and must leave the bands above row 15 alone
+    set_frame_bands(1);
+    check_register(top_address(12'h001));
+    run_frames(1, 2, offset);
+    wait_quiet(30000);
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int word = BANDS; word < BANDS + 16; word++) begin
+        check_register(tile_address(tile, 12'h100 + word));
+      end
+    end
     check_gains(0);
     check_gains(1);
     check_gains(6);
