@@ -19,12 +19,12 @@ all: ci
 ci: function-seam_tile function-weser_tsc place-seam_tile check-seam_tile equiv-seam_tile early-seam_tile \
   synth-weser_tsc early-weser_tsc
 
-# Lock, design, testbench and mutants of each level, each in a folder of its own
+# Lock, design, testbench, mutants and coverage of each level, each in a folder of its own
 SIGNOFF_CORES ?= 7
 
 function-seam_tile function-weser_tsc: function-%: FORCE
-	@echo "sign-off: $* lock, design, bench and mutants"
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.function -j $(SIGNOFF_CORES)
+	@echo "sign-off: $* lock, design, bench, mutants and coverage"
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$*.function -j $(SIGNOFF_CORES)
 
 # Renew a stamp only when the content of its inputs or the given settings change
 define stamp

@@ -83,3 +83,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties scan_out low, and the layout swaps in scan flops and stitches nine chains by location"
+
+# Output bytes that every beat carries
+[[allow]]
+what = "constant_output"
+names = ["upper_tkeep[0]", "upper_tkeep[1]", "upper_tkeep[2]", "upper_tkeep[3]", "upper_tkeep[4]", "upper_tkeep[5]", "upper_tkeep[6]", "upper_tkeep[7]", "upper_tkeep[8]", "upper_tkeep[9]", "upper_tkeep[10]", "upper_tkeep[11]", "lower_tkeep[0]", "lower_tkeep[1]", "lower_tkeep[2]", "lower_tkeep[3]", "lower_tkeep[4]", "lower_tkeep[5]", "lower_tkeep[6]", "lower_tkeep[7]", "lower_tkeep[8]", "lower_tkeep[9]", "lower_tkeep[10]", "lower_tkeep[11]"]
+reason = "bytes 0 to 11 of every output beat are valid, the gap beat's six gap pixels included, so only tkeep[15:12] can be low (Weser-TSC interface, section Outputs)"
