@@ -40,9 +40,11 @@ set_output_delay {*}$register_side -max 3000 $register_out
 set_output_delay {*}$register_side -min 0 $register_out
 
 # The resets are held inactive while the chains shift, and the synchronizers'
-# bypass then takes them straight to the registers of either clock. Their
-# setup and recovery stay timed against the shift clock, and their hold and
-# removal, which no edge of theirs can break while they stand still, are not.
+# bypass then takes them straight to the registers of either clock. They are
+# bounded to the shift period less the ports' 3 ns budget, and their hold and
+# removal, which no edge of theirs can break while they stand still, are not
+# timed.
+set_max_delay 7000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # The request crosses into clk through a two-flop synchronizer and its words are held until
