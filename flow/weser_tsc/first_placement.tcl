@@ -57,30 +57,47 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
 }
 puts "spare cells: [expr {$index - $first_cluster}] clusters on the top's free grid points"
 
-# Place clusters along the channels between the partitions of each row
+# Place clusters along the channels between the partitions and along the
+# strip between tile 6 and the notch
 # The grid's points seldom fall into a 12 um channel, which holds the link
-# stages and the lanes' buffers. The strip between tile 6 and the notch gets
-# none: it carries the lower output north, and clusters there made its south
-# end overflow in global routing.
-set first_channel_cluster $index
-foreach left $partition_boxes {
-  lassign $left left_x1 left_y1 left_x2 left_y2
-  set nearest ""
-  foreach right $partition_boxes {
-    lassign $right right_x1 right_y1
-    if {$right_y1 != $left_y1 || $right_x1 <= $left_x2} continue
-    if {$nearest eq "" || $right_x1 < $nearest} {
-      set nearest $right_x1
-    }
-  }
-  if {$nearest eq ""} continue
-  set x [expr {($left_x2 + $nearest) / 2}]
-  for {set y [expr {$left_y1 + $pitch / 2}]} {$y < $left_y2} {incr y $pitch} {
+# stages and the lanes' buffers. The strip's clusters start a pitch higher,
+# clear of its south end, where the lower merge's wires turn east.
+proc add_line {x1 y1 x2 y2 start} {
+  upvar index index pitch pitch reach reach cluster_width cluster_width
+  upvar block block db db spare_gates spare_gates clock_net clock_net enable_net enable_net taken taken rows rows
+  set vertical [expr {$x1 == $x2}]
+  set length [expr {$vertical ? $y2 - $y1 : $x2 - $x1}]
+  for {set step $start} {$step < $length} {incr step $pitch} {
+    set x [expr {$vertical ? $x1 : $x1 + $step}]
+    set y [expr {$vertical ? $y1 + $step : $y1}]
     set spot [free_spot $x $y $cluster_width]
     if {$spot ne {} && [lindex $spot 0] <= $reach} {
       add_cluster $index $x $y
       incr index
     }
+  }
+}
+set first_channel_cluster $index
+foreach box $partition_boxes {
+  lassign $box x1 y1 x2 y2
+  set east ""
+  set north ""
+  foreach other $partition_boxes {
+    lassign $other other_x1 other_y1
+    if {$other_y1 == $y1 && $other_x1 > $x2 && ($east eq "" || $other_x1 < $east)} {
+      set east $other_x1
+    }
+    if {$other_x1 == $x1 && $other_y1 > $y2 && ($north eq "" || $other_y1 < $north)} {
+      set north $other_y1
+    }
+  }
+  if {$east ne ""} {
+    add_line [expr {($x2 + $east) / 2}] $y1 [expr {($x2 + $east) / 2}] $y2 [expr {$pitch / 2}]
+  } elseif {$y1 < $notch_y && $x2 < $notch_x} {
+    add_line [expr {($x2 + $notch_x) / 2}] $y1 [expr {($x2 + $notch_x) / 2}] $y2 [expr {3 * $pitch / 2}]
+  }
+  if {$north ne ""} {
+    add_line $x1 [expr {($y2 + $north) / 2}] $x2 [expr {($y2 + $north) / 2}] [expr {$pitch / 2}]
   }
 }
 puts "spare cells: [expr {$index - $first_channel_cluster}] clusters along the channels"
