@@ -1,6 +1,19 @@
 # Top timing ECO on the routed database
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set block [ord::get_db_block]
+
+# Keep the flow's cell choice, which this stage does not load by itself
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Drop the placement regions, which served placement alone. Kept, they took in
+# the ECO's new buffers, which legalization left outside them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Mend hold on the scan paths with the chains shifting
 # Scan held on times the shift paths without the scan enable's own path from
@@ -17,6 +30,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design
 
 # Show the result
+check_placement -verbose
 extract_parasitics -ext_model_file $rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
