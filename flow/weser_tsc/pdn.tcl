@@ -12,8 +12,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 
-# M7 straps at 40 um a rail, across the partitions' M6 supply straps
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 40.0 -offset 10.0
+# M7 straps every 10.8 um a rail, across the partitions' M6 supply straps
+# At a 40 um pitch the top dropped 3.9% and the partitions' centres 9.9%,
+# because each partition's M6 straps were fed only where an M7 strap crossed.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
