@@ -80,9 +80,9 @@ reason = "answer held from the acknowledge until the next request"
 # Scan is swapped in and stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL ties scan_out and the partitions' scan_in low, and the layout swaps in scan flops and stitches nine chains by location through the partitions' chains"
+reason = "the RTL ties scan_out low, and the layout swaps in scan flops and stitches nine chains by location"
 
 # Output bytes that every beat carries
 [[allow]]
