@@ -83,6 +83,26 @@ area without macros, fill and tap cells.
      - not routed
      - 2,947
      - *Top placement from the partition's abstract*
+   * - 5111b31
+     - seam_tile, rebuilt from a clean build
+     - routed, extracted (slow setup, fast hold)
+     - +52.3 (sign-off +61.0)
+     - 0
+     - +8.1 (sign-off +8.2)
+     - 0
+     - 0
+     - 4,247
+     - *Partition routing, first pass* (figures unchanged)
+   * - 39a7006
+     - weser_tsc
+     - routed, ECO, extracted
+     - +0.6 (sign-off +18.2)
+     - 0
+     - +10.4 (sign-off +10.0)
+     - 399 (the router's congestion total)
+     - 0 (DRC deck not run)
+     - 4,066
+     - *Top routing, first pass*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from
