@@ -11,6 +11,9 @@ the handling of a reset near a frame start, and R13 in the RTL of the gap
 filter's final adder. Both were treated the same way.
 
 Test runs named below are runs of the top-level testbench (``+test=NAME``).
+At the RTL freeze every run named below passes in the sign-off command's bench
+check of both levels, and no finding stands as a miss. The A1 ECO, which
+covers R10 and R13, is not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +72,8 @@ Test runs named below are runs of the top-level testbench (``+test=NAME``).
      - Each link has one top stage, spread along the channel segment it
        crosses (366 flops with TAPS = 2). The 8-cycle rule then has 4 cycles
        of margin.
-     - the placed top's link stages and an RTL assertion of the 8-cycle rule
+     - the top's outline check of the link stages, and an RTL assertion of
+       the 8-cycle rule in every bench run
    * - R6
      - An early or missing start of frame, or a frame shorter than the seam
        rows, left one tile that never held the next row. The sequencer waited
@@ -101,7 +105,8 @@ Test runs named below are runs of the top-level testbench (``+test=NAME``).
        (register file read, add, write) must close in one cycle.
      - minor
      - The register file's read data is not registered.
-     - placed timing of the accumulate path
+     - sign-off timing of the routed partition, whose setup slack of
+       +61.0 ps covers the accumulate path
    * - R10
      - Rounding half to even takes about 24 gates, and there are two final
        adders.

@@ -87,8 +87,8 @@ The block is an L in a 3:2 box whose southeast corner, 40% of the width by 60%
 of the height, is left to the transmit serializer. The block places no cell,
 wire or pin in that notch. The box is somewhat larger than the first estimate
 of 660 × 440 um, because its height follows from the partition's height of
-160.9 um (see *Weser-TSC specification*, section Floorplan). Its exact size
-comes with the block's abstract.
+161.19 um (see *Weser-TSC specification*, section Floorplan). It is
+696.60 × 464.40 um, with a notch of 278.64 × 278.64 um.
 
 .. list-table::
    :header-rows: 1
@@ -164,26 +164,36 @@ act directly. The synchronizer stages are not on a chain.
 Hand-off views
 ==============
 
-The Makefile builds the following views of the signed-off top.
+The Makefile builds the following views. The top is not signed off yet, and
+its own LEF and Liberty are not built yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 30 50
 
    * - view
-     - use
+     - make target
+     - contents
    * - GDS
-     - layout with the eight partitions merged in
-   * - LEF
-     - abstract with the L outline, pins and blockages
-   * - Liberty
-     - timing model at the slow and fast corners
+     - ``route-weser_tsc``
+     - top layout with the eight partitions merged in
    * - netlist
-     - routed Verilog netlist
+     - ``route-weser_tsc``
+     - routed Verilog netlist of the top (build/weser_tsc/final)
    * - SPEF
-     - extracted parasitics of the top level
+     - ``check-flat-timing-weser_tsc``
+     - extracted parasitics of the top and of the partition
    * - SDC
+     - (committed)
      - constraints of each mode, with the port budgets above
+   * - partition LEF, Liberty
+     - ``views-seam_tile``
+     - routed partition's abstract and timing views at the slow, fast and
+       typical corners, each written in a session of its own from
+       constraints without the driving cell
+   * - partition GDS, netlist
+     - ``route-seam_tile``
+     - routed partition (build/seam_tile/final)
 
 Timing that rests on the SRAM macros uses their typical views with a 10%
 derate, so those figures remain estimates.

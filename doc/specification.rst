@@ -957,8 +957,13 @@ and the notch. Tile 7 sends its column link west along the same strip to tile 6
 at the inner corner of the L. Each link stage is spread along the channel
 segment it crosses, not packed at the channel crossings.
 
-Tile outputs leave into the channel between the rows and run east to both
-merges at the inner corner. The ``upper_`` pins lie along the notch's inner
+The north row's outputs leave into the channel between the rows and run east
+to the upper merge at the inner corner. The west row's outputs face the same
+channel, which the north row's lanes and the row links already fill, so the
+first output stage of each west-row tile stands south of its partition, under
+its pins, and each lane crosses the partition on M7, the one layer that the
+partitions leave free. From there the lanes run east to the lower merge south
+of tile 6, whose region also holds its read mux. The ``upper_`` pins lie along the notch's inner
 horizontal edge, spread over at least 150 um, and the ``lower_`` pins along its
 inner vertical edge south of the west row, spread over at least 100 um. Each
 bus has its output registers in a row beside its pins. The lower bus stays
@@ -974,7 +979,10 @@ with the bridge and the reset synchronizers.
 **Clock.** The core clock enters on the west edge and reaches the eight
 partitions' clock pins over a balanced trunk, then the register groups of the
 top. The trees inside the partitions are equal, so balance at their pins
-balances their registers.
+balances their registers. The tree builder takes each partition pin's
+insertion delay from the partition's timing view, and reaches the partitions'
+registers and the top's own within the same window (about 490 to 600 ps at the
+slow corner in the routed top).
 
 Partition port budgets
 ----------------------
@@ -1004,8 +1012,9 @@ Power
 The supply drop budget is 3% per rail, split as 1.0% inside a partition and 2.0%
 in the top, because their drops add. Partitions route on M1 to M6 and end their
 grids in M6 straps, which are their supply pins. The top routes on M1 to M7 and
-runs M7 straps across them, fed where the chip's M8 straps would cross M7, at a
-40 um pitch for each rail. The drop analysis assumes 5 mW per fakeram_256x64, 8
+runs M7 straps every 10.8 um for each rail across them, fed where the chip's
+M8 straps would cross M7, at a 40 um pitch. With M7 straps 40 um apart the
+partitions' M6 straps were fed at only two or three crossings each. The drop analysis assumes 5 mW per fakeram_256x64, 8
 mW per fakeram_256x128 and 4 mW per fakeregfile_128x64, which is 40 mW of macro
 power per partition.
 
@@ -1037,5 +1046,9 @@ prepared in A0.
 
 Spare gates and spare scan flops (on clock leaves and in the chains) sit on a
 regular grid in each partition and in the top, denser beside gap fill and the
-tracker, within 3% of the cell area. ICGs are counted apart from the spares. A1
+tracker, within 3% of the cell area. The partition's grid has a 20 um pitch.
+The top's grid has a 40 um pitch over the free area, and clusters also stand
+every 40 um along each channel between two partitions and along the strip
+between tile 6 and the notch, because the grid's points seldom fall into a
+12 um channel. ICGs are counted apart from the spares. A1
 adds, moves or resizes no cell.
