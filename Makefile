@@ -246,14 +246,14 @@ TOP_ROUTE_ORFS = $(TOP_ORFS) CTS_ARGS="$(LAYOUT_TREE_ARGS)"
 # Report a top stage at both corners: $(1) stage, $(2) database, $(3) SDC, $(4) wires, $(5) least slacks
 define top_stage_report
 	STAGE_NAME=$(1) STAGE_DIR=$(TOP)/$(1) STAGE_DB=$(TOP_RESULTS)/$(2) STAGE_SDC=$(TOP_RESULTS)/$(3) STAGE_WIRES=$(4) STAGE_LEAST_SLACK="$(5)" \
-	  TILE_VIEWS=$(TILE_ROUTED_VIEWS) $(call layout_script,$(PROJECT_ROOT)/scripts/report_top_stage.tcl,$(TOP)/$(1)/report.log)
+	  TILE_VIEWS=$(TILE_ROUTED_VIEWS) STAGE_SCAN_HELD=1 $(call layout_script,$(PROJECT_ROOT)/scripts/report_stage.tcl,$(TOP)/$(1)/report.log)
 	grep -h "^Design area\|^slow \|^fast \|^FAIL" $(TOP)/$(1)/report.log
 endef
 
 route-weser_tsc: $(TOP_FINAL)/weser_tsc.def
 
 $(TOP)/route.stamp: $(TOP_PLACED) FORCE
-	$(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SDC) $(wildcard flow/weser_tsc/* flow/common/*) scripts/report_top_stage.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
+	$(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SDC) $(wildcard flow/weser_tsc/* flow/common/*) scripts/report_stage.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
 
 $(TOP)/detail/report.log: $(TOP)/route.stamp
 	@echo "layout: weser_tsc repair and detailed placement"

@@ -17,8 +17,12 @@ foreach {corner process} {slow SS fast FF} {
       }
     }
   }
-  foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  if {[info exists ::env(TILE_VIEWS)]} {
+    read_liberty -corner $corner $::env(TILE_VIEWS)/seam_tile_$corner.lib
+  } else {
+    foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
+      read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
   }
 }
 read_db $::env(STAGE_DB)
@@ -41,6 +45,20 @@ switch $::env(STAGE_WIRES) {
     foreach corner {slow fast} {
       read_spef -corner $corner $out_dir/$stage.spef
     }
+  }
+}
+
+# Hold scan off for setup where asked, as in the functional mode, and leave it
+# free for hold, so that shift paths are counted there
+set hold_scan [expr {[info exists ::env(STAGE_SCAN_HELD)] && $::env(STAGE_SCAN_HELD)}]
+proc scan_held {held} {
+  if {!$::hold_scan} {
+    return
+  }
+  if {$held} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  } else {
+    unset_case_analysis [get_ports {scan_en test_mode}]
   }
 }
 
@@ -69,7 +87,8 @@ proc corner_slack {corner side} {
 report_design_area
 set worst_slack [dict create]
 foreach corner {slow fast} {
-  foreach {side name} {max setup min hold} {
+  foreach {side name held} {max setup 1 min hold 0} {
+    scan_held $held
     lassign [corner_slack $corner $side] worst total failing
     dict set worst_slack $corner $name $worst
     puts [format "%s %s: wns %.1f ps, tns %.1f ps, %d failing ends" $corner $name $worst $total $failing]
@@ -82,7 +101,9 @@ if {$stage ne "detail"} {
     report_clock_latency -scenes $corner -digits 1
   }
 }
+scan_held 1
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $out_dir/setup_paths.txt
+scan_held 0
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $out_dir/hold_paths.txt
 
 # Stop a stage whose worst setup or hold slack lies below the least given
