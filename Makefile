@@ -64,7 +64,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(TILE_FLOW) -f $(FLOW_HOME)/Makefile
 place-seam_tile: $(TILE_PLACED)
 
 $(TILE)/place.stamp: $(TILE_NETLIST) FORCE
-	$(call stamp,$(TILE_NETLIST) $(TILE_SDC) $(wildcard flow/seam_tile/* flow/common/*) scripts/check_placed.tcl,$(LAYOUT_DONT_USE))
+	$(call stamp,$(TILE_NETLIST) $(TILE_SDC) $(wildcard flow/seam_tile/* flow/common/*) scripts/check_placed.tcl scripts/kit_libs.tcl,$(LAYOUT_DONT_USE))
 
 $(TILE_PLACED): $(TILE)/place.stamp
 	@echo "layout: seam_tile through global placement"
@@ -122,7 +122,7 @@ endef
 route-seam_tile: $(TILE_FINAL)/seam_tile.def $(TILE_FINAL)/routed.png
 
 $(TILE)/route.stamp: $(TILE_PLACED) FORCE
-	$(call stamp,$(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC) $(wildcard flow/seam_tile/* flow/common/*) scripts/report_stage.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
+	$(call stamp,$(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC) $(wildcard flow/seam_tile/* flow/common/*) scripts/report_stage.tcl scripts/kit_libs.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
 
 $(TILE)/detail/report.log: $(TILE)/route.stamp
 	@echo "layout: seam_tile repair and detailed placement"
@@ -168,7 +168,7 @@ TILE_ROUTED_LIBS := $(foreach corner,slow fast typical,$(TILE_ROUTED_VIEWS)/seam
 views-seam_tile: $(TILE_ROUTED_VIEWS)/seam_tile.lef $(TILE_ROUTED_LIBS)
 
 $(TILE)/views.stamp: $(TILE_FINAL)/seam_tile.def FORCE
-	$(call stamp,$(TILE_FINAL)/seam_tile.odb $(TILE_SDC) scripts/write_abstract.tcl,)
+	$(call stamp,$(TILE_FINAL)/seam_tile.odb $(TILE_SDC) scripts/write_abstract.tcl scripts/kit_libs.tcl,)
 
 $(TILE_ROUTED_VIEWS)/seam_tile.sdc: $(TILE)/views.stamp
 	mkdir -p $(@D)
@@ -213,7 +213,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(TOP_FLOW) -f $(FLOW_HOME)/Makef
 place-weser_tsc: $(TOP_PLACED)
 
 $(TOP)/place.stamp: $(TOP_NETLIST) views-seam_tile FORCE
-	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TILE_ROUTED_VIEWS)/seam_tile.lef $(TILE_ROUTED_LIBS) $(TILE_FINAL)/seam_tile.gds $(wildcard flow/weser_tsc/* flow/common/*) scripts/check_placed.tcl scripts/check_top_placed.tcl,$(LAYOUT_DONT_USE))
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TILE_ROUTED_VIEWS)/seam_tile.lef $(TILE_ROUTED_LIBS) $(TILE_FINAL)/seam_tile.gds $(wildcard flow/weser_tsc/* flow/common/*) scripts/check_placed.tcl scripts/check_top_placed.tcl scripts/kit_libs.tcl,$(LAYOUT_DONT_USE))
 
 $(TOP_PLACED): $(TOP)/place.stamp
 	@echo "layout: weser_tsc through global placement"
@@ -253,7 +253,7 @@ endef
 route-weser_tsc: $(TOP_FINAL)/weser_tsc.def
 
 $(TOP)/route.stamp: $(TOP_PLACED) FORCE
-	$(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SDC) $(wildcard flow/weser_tsc/* flow/common/*) scripts/report_stage.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
+	$(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SDC) $(wildcard flow/weser_tsc/* flow/common/*) scripts/report_stage.tcl scripts/kit_libs.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
 
 $(TOP)/detail/report.log: $(TOP)/route.stamp
 	@echo "layout: weser_tsc repair and detailed placement"

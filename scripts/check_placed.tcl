@@ -12,18 +12,9 @@ proc fail {text} {
 
 # Read the placed design and the slow corner
 read_db $::env(PLACED_DB)
-foreach pattern {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {LVT SLVT} {
-    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${pattern}_${vt}_SS_nldm_2*.lib*] {
-      if {![string match *250407* $file]} {
-        read_liberty $file
-      }
-    }
-  }
-}
-foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [info script]] kit_libs.tcl]
+read_cell_libs SS
+read_memory_libs
 
 # Read the constraints as the flow does and catch names that match nothing
 puts "checking constraints"

@@ -61,7 +61,7 @@ check-flat-timing-weser_tsc: $(TOP_CHECKS)/flat_timing/passed
 
 $(TOP_CHECKS)/flat_timing.stamp: FORCE
 	$(call stamp,$(TOP_FINAL)/weser_tsc.v $(TILE_FINAL)/seam_tile.v $(TOP_SDC_func) $(TOP_SDC_shift) \
-	  $(addprefix $(CHECK_SCRIPTS)/,load_level.tcl check_flat_timing.tcl),$(CHECK_MODES) $(CHECK_CORNERS))
+	  $(addprefix $(CHECK_SCRIPTS)/,load_level.tcl kit_libs.tcl check_flat_timing.tcl),$(CHECK_MODES) $(CHECK_CORNERS))
 
 $(TOP_CHECKS)/flat_timing/passed: $(TOP_CHECKS)/flat_timing.stamp $(TILE_SPEF) $(TOP_SPEF)
 	@echo "check: flat timing of weser_tsc with eight seam_tile copies"
@@ -87,7 +87,7 @@ check-clocks-seam_tile: $(TILE_CHECKS)/clocks/passed
 check-clocks-weser_tsc: $(TOP_CHECKS)/clocks/passed
 
 $(TILE_CHECKS)/clocks.stamp: FORCE
-	$(call stamp,$(TILE_CHECK_DB) $(TILE_SDC) $(addprefix $(CHECK_SCRIPTS)/,load_level.tcl check_clocks.tcl) $(PROJECT_ROOT)/tools/tools.mk,$(CHECK_CORNERS))
+	$(call stamp,$(TILE_CHECK_DB) $(TILE_SDC) $(addprefix $(CHECK_SCRIPTS)/,load_level.tcl kit_libs.tcl check_clocks.tcl) $(PROJECT_ROOT)/tools/tools.mk,$(CHECK_CORNERS))
 
 $(TILE_CHECKS)/clocks/passed: $(TILE_CHECKS)/clocks.stamp $(TILE_SPEF)
 	@echo "check: seam_tile clock insertion and skew"
@@ -102,7 +102,7 @@ $(TILE_CHECKS)/clocks/passed: $(TILE_CHECKS)/clocks.stamp $(TILE_SPEF)
 
 $(TOP_CHECKS)/clocks.stamp: FORCE
 	$(call stamp,$(TOP_CHECK_DB) $(TOP_FINAL)/weser_tsc.v $(TILE_FINAL)/seam_tile.v $(TILE_ROUTED_LIBS) $(TOP_SDC) \
-	  $(addprefix $(CHECK_SCRIPTS)/,load_level.tcl check_clocks.tcl) $(PROJECT_ROOT)/tools/tools.mk,$(CHECK_CORNERS))
+	  $(addprefix $(CHECK_SCRIPTS)/,load_level.tcl kit_libs.tcl check_clocks.tcl) $(PROJECT_ROOT)/tools/tools.mk,$(CHECK_CORNERS))
 
 $(TOP_CHECKS)/clocks/passed: $(TOP_CHECKS)/clocks.stamp $(TILE_SPEF) $(TOP_SPEF)
 	@echo "check: weser_tsc clock insertion and skew, alone and flat"

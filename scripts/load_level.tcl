@@ -1,6 +1,5 @@
 # One level of the routed design at one corner
 
-set platform $::env(PLATFORM_DIR)
 set level $::env(CHECK_LEVEL)
 set corner $::env(CHECK_CORNER)
 set_thread_count $::env(CHECK_THREADS)
@@ -19,19 +18,9 @@ foreach name [concat $inputs CHECK_SDC] {
 }
 
 # Read one corner's cells, memories and, for the top alone, the partition's view
-set process [dict get {slow SS fast FF} $corner]
-foreach pattern {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {LVT SLVT} {
-    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${pattern}_${vt}_${process}_nldm_2*.lib*] {
-      if {![string match *250407* $file]} {
-        read_liberty $file
-      }
-    }
-  }
-}
-foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [info script]] kit_libs.tcl]
+read_cell_libs [dict get {slow SS fast FF} $corner]
+read_memory_libs
 if {$level eq "top"} {
   read_liberty $::env(CHECK_TILE_VIEWS)/seam_tile_$corner.lib
 }

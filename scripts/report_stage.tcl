@@ -7,22 +7,13 @@ set stage $::env(STAGE_NAME)
 # Read both corners and the stage's database
 puts "stage $stage: reading [file tail $::env(STAGE_DB)]"
 define_corners slow fast
+source [file join [file dirname [info script]] kit_libs.tcl]
 foreach {corner process} {slow SS fast FF} {
-  foreach pattern {AO INVBUF OA SIMPLE SEQ} {
-    foreach vt {LVT SLVT} {
-      foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${pattern}_${vt}_${process}_nldm_2*.lib*] {
-        if {![string match *250407* $file]} {
-          read_liberty -corner $corner $file
-        }
-      }
-    }
-  }
+  read_cell_libs $process $corner
   if {[info exists ::env(TILE_VIEWS)]} {
     read_liberty -corner $corner $::env(TILE_VIEWS)/seam_tile_$corner.lib
   } else {
-    foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
-      read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-    }
+    read_memory_libs $corner
   }
 }
 read_db $::env(STAGE_DB)

@@ -7,19 +7,9 @@ set out_dir $::env(ABSTRACT_DIR)
 # Read the placed partition and one corner's cells
 read_db $::env(PLACED_DB)
 set design [[ord::get_db_block] getName]
-set process [dict get {slow SS fast FF typical TT} $corner]
-foreach pattern {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {LVT SLVT} {
-    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${pattern}_${vt}_${process}_nldm_2*.lib*] {
-      if {![string match *250407* $file]} {
-        read_liberty $file
-      }
-    }
-  }
-}
-foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [info script]] kit_libs.tcl]
+read_cell_libs [dict get {slow SS fast FF typical TT} $corner]
+read_memory_libs
 
 # Read the constraints with scan free, so that the views also carry the
 # arcs of scan_in, scan_en and test_mode for the top's shift mode
