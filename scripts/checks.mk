@@ -4,7 +4,8 @@
   check-clocks-seam_tile check-spares-seam_tile check-targets-seam_tile \
   check-flat-timing-weser_tsc check-clocks-weser_tsc check-spares-weser_tsc check-targets-weser_tsc \
   check-clocks-seam_tile-bad check-spares-seam_tile-bad check-targets-seam_tile-bad \
-  check-flat-timing-weser_tsc-bad check-clocks-weser_tsc-bad check-spares-weser_tsc-bad check-targets-weser_tsc-bad
+  check-flat-timing-weser_tsc-bad check-clocks-weser_tsc-bad check-spares-weser_tsc-bad check-targets-weser_tsc-bad \
+  check-drop-weser_tsc check-drop-weser_tsc-bad
 
 CHECK_THREADS ?= 4
 CHECK_CORNERS := slow fast
@@ -14,9 +15,10 @@ TOP_CHECKS := $(TOP)/checks
 CHECK_SCRIPTS := $(PROJECT_ROOT)/scripts
 
 checks-seam_tile: check-clocks-seam_tile check-spares-seam_tile check-targets-seam_tile
-checks-weser_tsc: check-flat-timing-weser_tsc check-clocks-weser_tsc check-spares-weser_tsc check-targets-weser_tsc
+checks-weser_tsc: check-flat-timing-weser_tsc check-clocks-weser_tsc check-spares-weser_tsc check-targets-weser_tsc check-drop-weser_tsc
 failing-checks-seam_tile: check-clocks-seam_tile-bad check-spares-seam_tile-bad check-targets-seam_tile-bad
-failing-checks-weser_tsc: check-flat-timing-weser_tsc-bad check-clocks-weser_tsc-bad check-spares-weser_tsc-bad check-targets-weser_tsc-bad
+failing-checks-weser_tsc: check-flat-timing-weser_tsc-bad check-clocks-weser_tsc-bad check-spares-weser_tsc-bad check-targets-weser_tsc-bad \
+  check-drop-weser_tsc-bad
 
 # Libraries for a DEF read without its database
 CHECK_LEF_DIR := $(PLATFORM_DIR)/lef
@@ -225,3 +227,37 @@ check-targets-weser_tsc-bad:
 	python3 $(CHECK_SCRIPTS)/edit_def.py $(TOP_FINAL)/weser_tsc.def $(TOP_CHECKS)/targets/bad/weser_tsc.def --move u_tile1 6
 	! sh $(CHECK_SCRIPTS)/check_top_outline.sh $(TOP_CHECKS)/targets/bad/weser_tsc.def $(TILE_ROUTED_VIEWS)/seam_tile.lef > $(TOP_CHECKS)/targets/bad/outline.log 2>&1
 	grep -h "^FAIL channels" $(TOP_CHECKS)/targets/bad/outline.log
+
+# Static drop of the top with each partition's current entering along its
+# supply pins, where sign-off's analysis joins it to each pin's centre. The
+# partition's power is that of its own recorded sign-off run, at the typical
+# corner's 0.7 V.
+check-drop-weser_tsc: $(TOP_CHECKS)/drop/passed
+
+DROP_TILE_MW = $(shell awk -F, '$$1 == "seam_tile" && $$2 == "power_mw" {print $$3}' $(PROJECT_ROOT)/runs/signoff.csv)
+DROP_LIMIT_PCT = $(shell awk '$$1 == "ir_drop_pct" {print $$3}' $(PROJECT_ROOT)/signoff/weser_tsc.limits.toml)
+DROP_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) DROP_VOLTS=0.7 DROP_PIECE_UM=10.8 DROP_LIMIT_PCT=$(DROP_LIMIT_PCT) \
+  DROP_DEF=$(TOP_FINAL)/weser_tsc.def DROP_TILE_LEF=$(TILE_ROUTED_VIEWS)/seam_tile.lef \
+  DROP_SOURCES=$(PROJECT_ROOT)/signoff/weser_tsc.sources.toml
+
+$(TOP_CHECKS)/drop.stamp: FORCE
+	$(call stamp,$(TOP_FINAL)/weser_tsc.def $(TOP_SDC) $(TILE_ROUTED_VIEWS)/seam_tile.lef $(TILE_ROUTED_VIEWS)/seam_tile_typical.lib \
+	  $(PROJECT_ROOT)/signoff/weser_tsc.sources.toml $(PROJECT_ROOT)/runs/signoff.csv $(CHECK_SCRIPTS)/check_drop.tcl $(CHECK_SCRIPTS)/kit_libs.tcl,)
+
+$(TOP_CHECKS)/drop/passed: $(TOP_CHECKS)/drop.stamp
+	@echo "check: weser_tsc static drop with partition current along the pins"
+	rm -f $@
+	mkdir -p $(@D)
+	test -n "$(DROP_TILE_MW)" -a -n "$(DROP_LIMIT_PCT)"
+	$(DROP_SETTINGS) DROP_TILE_MW=$(DROP_TILE_MW) DROP_DIR=$(@D) \
+	  openroad -exit -no_splash -threads 1 $(CHECK_SCRIPTS)/check_drop.tcl > $(@D)/drop.log 2>&1 || (grep -h "^FAIL\|^ok" $(@D)/drop.log; exit 1)
+	grep -h "^FAIL\|^ok\|^drop" $(@D)/drop.log
+	touch $@
+
+# Four times the partition's power, which the grid can't carry within the limit
+check-drop-weser_tsc-bad:
+	@echo "check: weser_tsc static drop at four times the partition's power, which must fail"
+	mkdir -p $(TOP_CHECKS)/drop/bad
+	! $(DROP_SETTINGS) DROP_TILE_MW=$$(awk 'BEGIN {print 4 * $(DROP_TILE_MW)}') DROP_DIR=$(TOP_CHECKS)/drop/bad \
+	  openroad -exit -no_splash -threads 1 $(CHECK_SCRIPTS)/check_drop.tcl > $(TOP_CHECKS)/drop/bad/drop.log 2>&1
+	grep -h "^FAIL: drop" $(TOP_CHECKS)/drop/bad/drop.log
