@@ -238,7 +238,7 @@ $(TOP)/check/passed: $(TOP)/check.stamp
 	touch $@
 
 # Top layout from the placement to the routed database, a folder a stage
-.PHONY: route-weser_tsc
+.PHONY: route-weser_tsc views-weser_tsc
 
 TOP_FINAL := $(TOP)/final
 TOP_ROUTE_ORFS = $(TOP_ORFS) CTS_ARGS="$(LAYOUT_TREE_ARGS)"
@@ -290,6 +290,27 @@ $(TOP_FINAL)/weser_tsc.def: $(TOP)/route/report.log
 	cp $(TOP_RESULTS)/6_final.v $(@D)/weser_tsc.v
 	cp $(TOP_RESULTS)/6_final.sdc $(@D)/weser_tsc.sdc
 	cp $(TOP_RESULTS)/6_final.def $@
+
+# Routed top views, one corner a session, on the partition's view of that corner
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_LIBS := $(foreach corner,slow fast typical,$(TOP_VIEWS)/weser_tsc_$(corner).lib)
+
+views-weser_tsc: $(TOP_VIEWS)/weser_tsc.lef $(TOP_VIEW_LIBS)
+
+$(TOP)/views.stamp: $(TOP_FINAL)/weser_tsc.def FORCE
+	$(call stamp,$(TOP_FINAL)/weser_tsc.odb $(TOP_SDC) $(TILE_ROUTED_LIBS) scripts/write_abstract.tcl scripts/kit_libs.tcl,)
+
+$(TOP_VIEWS)/weser_tsc.sdc: $(TOP)/views.stamp
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $(TOP_SDC) > $@
+
+$(TOP_VIEWS)/weser_tsc_%.lib: $(TOP_VIEWS)/weser_tsc.sdc
+	@echo "layout: routed weser_tsc views at the $* corner"
+	CORNER_NAME=$* PLACED_DB=$(TOP_FINAL)/weser_tsc.odb ROUTED=1 SDC_FILE=$< ABSTRACT_DIR=$(@D) TILE_VIEWS=$(TILE_ROUTED_VIEWS) \
+	  $(call layout_script,$(PROJECT_ROOT)/scripts/write_abstract.tcl,$(@D)/$*.log)
+
+$(TOP_VIEWS)/weser_tsc.lef: $(TOP_VIEWS)/weser_tsc_slow.lib
+	@test -f $@ || (echo "the slow corner's session wrote no $@"; exit 1)
 
 # Early sign-off of constraints and taps
 early-seam_tile: $(TILE_PLACED)
@@ -417,7 +438,7 @@ signoff-weser_tsc: route-weser_tsc power-sources-weser_tsc signoff-seam_tile
 	@echo "sign-off: weser_tsc, every check"
 	signoff run signoff/weser_tsc.toml -j $(SIGNOFF_CORES)
 
-signoff: signoff-seam_tile signoff-weser_tsc scan-seam_tile scan-weser_tsc xcheck-weser_tsc \
+signoff: signoff-seam_tile signoff-weser_tsc views-weser_tsc scan-seam_tile scan-weser_tsc xcheck-weser_tsc \
   checks-seam_tile checks-weser_tsc failing-checks-seam_tile failing-checks-weser_tsc
 
 # Project checks of the routed levels, which sign-off does not make

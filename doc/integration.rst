@@ -164,8 +164,7 @@ act directly. The synchronizer stages are not on a chain.
 Hand-off views
 ==============
 
-The Makefile builds the following views. The top is not signed off yet, and
-its own LEF and Liberty are not built yet.
+The Makefile builds the following views. The top is not signed off yet.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +185,12 @@ its own LEF and Liberty are not built yet.
    * - SDC
      - (committed)
      - constraints of each mode, with the port budgets above
+   * - top LEF, Liberty
+     - ``views-weser_tsc``
+     - routed top's abstract and timing views at the slow, fast and typical
+       corners, on the partition's view of the same corner, each written in
+       a session of its own from constraints without the driving cell. The
+       LEF's obstructions cover the L alone, so the notch is free
    * - partition LEF, Liberty
      - ``views-seam_tile``
      - routed partition's abstract and timing views at the slow, fast and
@@ -196,4 +201,6 @@ its own LEF and Liberty are not built yet.
      - routed partition (build/seam_tile/final)
 
 Timing that rests on the SRAM macros uses their typical views with a 10%
-derate, so those figures remain estimates.
+derate, so those figures remain estimates. The view writer leaves out the
+exceptions that name ``-through`` or ``-to`` points, and it says that the
+model may then be tighter than the layout.

@@ -1,15 +1,20 @@
-# Partition abstract views
+# Abstract views of a level
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER_NAME)
 set out_dir $::env(ABSTRACT_DIR)
 
-# Read the placed partition and one corner's cells
+# Read the placed level and one corner's cells, with the partition's view
+# of that corner at the top
 read_db $::env(PLACED_DB)
 set design [[ord::get_db_block] getName]
 source [file join [file dirname [info script]] kit_libs.tcl]
 read_cell_libs [dict get {slow SS fast FF typical TT} $corner]
-read_memory_libs
+if {[info exists ::env(TILE_VIEWS)]} {
+  read_liberty $::env(TILE_VIEWS)/seam_tile_$corner.lib
+} else {
+  read_memory_libs
+}
 
 # Read the constraints with scan free, so that the views also carry the
 # arcs of scan_in, scan_en and test_mode for the top's shift mode
@@ -31,9 +36,58 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# Cut the abstract's whole-box obstructions down to the die, so that the
+# notch of an L-shaped die stays free for the cells that the chip puts there.
+# The die is taken in horizontal slabs, each one span wide.
+proc cover_die_only {lef} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set points [[$block getDieAreaPolygon] getPoints]
+  set die [$block getDieArea]
+  if {[llength $points] <= 5} {
+    return
+  }
+
+  set levels [lsort -integer -unique [lmap point $points {lindex $point 1}]]
+  set rects {}
+  foreach low [lrange $levels 0 end-1] high [lrange $levels 1 end] {
+    set middle [expr {($low + $high) / 2.0}]
+    set crossings {}
+    foreach start $points end [concat [lrange $points 1 end] [lrange $points 0 0]] {
+      lassign $start x0 y0
+      lassign $end x1 y1
+      if {$x0 == $x1 && min($y0, $y1) < $middle && $middle < max($y0, $y1)} {
+        lappend crossings $x0
+      }
+    }
+    set crossings [lsort -integer $crossings]
+    lappend rects [format "RECT  %g %g %g %g ;" [expr {[lindex $crossings 0] / double($dbu)}] [expr {$low / double($dbu)}] \
+      [expr {[lindex $crossings end] / double($dbu)}] [expr {$high / double($dbu)}]]
+  }
+
+  set whole [format "RECT  0 0 %g %g ;" [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set file [open $lef]
+  set lines [split [read $file] \n]
+  close $file
+  set file [open $lef w]
+  foreach line $lines {
+    if {[string trim $line] eq $whole} {
+      set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+      foreach rect $rects {
+        puts $file "$indent$rect"
+      }
+    } else {
+      puts $file $line
+    }
+  }
+  close $file
+  puts "abstract: obstructions cut to the die's [llength $rects] slabs"
+}
+
 # Write the timing view, and the outline with the slow corner
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  cover_die_only $out_dir/$design.lef
 }
 puts "abstract: $design at the $corner corner"
