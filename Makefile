@@ -444,6 +444,8 @@ signoff: signoff-seam_tile signoff-weser_tsc views-weser_tsc scan-seam_tile scan
 # Project checks of the routed levels, which sign-off does not make
 include $(PROJECT_ROOT)/scripts/checks.mk
 
-$(addprefix $(TILE_CHECKS)/,parasitics.stamp clocks.stamp spares.stamp targets.stamp) failing-checks-seam_tile: $(TILE_FINAL)/seam_tile.def
-$(addprefix $(TOP_CHECKS)/,parasitics.stamp clocks.stamp spares.stamp targets.stamp flat_timing.stamp) failing-checks-weser_tsc: \
+$(addprefix $(TILE_CHECKS)/,parasitics.stamp clocks.stamp spares.stamp targets.stamp) failing-checks-seam_tile \
+  check-clocks-seam_tile-bad check-spares-seam_tile-bad check-targets-seam_tile-bad: $(TILE_FINAL)/seam_tile.def
+$(addprefix $(TOP_CHECKS)/,parasitics.stamp clocks.stamp spares.stamp targets.stamp flat_timing.stamp drop.stamp) failing-checks-weser_tsc \
+  check-flat-timing-weser_tsc-bad check-clocks-weser_tsc-bad check-spares-weser_tsc-bad check-targets-weser_tsc-bad check-drop-weser_tsc-bad: \
   $(TOP_FINAL)/weser_tsc.def $(TILE_FINAL)/seam_tile.def views-seam_tile
