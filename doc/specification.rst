@@ -1014,9 +1014,11 @@ in the top, because their drops add. Partitions route on M1 to M6 and end their
 grids in M6 straps, which are their supply pins. The top routes on M1 to M7 and
 runs M7 straps every 10.8 um for each rail across them, fed where the chip's
 M8 straps would cross M7, at a 40 um pitch. With M7 straps 40 um apart the
-partitions' M6 straps were fed at only two or three crossings each. The drop analysis assumes 5 mW per fakeram_256x64, 8
-mW per fakeram_256x128 and 4 mW per fakeregfile_128x64, which is 40 mW of macro
-power per partition.
+partitions' M6 straps were fed at only two or three crossings each. A
+partition draws its current along all of its M6 straps, and with the current
+spread so the top's grid drops 0.70% on each rail at the partitions. The drop
+analysis assumes 5 mW per fakeram_256x64, 8 mW per fakeram_256x128 and 4 mW
+per fakeregfile_128x64, which is 40 mW of macro power per partition.
 
 
 Spares and the A1 hooks

@@ -103,6 +103,26 @@ area without macros, fill and tap cells.
      - 0 (DRC deck not run)
      - 4,066
      - *Top routing, first pass*
+   * - 6f0021d, with the slices' clock gates fed from higher tree levels (not kept)
+     - weser_tsc
+     - global route
+     - -44.5
+     - -128.8
+     - +10.1
+     - not kept
+     - not routed
+     - not kept
+     - *Top sign-off, drop and port clock skew*
+   * - ccf6f93 (layout of the 39a7006 flow)
+     - weser_tsc
+     - whole sign-off run, recorded
+     - +18.2 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 399 (as above)
+     - 0 (router); DRC deck clean on 658 windows
+     - 4,066
+     - *Top sign-off, drop and port clock skew*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from

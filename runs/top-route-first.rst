@@ -124,4 +124,5 @@ misses.
 Not run on the final layout: the top's DRC, which takes about 3.5 hours on
 this machine. A first whole run on an earlier layout of this pass had
 finished about 100 of its 658 windows when it was stopped for the layout
-that followed.
+that followed. The whole run on this layout, DRC included, is in the
+record *Top sign-off, drop and port clock skew*.
