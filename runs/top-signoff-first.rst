@@ -101,7 +101,7 @@ The same fault costs hold buffers. On the final layout the path from
 ``tile6_tdata[31]`` into the slice passes 18 hold buffers and still has
 124.3 ps of hold slack at FF, and it meets setup at SS by 0.6 ps.
 
-Five attempts were made, and none was kept:
+Six attempts were made, and none was kept:
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +122,13 @@ Five attempts were made, and none was kept:
        against +0.2 ps without the change at the same thread count
    * - as above, through a new buffer beside the upper net's driver
      - slice 6 later with each round (94 ps, then 107 ps); stopped
+   * - a tree skew bound of 62 ps in place of 30 ps, the limit that the tree
+       builder's own message (CTS-0911) said would leave it room
+     - tree skew 119.7 ps in place of 158.3 ps, but slice 6 still up to
+       80 ps late (placement estimate)
 
-The port skew stays listed in signoff/pending with its figures.
+The last four started from the placed top of the same flow. The port skew stays listed in signoff/pending
+with its figures.
 
 Figures of the run
 ==================
