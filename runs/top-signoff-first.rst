@@ -38,6 +38,21 @@ are the partitions' 64 stitched scan inputs, which the command's table of
 inserted scan can't name; they were tried again with the command at 1.6d and
 gave the same error.
 
+Clean checkout
+==============
+
+``make -k -j2 signoff`` then ran on a clean checkout of commit bc733aa with
+``SIGNOFF_CORES=10``, from synthesis to both sign-off runs and every project
+check, in 2 hours 22 minutes. Both layouts came out as before (27,541 top
+cells, the same slack, drop and skew figures), ``seam_tile`` ended in SIGNOFF
+PASS with its recorded figures matched, and ``weser_tsc`` in SIGNOFF OPEN
+(26 passed, the record among them; open: equiv, rtl, ir, clocks). make
+stopped with an error at one target alone, the top's own register skew
+(103.4 ps at SS, over the tree's 30 ps bound), which signoff/pending lists.
+In that run the mutant check's proof of one control mutant of the top (number
+94) did not finish, so it counted as a survivor where the first run had set
+it aside by rule; the check passed in both.
+
 Drop at the partitions
 ======================
 
