@@ -26,13 +26,13 @@ foreach vt {R L SL} {
 read_lef $::env(DROP_TILE_LEF)
 read_def $::env(DROP_DEF)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 
 # Tie the supply pins of cells that repair added after the grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
 
 # Take sheet and cut resistances from the kit's per-micron wire values
 # at each layer's minimum width
@@ -60,6 +60,7 @@ puts "drop: ohms a square or a cut: [join $resistances {, }]"
 # so that its current enters the top's grid along the whole pin and not at
 # the pin's centre alone
 set master [[ord::get_db] findMaster seam_tile]
+set step [expr {round($piece_um * $dbu)}]
 set pieces 0
 foreach term [$master getMTerms] {
   if {[$term getSigType] ni {POWER GROUND}} continue
@@ -71,7 +72,6 @@ foreach term [$master getMTerms] {
     }
     foreach shape $shapes {
       lassign $shape layer x0 y0 x1 y1
-      set step [expr {round($piece_um * $dbu)}]
       for {set x $x0} {$x < $x1} {incr x $step} {
         odb::dbBox_create $mpin $layer $x $y0 [expr {min($x + $step, $x1)}] $y1
         incr pieces
@@ -92,6 +92,7 @@ foreach inst [$block getInsts] {
 puts "drop: $copies partition copies at $::env(DROP_TILE_MW) mW each"
 
 # Read the feed points of each supply from the sign-off configuration
+set m7 [$tech findLayer M7]
 set sources_file [open $::env(DROP_SOURCES)]
 set sources_text [read $sources_file]
 close $sources_file
@@ -121,7 +122,6 @@ foreach net_name {VDD VSS} {
     set port [odb::dbBTerm_create $net ${net_name}_feed]
   }
   set pin [odb::dbBPin_create $port]
-  set m7 [$tech findLayer M7]
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {

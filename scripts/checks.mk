@@ -241,8 +241,8 @@ DROP_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) DROP_VOLTS=0.7 DROP_PIECE_UM=10.8 D
   DROP_SOURCES=$(PROJECT_ROOT)/signoff/weser_tsc.sources.toml
 
 $(TOP_CHECKS)/drop.stamp: FORCE
-	$(call stamp,$(TOP_FINAL)/weser_tsc.def $(TOP_SDC) $(TILE_ROUTED_VIEWS)/seam_tile.lef $(TILE_ROUTED_VIEWS)/seam_tile_typical.lib \
-	  $(PROJECT_ROOT)/signoff/weser_tsc.sources.toml $(PROJECT_ROOT)/runs/signoff.csv $(CHECK_SCRIPTS)/check_drop.tcl $(CHECK_SCRIPTS)/kit_libs.tcl,)
+	$(call stamp,$(TOP_FINAL)/weser_tsc.def $(TILE_ROUTED_VIEWS)/seam_tile.lef $(PROJECT_ROOT)/signoff/weser_tsc.sources.toml \
+	  $(PROJECT_ROOT)/signoff/weser_tsc.limits.toml $(PROJECT_ROOT)/runs/signoff.csv $(CHECK_SCRIPTS)/check_drop.tcl,)
 
 $(TOP_CHECKS)/drop/passed: $(TOP_CHECKS)/drop.stamp
 	@echo "check: weser_tsc static drop with partition current along the pins"
