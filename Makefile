@@ -168,7 +168,7 @@ TILE_ROUTED_LIBS := $(foreach corner,slow fast typical,$(TILE_ROUTED_VIEWS)/seam
 views-seam_tile: $(TILE_ROUTED_VIEWS)/seam_tile.lef $(TILE_ROUTED_LIBS)
 
 $(TILE)/views.stamp: $(TILE_FINAL)/seam_tile.def FORCE
-	$(call stamp,$(TILE_FINAL)/seam_tile.odb $(TILE_SDC) scripts/write_abstract.tcl scripts/kit_libs.tcl,)
+	$(call stamp,$(TILE_FINAL)/seam_tile.odb $(TILE_SDC) scripts/write_abstract.tcl scripts/kit_libs.tcl flow/weser_tsc/outline.tcl,)
 
 $(TILE_ROUTED_VIEWS)/seam_tile.sdc: $(TILE)/views.stamp
 	mkdir -p $(@D)
@@ -298,7 +298,7 @@ TOP_VIEW_LIBS := $(foreach corner,slow fast typical,$(TOP_VIEWS)/weser_tsc_$(cor
 views-weser_tsc: $(TOP_VIEWS)/weser_tsc.lef $(TOP_VIEW_LIBS)
 
 $(TOP)/views.stamp: $(TOP_FINAL)/weser_tsc.def FORCE
-	$(call stamp,$(TOP_FINAL)/weser_tsc.odb $(TOP_SDC) $(TILE_ROUTED_LIBS) scripts/write_abstract.tcl scripts/kit_libs.tcl,)
+	$(call stamp,$(TOP_FINAL)/weser_tsc.odb $(TOP_SDC) $(TILE_ROUTED_LIBS) scripts/write_abstract.tcl scripts/kit_libs.tcl flow/weser_tsc/outline.tcl,)
 
 $(TOP_VIEWS)/weser_tsc.sdc: $(TOP)/views.stamp
 	mkdir -p $(@D)

@@ -39,12 +39,14 @@ if {$routed} {
 # Cut the abstract's whole-box obstructions down to the die, so that the
 # notch of an L-shaped die stays free for the cells that the chip puts there.
 # The die is taken in horizontal slabs, each one span wide.
+source [file join [file dirname [info script]] .. flow weser_tsc outline.tcl]
+
 proc cover_die_only {lef} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set points [[$block getDieAreaPolygon] getPoints]
+  set points [die_vertices]
   set die [$block getDieArea]
-  if {[llength $points] <= 5} {
+  if {[llength $points] <= 4} {
     return
   }
 
