@@ -40,3 +40,11 @@ uncertainty_ns = [0.008, 0.030]
 figure = "bench_row_cycles"
 min = 512
 max = 512
+
+# Outline at 54% utilization: cells, taps and macros over the core, with the
+# core margins; the band covers the floorplan's figure from synthesis and the
+# final layout's
+[[goal]]
+figure = "die_area_um2"
+min = 18000
+max = 19500

@@ -74,3 +74,10 @@ load_ff = 10.0
 figure = "bench_row_cycles"
 min = 512
 max = 512
+
+# Bounding box of the L: five partitions in the north row with channels of at
+# most 12 um, at 3:2
+[[goal]]
+figure = "die_area_um2"
+min = 310000
+max = 337000
