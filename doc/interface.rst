@@ -316,22 +316,24 @@ given for TAPS = 2.
      - the beat is a gap beat
    * - ``row_tx_data``, ``row_tx_valid``
      - out
-     - 32, 1
+     - 33, 1
      - valid 0
-     - row link to the vertical neighbour, 16 × TAPS data bits
+     - row link to the vertical neighbour, 16 × TAPS data bits and the band's
+       full-scale flag
    * - ``row_rx_data``, ``row_rx_valid``
      - in
-     - 32, 1
+     - 33, 1
      -
      - row link from the vertical neighbour
    * - ``col_tx_data``, ``col_tx_valid``
      - out
-     - 16, 1
+     - 17, 1
      - valid 0
-     - column link to the west neighbour, 16 × TAPS/2 data bits
+     - column link to the west neighbour, 16 × TAPS/2 data bits and the
+       column-0 full-scale flag
    * - ``col_rx_data``, ``col_rx_valid``
      - in
-     - 16, 1
+     - 17, 1
      -
      - column link from the east neighbour, tied 0 for tiles 3 and 7
    * - ``seq_ready``
@@ -610,6 +612,16 @@ Tile t has ``reg_addr[15]`` = 0, ``reg_addr[14:12]`` = t and offset
      - ro, a write clears
      - 0
      - frames dropped by the alignment
+   * - 0x036
+     - FULL_SCALE_HORIZONTAL
+     - ro, a write clears
+     - 0
+     - accumulate steps on the horizontal seam with a full-scale pixel
+   * - 0x037
+     - FULL_SCALE_VERTICAL
+     - ro, a write clears
+     - 0
+     - accumulate steps on the vertical seam with a full-scale pixel
    * - 0x100 + w
      - BAND_GAIN
      - rw [9:0]
@@ -621,8 +633,8 @@ Tile t has ``reg_addr[15]`` = 0, ``reg_addr[14:12]`` = t and offset
      - undefined
      - sum of band w, i = 0 the tile's, i = 1 the neighbour's
 
-The repair counters are 16 bits and saturate at 65535. A write of any value
-clears one.
+The repair and full-scale counters are 16 bits and saturate at 65535. A write
+of any value clears one.
 
 Coefficient addresses with k ≥ TAPS read 0 and ignore writes. The
 coefficients reset as follows (1024 = 1.0).

@@ -359,6 +359,51 @@ The recording of a step is gated by one register per seam direction,
 ``update_enable_horizontal`` or ``update_enable_vertical``. Both follow
 CONTROL.tracker_enable in A0 and are kept through synthesis for the respin A1.
 
+Full-scale indication
+~~~~~~~~~~~~~~~~~~~~~
+
+A pixel is at full scale when its raw value at the tile input, before the gain
+stage, is 65535. The gain stage and the band gain hide this from the tracker:
+a raw 65535 at a profile gain of 0.95 is stored as 62,258, and a valid 64,000
+at a gain above 1.0 clamps to 65,535. The input therefore takes the indication
+before the gain stage, and it travels beside every pixel that adds into a band
+sum. Filler pixels are never at full scale.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - pixels
+     - flag
+   * - row 0, own
+     - one flag per horizontal band (64), set when any of the band's 16 pixels
+       is at full scale, rebuilt while row 0 of each frame is written and held
+       until row 0 of the next frame is written
+   * - columns 0 and 1023, own
+     - two flags for each row bank, for the pixels at columns 0 and 1023 of the
+       row that the bank holds, written with the row
+   * - row 0, vertical neighbour
+     - bit 32 of the row link, the sender's flag of the band of the column pair
+       in bits 31:0
+   * - column 0, east neighbour
+     - bit 16 of the column link, the sender's column-0 flag of the row whose
+       first pixel it carries, 0 in the gap row
+
+A closed seam takes the own flags in place of the neighbour's, exactly as it
+takes the pixels (see `Interpolation and gap fill`_).
+
+For each accumulate step the tracker forms ``full_scale_horizontal``, the OR of
+the flags of the own and neighbour pixels that a horizontal step adds, and
+``full_scale_vertical`` likewise for own[r][1023] and east[r][0]. In A0 these
+nets gate nothing and are kept through synthesis for A1. They drive two
+counters, FULL_SCALE_HORIZONTAL and FULL_SCALE_VERTICAL, which count the
+accumulate steps in which the net is 1, whether or not the tracker is enabled.
+A horizontal band with a full-scale pixel therefore counts 8 (one step a
+column pair), and a vertical band counts 1 for each row whose own or east pixel
+was at full scale. The counters are 16 bits, saturate at 65535, reset to 0 and
+are cleared by a write, like the repair counters. The host reads them to tell
+which frames met full scale on a seam.
+
 Memories
 --------
 
@@ -454,13 +499,15 @@ eight partitions the block has about 204,900 cells and 56 macros.
 Exchange links
 --------------
 
-A row link joins tiles c and c+4 in both directions and carries 16 × TAPS =
-32 bits a cycle, the even and odd pixel of one column pair of row 0. During the
-gap row each tile sends its seam row column pair by column pair. A column link
-runs from tile j+1 to tile j (j = 0, 1, 2, 4, 5, 6) and carries the first-pixels
-register of 16 × T = 16 bits once a row, at the row's end. Each of the 14 links
-has one top register stage for its data and valid bit, 8 × 33 + 6 × 17 = 366
-flops in all.
+A row link joins tiles c and c+4 in both directions and carries 16 × TAPS + 1
+= 33 bits a cycle: the even and odd pixel of one column pair of row 0 in bits
+31:0 and the full-scale flag of the pair's band in bit 32 (see `Full-scale
+indication`_). During the gap row each tile sends its seam row column pair by
+column pair. A column link runs from tile j+1 to tile j (j = 0, 1, 2, 4, 5, 6)
+and carries the first-pixels register of 16 × T = 16 bits and its column-0
+full-scale flag in bit 16, 17 bits once a row, at the row's end. Each of the 14
+links has one top register stage for its data and valid bit, 8 × 34 + 6 × 18 =
+380 flops in all.
 
 An edge pixel must reach the receiver's filter at most 8 cycles after it leaves
 the sender's transmit register. The path takes 4:
@@ -612,6 +659,10 @@ Registers are 32 bits wide. Unlisted addresses read 0 and ignore writes.
    * - tile 0x030 to 0x035
      - repair counters
      - row and frame repair, saturating, cleared by a write
+   * - tile 0x036 to 0x037
+     - full-scale counters
+     - accumulate steps with a full-scale pixel on each seam, saturating,
+       cleared by a write
    * - tile 0x100 to 0x17F
      - BAND_GAIN
      - band gains
@@ -1041,10 +1092,15 @@ prepared in A0.
   The second carry input is needed because the fraction's carry and the
   round-up can both be 1, which adds two to the truncated integer.
 * The tracker skips a band's update in a frame in which a contributing pixel hit
-  full scale. The kept registers ``update_enable_horizontal`` and
-  ``update_enable_vertical`` gate the recording of steps per seam direction, so
-  two spare flops (sticky full-scale flags) and about 20 gates can drive
-  them.
+  full scale. The kept nets ``full_scale_horizontal`` and
+  ``full_scale_vertical`` give the indication at each accumulate step (see
+  `Full-scale indication`_), and the kept registers
+  ``update_enable_horizontal`` and ``update_enable_vertical`` gate the
+  recording of steps per seam direction. A1 adds one sticky flag per
+  direction from a spare flop, set by the net at each step of a band and
+  cleared at the band's first step, and holds the update enable low for the
+  band's decision when the flag or the net is 1. This takes two spare flops
+  and about 20 gates.
 
 Spare gates and spare scan flops (on clock leaves and in the chains) sit on a
 regular grid in each partition and in the top, denser beside gap fill and the
