@@ -616,12 +616,15 @@ Tile t has ``reg_addr[15]`` = 0, ``reg_addr[14:12]`` = t and offset
      - FULL_SCALE_HORIZONTAL
      - ro, a write clears
      - 0
-     - accumulate steps on the horizontal seam with a full-scale pixel
+     - accumulate steps on the horizontal seam with a full-scale pixel (8 for
+       each band of row 0 that holds one, own or neighbour)
    * - 0x037
      - FULL_SCALE_VERTICAL
      - ro, a write clears
      - 0
-     - accumulate steps on the vertical seam with a full-scale pixel
+     - accumulate steps on the vertical seam with a full-scale pixel (1 for
+       each row whose own pixel at column 1023 or east pixel at column 0 is
+       one)
    * - 0x100 + w
      - BAND_GAIN
      - rw [9:0]

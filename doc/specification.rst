@@ -364,10 +364,10 @@ Full-scale indication
 
 A pixel is at full scale when its raw value at the tile input, before the gain
 stage, is 65535. The gain stage and the band gain hide this from the tracker:
-a raw 65535 at a profile gain of 0.95 is stored as 62,258, and a valid 64,000
-at a gain above 1.0 clamps to 65,535. The input therefore takes the indication
-before the gain stage, and it travels beside every pixel that adds into a band
-sum. Filler pixels are never at full scale.
+a raw 65535 at a profile gain of 486 (0.949) is stored as 62,207, and a valid
+64,000 at a gain of 525 (1.025) or more clamps to 65,535. The input therefore
+takes the indication before the gain stage, and it travels beside every pixel
+that adds into a band sum. Filler pixels are never at full scale.
 
 .. list-table::
    :header-rows: 1
@@ -381,13 +381,19 @@ sum. Filler pixels are never at full scale.
        until row 0 of the next frame is written
    * - columns 0 and 1023, own
      - two flags for each row bank, for the pixels at columns 0 and 1023 of the
-       row that the bank holds, written with the row
+       row that the bank holds, each written with its pixel's word and read
+       with it, then carried beside the pixel into the first-pixels and
+       last-pixels registers
    * - row 0, vertical neighbour
      - bit 32 of the row link, the sender's flag of the band of the column pair
        in bits 31:0
    * - column 0, east neighbour
      - bit 16 of the column link, the sender's column-0 flag of the row whose
        first pixel it carries, 0 in the gap row
+
+A column flag must be read in the read slot of its word. The writer may refill
+a bank behind the reader, so by the end of the row the bank's flags already
+belong to the next row that the bank holds.
 
 A closed seam takes the own flags in place of the neighbour's, exactly as it
 takes the pixels (see `Interpolation and gap fill`_).
@@ -400,9 +406,12 @@ counters, FULL_SCALE_HORIZONTAL and FULL_SCALE_VERTICAL, which count the
 accumulate steps in which the net is 1, whether or not the tracker is enabled.
 A horizontal band with a full-scale pixel therefore counts 8 (one step a
 column pair), and a vertical band counts 1 for each row whose own or east pixel
-was at full scale. The counters are 16 bits, saturate at 65535, reset to 0 and
-are cleared by a write, like the repair counters. The host reads them to tell
-which frames met full scale on a seam.
+was at full scale. Both tiles of a seam count its full-scale pixels, because
+each adds the other's pixels as its neighbour sum. In tiles 3 and 7, whose east
+seam is closed, FULL_SCALE_VERTICAL counts the rows whose own pixel at column
+1023 was at full scale. The counters are 16 bits, saturate at 65535, reset to 0
+and are cleared by a write, like the repair counters. They are cumulative, so
+the host learns how often full scale reached a seam, not in which frame.
 
 Memories
 --------
@@ -455,7 +464,7 @@ store allows. Only the items below change. Synthesis then gives 31,037 cells
    * - seam rows held in the row store during the gap row
      - rows 0 and 1
    * - row link, column link
-     - 64 bits, 32 bits
+     - 65 bits, 33 bits (each with its full-scale flag)
    * - top and tile ID
      - 0x5754_0104, 0x400 + tile
 
@@ -951,7 +960,7 @@ has none.
    * - south
      - ``out_``, ``col_tx_`` (west of the banks), ``row_tx_``, ``row_rx_``,
        ``col_rx_`` (east of the banks)
-     - 135
+     - 139
      - about 63 um
    * - west
      - ``seq_``, ``cfg_``, ``clk``, ``rst_n``, ``tile_id``, ``frame_bands``,
@@ -1096,11 +1105,19 @@ prepared in A0.
   ``full_scale_vertical`` give the indication at each accumulate step (see
   `Full-scale indication`_), and the kept registers
   ``update_enable_horizontal`` and ``update_enable_vertical`` gate the
-  recording of steps per seam direction. A1 adds one sticky flag per
-  direction from a spare flop, set by the net at each step of a band and
-  cleared at the band's first step, and holds the update enable low for the
-  band's decision when the flag or the net is 1. This takes two spare flops
-  and about 20 gates.
+  recording of steps per seam direction. The kept nets ``step_horizontal``
+  and ``step_vertical`` (an accumulate step of that direction takes place)
+  and ``band_first_horizontal`` and ``band_first_vertical`` (the step is the
+  band's first) complete the hook. A1 adds one sticky flag per direction from
+  a spare flop::
+
+      sticky <= step ? (band_first ? full_scale : sticky | full_scale) : sticky
+
+  and drives each update enable's D input with CONTROL.tracker_enable and not
+  the flag's next value, so that the decision of a band, which samples the
+  enable a fixed number of cycles after the band's last step, sees every
+  pixel of the band. A hold freezes the steps, so it cannot split a band from
+  its decision. This takes two spare flops and about 20 gates.
 
 Spare gates and spare scan flops (on clock leaves and in the chains) sit on a
 regular grid in each partition and in the top, denser beside gap fill and the
