@@ -1114,10 +1114,12 @@ prepared in A0.
       sticky <= step ? (band_first ? full_scale : sticky | full_scale) : sticky
 
   and drives each update enable's D input with CONTROL.tracker_enable and not
-  the flag's next value, so that the decision of a band, which samples the
-  enable a fixed number of cycles after the band's last step, sees every
-  pixel of the band. A hold freezes the steps, so it cannot split a band from
-  its decision. This takes two spare flops and about 20 gates.
+  the flag's next value. The decision of a band samples the enable in the
+  cycle after the band's last step, so it sees every pixel of the band, and
+  the next band's first step changes the enable only after that. The kept
+  nets belong to the tracker's accumulate stage, and a hold stops the steps,
+  not the decision that follows the last one. This takes two spare flops and
+  about 20 gates.
 
 Spare gates and spare scan flops (on clock leaves and in the chains) sit on a
 regular grid in each partition and in the top, denser beside gap fill and the
