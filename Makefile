@@ -38,7 +38,9 @@ TILE := $(BUILD)/seam_tile
 TILE_NETLIST := $(TILE)/synth/seam_tile.v
 TILE_SDC := $(PROJECT_ROOT)/constraints/seam_tile.sdc
 SEAM_TILE_KEEP_MODULES := gap_final_adder
-SEAM_TILE_KEEP_NETS := *fraction* *integer_carry* *update_enable_horizontal *update_enable_vertical
+SEAM_TILE_KEEP_NETS := *fraction* *integer_carry* *update_enable_horizontal *update_enable_vertical \
+  *full_scale_horizontal *full_scale_vertical *step_horizontal *step_vertical \
+  *band_first_horizontal *band_first_vertical
 
 synth-seam_tile: $(TILE_NETLIST)
 

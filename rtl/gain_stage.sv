@@ -23,6 +23,7 @@ module gain_stage (
 
   output logic         store_valid,
   output logic [63:0]  store_data,
+  output logic [3:0]   store_full_scale,
   output logic         store_last,
   output logic         store_first,
   input  logic         store_ready,
@@ -62,6 +63,7 @@ module gain_stage (
     logic        drop;
     logic        first;
     logic        last;
+    logic [3:0]  full_scale;
     logic [63:0] data;
   } entry_t;
 
@@ -95,7 +97,9 @@ module gain_stage (
   logic [5:0]  offset_3 [2];
   logic signed [27:0] total_3 [2];
   logic [15:0] result_3 [2];
+  logic [1:0]  full_scale_3;
   logic [31:0] half_word;
+  logic [1:0]  half_full_scale;
 
   entry_t      entries [DEPTH];
   entry_t      head;
@@ -213,6 +217,13 @@ module gain_stage (
     last_3 <= slot_2.last;
   end
 
+  // Flag raw pixels at full scale
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      full_scale_3[lane] <= &pixels_2[16 * lane +: 16];
+    end
+  end
+
   // Add the halves and the offset at 512 times its weight, then floor and clamp
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -233,6 +244,7 @@ module gain_stage (
   always_ff @(posedge clk) begin
     if (valid_3 && !complete_3) begin
       half_word <= {result_3[1], result_3[0]};
+      half_full_scale <= full_scale_3;
     end
   end
 
@@ -242,6 +254,7 @@ module gain_stage (
     push_entry.drop = drop_3;
     push_entry.first = first_3;
     push_entry.last = last_3;
+    push_entry.full_scale = {full_scale_3, half_full_scale};
     push_entry.data = {result_3[1], result_3[0], half_word};
   end
 
@@ -283,6 +296,7 @@ module gain_stage (
 
   assign store_valid = (count != 3'd0) && head.has_word;
   assign store_data = head.data;
+  assign store_full_scale = head.full_scale;
   assign store_first = head.first;
   assign store_last = head.last;
   assign frame_accept = (count != 3'd0) && head.accept;

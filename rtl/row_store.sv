@@ -8,6 +8,7 @@ module row_store
 
   input  logic        store_valid,
   input  logic [63:0] store_data,
+  input  logic [3:0]  store_full_scale,
   input  logic        store_last,
   input  logic        store_first,
   output logic        store_ready,
@@ -22,6 +23,7 @@ module row_store
   input  logic [7:0]  read_address,
   output logic        read_valid,
   output logic [63:0] read_data [HALF_TAPS],
+  output logic        read_full_scale,
 
   output logic [3:0]  bank_full,
   output logic [3:0]  bank_first,
@@ -58,6 +60,12 @@ module row_store
   logic        read_valid_early;
   logic [1:0]  read_bank_early;
   logic [1:0]  read_bank_late;
+
+  logic        row_zero_word;
+  logic [MAX_BANDS-1:0] band_full_scale;
+  logic [1:0]  column_full_scale [BANKS];
+  logic        word_full_scale;
+  logic        full_scale_early;
 
   // Alternate write and read slots
   always_ff @(posedge clk) begin
@@ -204,6 +212,48 @@ module row_store
 
   for (genvar row = 0; row < HALF_TAPS; row++) begin : g_read_row
     assign read_data[row] = bank_data[read_bank_late + 2'(row)];
+  end
+
+  // Rebuild the band flags of row 0, each from the first word of its band
+  assign row_zero_word = take_word && (write_address == 8'd0 ? store_first : row_first);
+
+  always_ff @(posedge clk) begin
+    for (int band = 0; band < MAX_BANDS; band++) begin
+      if (row_zero_word && write_address[7:2] == 6'(band)) begin
+        band_full_scale[band] <= (band_full_scale[band] && write_address[1:0] != 2'd0) || |store_full_scale;
+      end
+    end
+  end
+
+  // Keep the edge column flags of each bank
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank_write[bank] && write_address == 8'd0) begin
+        column_full_scale[bank][0] <= store_full_scale[0];
+      end
+      if (bank_write[bank] && write_address == LAST_WORD) begin
+        column_full_scale[bank][1] <= store_full_scale[3];
+      end
+    end
+  end
+
+  // Read a flag beside each word, the band flag in a gap row and the edge column flags otherwise.
+  // The flags are taken at the read, because a refill behind the final pass rewrites them.
+  always_comb begin
+    if (read_pair) begin
+      word_full_scale = band_full_scale[read_address[7:2]];
+    end else if (read_address == 8'd0) begin
+      word_full_scale = column_full_scale[read_bank][0];
+    end else if (read_address == LAST_WORD) begin
+      word_full_scale = column_full_scale[read_bank][1];
+    end else begin
+      word_full_scale = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    full_scale_early <= word_full_scale;
+    read_full_scale <= full_scale_early;
   end
 
   // Arm the checks once a reset has been seen, because a random start state

@@ -101,6 +101,7 @@ module seam_tile
 
   logic        store_valid;
   logic [63:0] store_data;
+  logic [3:0]  store_full_scale;
   logic        store_last;
   logic        store_first;
   logic        store_ready;
@@ -127,6 +128,8 @@ module seam_tile
   logic [31:0] track_host_wdata;
   logic        track_host_rvalid;
   logic [31:0] track_host_rdata;
+  logic        count_horizontal_full_scale;
+  logic        count_vertical_full_scale;
 
   // Row store reads
   logic        read_slot;
@@ -137,6 +140,7 @@ module seam_tile
   logic [7:0]  read_address;
   logic        read_valid;
   logic [63:0] read_data [HALF_TAPS];
+  logic        read_full_scale;
   logic [3:0]  bank_full;
   logic [3:0]  bank_first;
   logic [3:0]  bank_accepted;
@@ -163,12 +167,16 @@ module seam_tile
   logic [5:0]            horizontal_band;
   logic [PIXEL_BITS-1:0] horizontal_own [2];
   logic [PIXEL_BITS-1:0] horizontal_neighbour [2];
+  logic                  horizontal_own_full_scale;
+  logic                  horizontal_neighbour_full_scale;
   logic                  vertical_valid;
   logic                  vertical_first;
   logic                  vertical_last;
   logic [5:0]            vertical_band;
   logic [PIXEL_BITS-1:0] vertical_own;
   logic [PIXEL_BITS-1:0] vertical_neighbour;
+  logic                  vertical_own_full_scale;
+  logic                  vertical_neighbour_full_scale;
   logic [5:0]            gain_horizontal_band;
   logic [5:0]            gain_vertical_band;
   logic [GAIN_BITS-1:0]  gain_horizontal;
@@ -312,6 +320,7 @@ module seam_tile
     .column_word          (column_word),
     .store_valid          (store_valid),
     .store_data           (store_data),
+    .store_full_scale     (store_full_scale),
     .store_last           (store_last),
     .store_first          (store_first),
     .store_ready          (store_ready),
@@ -372,7 +381,9 @@ module seam_tile
     .count_early_frame     (count_early_frame),
     .count_restarted_frame (count_restarted_frame),
     .count_dropped_beat    (count_dropped_beat),
-    .count_dropped_frame   (count_dropped_frame)
+    .count_dropped_frame   (count_dropped_frame),
+    .count_horizontal_full_scale (count_horizontal_full_scale),
+    .count_vertical_full_scale (count_vertical_full_scale)
   );
 
   // Store rows
@@ -381,6 +392,7 @@ module seam_tile
     .rst_n          (tile_rst_n),
     .store_valid    (store_valid),
     .store_data     (store_data),
+    .store_full_scale (store_full_scale),
     .store_last     (store_last),
     .store_first    (store_first),
     .store_ready    (store_ready),
@@ -394,6 +406,7 @@ module seam_tile
     .read_address   (read_address),
     .read_valid     (read_valid),
     .read_data      (read_data),
+    .read_full_scale (read_full_scale),
     .bank_full      (bank_full),
     .bank_first     (bank_first),
     .bank_accepted  (bank_accepted)
@@ -421,6 +434,7 @@ module seam_tile
     .read_address         (read_address),
     .read_valid           (read_valid),
     .read_data            (read_data),
+    .read_full_scale      (read_full_scale),
     .bank_full            (bank_full),
     .bank_first           (bank_first),
     .bank_accepted        (bank_accepted),
@@ -435,12 +449,16 @@ module seam_tile
     .horizontal_band      (horizontal_band),
     .horizontal_own       (horizontal_own),
     .horizontal_neighbour (horizontal_neighbour),
+    .horizontal_own_full_scale (horizontal_own_full_scale),
+    .horizontal_neighbour_full_scale (horizontal_neighbour_full_scale),
     .vertical_valid       (vertical_valid),
     .vertical_first       (vertical_first),
     .vertical_last        (vertical_last),
     .vertical_band        (vertical_band),
     .vertical_own         (vertical_own),
     .vertical_neighbour   (vertical_neighbour),
+    .vertical_own_full_scale (vertical_own_full_scale),
+    .vertical_neighbour_full_scale (vertical_neighbour_full_scale),
     .gain_horizontal_band (gain_horizontal_band),
     .gain_vertical_band   (gain_vertical_band),
     .gain_horizontal      (gain_horizontal),
@@ -486,12 +504,16 @@ module seam_tile
     .horizontal_band      (horizontal_band),
     .horizontal_own       (horizontal_own),
     .horizontal_neighbour (horizontal_neighbour),
+    .horizontal_own_full_scale (horizontal_own_full_scale),
+    .horizontal_neighbour_full_scale (horizontal_neighbour_full_scale),
     .vertical_valid       (vertical_valid),
     .vertical_first       (vertical_first),
     .vertical_last        (vertical_last),
     .vertical_band        (vertical_band),
     .vertical_own         (vertical_own),
     .vertical_neighbour   (vertical_neighbour),
+    .vertical_own_full_scale (vertical_own_full_scale),
+    .vertical_neighbour_full_scale (vertical_neighbour_full_scale),
     .gain_horizontal_band (gain_horizontal_band),
     .gain_vertical_band   (gain_vertical_band),
     .gain_horizontal      (gain_horizontal),
@@ -501,7 +523,9 @@ module seam_tile
     .track_host_offset    (track_host_offset),
     .track_host_wdata     (track_host_wdata),
     .track_host_rvalid    (track_host_rvalid),
-    .track_host_rdata     (track_host_rdata)
+    .track_host_rdata     (track_host_rdata),
+    .count_horizontal_full_scale (count_horizontal_full_scale),
+    .count_vertical_full_scale (count_vertical_full_scale)
   );
 
   // Exchange edge pixels

@@ -14,12 +14,16 @@ module seam_tracker
   input  logic [5:0]            horizontal_band,
   input  logic [PIXEL_BITS-1:0] horizontal_own [2],
   input  logic [PIXEL_BITS-1:0] horizontal_neighbour [2],
+  input  logic                  horizontal_own_full_scale,
+  input  logic                  horizontal_neighbour_full_scale,
   input  logic                  vertical_valid,
   input  logic                  vertical_first,
   input  logic                  vertical_last,
   input  logic [5:0]            vertical_band,
   input  logic [PIXEL_BITS-1:0] vertical_own,
   input  logic [PIXEL_BITS-1:0] vertical_neighbour,
+  input  logic                  vertical_own_full_scale,
+  input  logic                  vertical_neighbour_full_scale,
   input  logic [5:0]            gain_horizontal_band,
   input  logic [5:0]            gain_vertical_band,
   output logic [GAIN_BITS-1:0]  gain_horizontal,
@@ -31,7 +35,9 @@ module seam_tracker
   input  logic [31:0]           track_host_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                  track_host_rvalid,
-  output logic [31:0]           track_host_rdata
+  output logic [31:0]           track_host_rdata,
+  output logic                  count_horizontal_full_scale,
+  output logic                  count_vertical_full_scale
 );
 
   localparam int BANDS = 2 * MAX_BANDS;
@@ -51,6 +57,7 @@ module seam_tracker
   logic [INCREMENT_BITS-1:0]     input_neighbour;
   logic                          input_bypass;
   logic                          input_read;
+  logic                          input_full_scale;
 
   logic                          accumulate_valid;
   logic [WORD_BITS-1:0]          accumulate_word;
@@ -59,6 +66,15 @@ module seam_tracker
   logic                          accumulate_bypass;
   logic [INCREMENT_BITS-1:0]     accumulate_own;
   logic [INCREMENT_BITS-1:0]     accumulate_neighbour;
+  logic                          accumulate_full_scale;
+  (* keep *) logic               step_horizontal;
+  (* keep *) logic               step_vertical;
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic               band_first_horizontal;
+  (* keep *) logic               band_first_vertical;
+  /* verilator lint_on UNUSEDSIGNAL */
+  (* keep *) logic               full_scale_horizontal;
+  (* keep *) logic               full_scale_vertical;
   logic [2*SUM_BITS-1:0]         previous_sum;
   logic [2*SUM_BITS-1:0]         next_sum;
 
@@ -126,6 +142,8 @@ module seam_tracker
                                      : INCREMENT_BITS'(vertical_own);
   assign input_neighbour = take_horizontal ? INCREMENT_BITS'(horizontal_neighbour[0]) + INCREMENT_BITS'(horizontal_neighbour[1])
                                            : INCREMENT_BITS'(vertical_neighbour);
+  assign input_full_scale = take_horizontal ? horizontal_own_full_scale | horizontal_neighbour_full_scale
+                                            : vertical_own_full_scale | vertical_neighbour_full_scale;
 
   // Find the latest write of the word
   assign input_bypass = accumulate_valid ? accumulate_word == input_word
@@ -151,6 +169,7 @@ module seam_tracker
       accumulate_bypass <= input_bypass;
       accumulate_own <= input_own;
       accumulate_neighbour <= input_neighbour;
+      accumulate_full_scale <= input_full_scale;
     end
   end
 
@@ -167,6 +186,26 @@ module seam_tracker
 
   assign next_sum[SUM_BITS-1:0] = previous_sum[SUM_BITS-1:0] + SUM_BITS'(accumulate_own);
   assign next_sum[2*SUM_BITS-1:SUM_BITS] = previous_sum[2*SUM_BITS-1:SUM_BITS] + SUM_BITS'(accumulate_neighbour);
+
+  // Mark the steps per seam direction. These nets gate nothing yet and are kept for the metal-only
+  // change, which holds back the update of a band with a full-scale step.
+  assign step_horizontal = accumulate_valid & ~accumulate_word[WORD_BITS-1];
+  assign step_vertical = accumulate_valid & accumulate_word[WORD_BITS-1];
+  assign band_first_horizontal = step_horizontal & accumulate_first;
+  assign band_first_vertical = step_vertical & accumulate_first;
+  assign full_scale_horizontal = step_horizontal & accumulate_full_scale;
+  assign full_scale_vertical = step_vertical & accumulate_full_scale;
+
+  // Register the full-scale counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_horizontal_full_scale <= 1'b0;
+      count_vertical_full_scale <= 1'b0;
+    end else begin
+      count_horizontal_full_scale <= full_scale_horizontal;
+      count_vertical_full_scale <= full_scale_vertical;
+    end
+  end
 
   // Share the read port
   assign read_enable = input_read | host_sum_read;

@@ -25,6 +25,7 @@ module tile_output
   output logic [7:0]            read_address,
   input  logic                  read_valid,
   input  logic [63:0]           read_data [HALF_TAPS],
+  input  logic                  read_full_scale,
   input  logic [3:0]            bank_full,
   input  logic [3:0]            bank_first,
   input  logic [3:0]            bank_accepted,
@@ -41,12 +42,16 @@ module tile_output
   output logic [5:0]            horizontal_band,
   output logic [PIXEL_BITS-1:0] horizontal_own [2],
   output logic [PIXEL_BITS-1:0] horizontal_neighbour [2],
+  output logic                  horizontal_own_full_scale,
+  output logic                  horizontal_neighbour_full_scale,
   output logic                  vertical_valid,
   output logic                  vertical_first,
   output logic                  vertical_last,
   output logic [5:0]            vertical_band,
   output logic [PIXEL_BITS-1:0] vertical_own,
   output logic [PIXEL_BITS-1:0] vertical_neighbour,
+  output logic                  vertical_own_full_scale,
+  output logic                  vertical_neighbour_full_scale,
   output logic [5:0]            gain_horizontal_band,
   output logic [5:0]            gain_vertical_band,
   input  logic [GAIN_BITS-1:0]  gain_horizontal,
@@ -127,11 +132,13 @@ module tile_output
   logic                  request_early;
 
   logic [63:0]           fifo_data [FIFO_DEPTH];
+  logic                  fifo_full_scale [FIFO_DEPTH];
   logic [1:0]            fifo_write_pointer;
   logic [1:0]            fifo_read_pointer;
   logic [2:0]            fifo_count;
   logic                  fifo_pop;
   logic [63:0]           head_word [HALF_TAPS];
+  logic                  head_full_scale;
 
   logic [9:0]            feed_count;
   logic                  feed_gap;
@@ -150,17 +157,20 @@ module tile_output
   logic [8:0]            p1_index;
   logic [PIXEL_BITS-1:0] p1_pixel [SEAM_PIXELS];
   logic [GAIN_BITS-1:0]  p1_gain [LANES];
+  logic                  p1_full_scale;
   logic                  p2_valid;
   logic                  p2_gap;
   logic [8:0]            p2_index;
   logic [PARTIAL_BITS-1:0] p2_low [LANES];
   logic [PARTIAL_BITS-1:0] p2_high [LANES];
   logic [PRODUCT_BITS-1:0] product [LANES];
+  logic                  p2_full_scale;
   logic                  p3_valid;
   logic                  p3_gap;
   logic [8:0]            p3_index;
   logic [PIXEL_BITS-1:0] p3_lane [LANES];
   logic [31:0]           p3_pair [HALF_TAPS];
+  logic                  p3_full_scale;
 
   logic [OWN_DELAY-1:0]  own_valid;
   logic [8:0]            own_index [OWN_DELAY];
@@ -176,6 +186,7 @@ module tile_output
   logic [COLUMN_LINK_BITS-1:0] first_pixels;
   logic [COLUMN_LINK_BITS-1:0] last_pixels;
   logic [PIXEL_BITS-1:0] east_pixel [HALF_TAPS];
+  logic                  east_full_scale;
 
   logic                  tag_gap_beat [INTERP_LATENCY];
   logic                  tag_gap_row [INTERP_LATENCY];
@@ -185,6 +196,7 @@ module tile_output
   logic                  data_beat;
   logic                  beat_valid;
   logic [31:0]           beat_data;
+  logic                  beat_full_scale;
   logic                  beat_first;
   logic                  beat_last;
   logic                  capture_first;
@@ -299,6 +311,7 @@ module tile_output
   // Prefetch bank words
   assign fifo_pop = advance && beat_active && beat_index[0];
   assign head_word[0] = fifo_data[fifo_read_pointer];
+  assign head_full_scale = fifo_full_scale[fifo_read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -319,6 +332,7 @@ module tile_output
   always_ff @(posedge clk) begin
     if (read_valid) begin
       fifo_data[fifo_write_pointer] <= read_data[0];
+      fifo_full_scale[fifo_write_pointer] <= read_full_scale;
     end
   end
 
@@ -418,6 +432,7 @@ module tile_output
     if (advance) begin
       p1_gap <= feed_gap;
       p1_index <= beat_index;
+      p1_full_scale <= head_full_scale;
       for (int row = 0; row < HALF_TAPS; row++) begin
         p1_pixel[2*row] <= beat_index[0] ? head_word[row][47:32] : head_word[row][15:0];
         p1_pixel[2*row+1] <= beat_index[0] ? head_word[row][63:48] : head_word[row][31:16];
@@ -435,6 +450,7 @@ module tile_output
     if (advance) begin
       p2_gap <= p1_gap;
       p2_index <= p1_index;
+      p2_full_scale <= p1_full_scale;
       for (int lane = 0; lane < LANES; lane++) begin
         p2_low[lane] <= PARTIAL_BITS'(p1_pixel[lane_pixel(lane)]) * PARTIAL_BITS'(p1_gain[lane][4:0]);
         p2_high[lane] <= PARTIAL_BITS'(p1_pixel[lane_pixel(lane)]) * PARTIAL_BITS'(p1_gain[lane][9:5]);
@@ -453,6 +469,7 @@ module tile_output
     if (advance) begin
       p3_gap <= p2_gap;
       p3_index <= p2_index;
+      p3_full_scale <= p2_full_scale;
       for (int lane = 0; lane < LANES; lane++) begin
         p3_lane[lane] <= product[lane][PRODUCT_BITS-1] ? '1 : product[lane][PRODUCT_BITS-2:9];
       end
@@ -483,6 +500,7 @@ module tile_output
     for (int row = 0; row < HALF_TAPS; row++) begin
       row_send_data[32*row +: 32] = p3_pair[row];
     end
+    row_send_data[ROW_LINK_FLAG] = p3_full_scale;
   end
 
   // Delay own seam rows to meet the neighbour's
@@ -535,6 +553,9 @@ module tile_output
     end
   end
 
+  // Mirror the edge flag likewise
+  assign east_full_scale = feed_seam[1] ? column_head_data[COLUMN_LINK_FLAG] : last_pixels[COLUMN_LINK_FLAG];
+
   // Send the first pixels to the west neighbour
   assign column_send = advance && feed_count == (feed_gap ? GAP_SEND : DATA_SEND);
   assign column_send_data = first_pixels;
@@ -582,13 +603,17 @@ module tile_output
   assign horizontal_own[1] = grid_own[31:16];
   assign horizontal_neighbour[0] = grid_neighbour[15:0];
   assign horizontal_neighbour[1] = grid_neighbour[31:16];
+  assign horizontal_own_full_scale = grid_own[ROW_LINK_FLAG];
+  assign horizontal_neighbour_full_scale = grid_neighbour[ROW_LINK_FLAG];
 
   assign vertical_valid = gap_taps && !feed_gap;
   assign vertical_first = feed_row[3:0] == 4'd0;
   assign vertical_last = feed_row[3:0] == 4'hF;
   assign vertical_band = feed_row[9:4];
-  assign vertical_own = last_pixels[COLUMN_LINK_BITS-1 -: PIXEL_BITS];
+  assign vertical_own = last_pixels[COLUMN_LINK_FLAG-1 -: PIXEL_BITS];
   assign vertical_neighbour = east_pixel[0];
+  assign vertical_own_full_scale = last_pixels[COLUMN_LINK_FLAG];
+  assign vertical_neighbour_full_scale = east_full_scale;
 
   // Merge beats
   assign data_beat = p3_valid && !p3_gap;
@@ -597,12 +622,14 @@ module tile_output
   always_comb begin
     if (data_beat) begin
       beat_data = p3_pair[0];
+      beat_full_scale = p3_full_scale;
       beat_first = p3_index == '0;
       beat_last = p3_index == LAST_BEAT;
       out_gap = 1'b0;
       out_last = 1'b0;
     end else begin
       beat_data = {interp_out_pixel[1], interp_out_pixel[0]};
+      beat_full_scale = 1'b0;
       beat_first = tag_first[INTERP_LATENCY-1];
       beat_last = tag_last[INTERP_LATENCY-1];
       out_gap = interp_out_valid && tag_gap_row[INTERP_LATENCY-1];
@@ -613,7 +640,7 @@ module tile_output
   assign out_valid = advance && beat_valid;
   assign out_data = beat_data;
 
-  // Keep each row's first and last pixels
+  // Keep each row's first and last pixels with their flags
   assign capture_first = out_valid && beat_first;
   assign capture_last = out_valid && beat_last;
 
@@ -633,13 +660,13 @@ module tile_output
 
   always_ff @(posedge first_clk) begin
     if (capture_first) begin
-      first_pixels <= beat_data[COLUMN_LINK_BITS-1:0];
+      first_pixels <= {beat_full_scale, beat_data[COLUMN_LINK_FLAG-1:0]};
     end
   end
 
   always_ff @(posedge last_clk) begin
     if (capture_last) begin
-      last_pixels <= beat_data[31 -: COLUMN_LINK_BITS];
+      last_pixels <= {beat_full_scale, beat_data[31 -: COLUMN_LINK_FLAG]};
     end
   end
 

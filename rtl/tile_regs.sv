@@ -38,13 +38,15 @@ module tile_regs (
   input  logic        count_early_frame,
   input  logic        count_restarted_frame,
   input  logic        count_dropped_beat,
-  input  logic        count_dropped_frame
+  input  logic        count_dropped_frame,
+  input  logic        count_horizontal_full_scale,
+  input  logic        count_vertical_full_scale
 );
 
   import weser_pkg::*;
 
   localparam int COEFS = 3 * TAPS;
-  localparam int COUNTERS = 6;
+  localparam int COUNTERS = 8;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h001;
@@ -98,7 +100,7 @@ module tile_regs (
   assign is_band = (cfg_addr[11:7] == 5'b00010) || (cfg_addr[11:8] == 4'b0010);
   assign is_coef_stage = (cfg_addr[11:4] == 8'h01) && (cfg_addr[3:2] < 2'd3) && (32'(cfg_addr[1:0]) < TAPS);
   assign is_coef_active = (cfg_addr[11:4] == 8'h02) && (cfg_addr[3:2] < 2'd3) && (32'(cfg_addr[1:0]) < TAPS);
-  assign is_counter = (cfg_addr[11:3] == 9'h006) && (counter_index < 3'(COUNTERS));
+  assign is_counter = (cfg_addr[11:3] == 9'h006) && (32'(counter_index) < COUNTERS);
   assign local_access = cfg_valid && !is_profile_data && !is_band;
 
   // Read local registers
@@ -223,8 +225,10 @@ module tile_regs (
     end
   end
 
-  // Count repairs up to 65535. A write clears a counter and wins over an increment in the same cycle.
-  assign increment = {count_dropped_frame, count_dropped_beat, count_restarted_frame,
+  // Count repairs and full-scale steps up to 65535. A write clears a counter and wins over an increment
+  // in the same cycle.
+  assign increment = {count_vertical_full_scale, count_horizontal_full_scale,
+                      count_dropped_frame, count_dropped_beat, count_restarted_frame,
                       count_early_frame, count_long_row, count_short_row};
 
   always_ff @(posedge clk) begin

@@ -18,9 +18,11 @@ package weser_pkg;
   localparam int BAND_ROWS = 16;
   localparam int MAX_BANDS = 64;
 
-  // Exchange link widths
-  localparam int ROW_LINK_BITS = PIXEL_BITS * TAPS;
-  localparam int COLUMN_LINK_BITS = PIXEL_BITS * HALF_TAPS;
+  // Exchange link widths, with the full-scale flag above the pixels
+  localparam int ROW_LINK_FLAG = PIXEL_BITS * TAPS;
+  localparam int COLUMN_LINK_FLAG = PIXEL_BITS * HALF_TAPS;
+  localparam int ROW_LINK_BITS = ROW_LINK_FLAG + 1;
+  localparam int COLUMN_LINK_BITS = COLUMN_LINK_FLAG + 1;
 
   // Interpolator pipeline depth
   localparam int INTERP_LATENCY = 4;
