@@ -140,3 +140,25 @@ covers R10 and R13, is not built yet.
        A0 through a metal option. Rounding then takes about eight spare gates
        a lane.
      - the A1 ECO's equivalence (later)
+   * - R14
+     - The tracker saw seam pixels only after the gain stage and the band
+       gain, so a metal-only change could not tell a saturated raw pixel from
+       a corrected one. A raw 65535 at a profile gain of 486 is stored as
+       62,207, and a valid 64,000 at a gain of 525 clamps to 65,535. Skipping
+       a band's update at full scale (the respin A1) could not be built from
+       spares.
+     - serious
+     - A full-scale flag is taken before the gain stage and carried beside
+       every pixel that adds into a band sum, over both links, to the
+       tracker's kept nets, and two tile counters count it (*Weser-TSC
+       specification*, section Full-scale indication). The change was
+       reviewed like the architecture. That review found that column flags
+       kept per bank were overwritten by a refill behind the reader (they are
+       now read with their word), that A1's sticky flags needed step and
+       band-first strobes and a stated decision cycle (now kept nets, and the
+       decision samples the enable in the cycle after the band's last step),
+       that the counter rules and several figures were inexact (made exact),
+       and that the counters cannot tell the frame (stated, since a count per
+       frame is not needed for the function).
+     - ``full_scale``, and the counters of every tile compared with the model
+       in every run
