@@ -8,7 +8,8 @@ limits, errors and mode changes, and against the area, pin and timing budgets,
 and it kept only faults shown with a concrete case. Each finding below was fixed
 in the architecture before the RTL was written. Finding R12 was found later, in
 the handling of a reset near a frame start, and R13 in the RTL of the gap
-filter's final adder. Both were treated the same way.
+filter's final adder. Both were treated the same way. R15 was found in the
+top's reset tree after the RTL freeze and was fixed in the RTL.
 
 Test runs named below are runs of the top-level testbench (``+test=NAME``).
 At the RTL freeze every run named below passes in the sign-off command's bench
@@ -140,3 +141,19 @@ covers R10 and R13, is not built yet.
        A0 through a metal option. Rounding then takes about eight spare gates
        a lane.
      - the A1 ECO's equivalence (later)
+   * - R15
+     - ``bridge_rst_n`` and ``register_rst_n`` came straight from the reset
+       synchronizers, which assert without a clock, into the D logic of the
+       bridge's ``waiting`` and ``acknowledge_level`` and the port's
+       ``request_level`` and ``reg_ack``. A ``reg_rst_n`` edge just before a
+       clk edge could reset some of the bridge's registers and not others.
+       In the routed top it reached their D pins 474 to 585 ps after the port,
+       against a clock arrival of 498 to 572 ps, over paths that timing bounds
+       only by the ports' 1 ns maximum delay.
+     - minor
+     - Each synchronizer output passes a plain register in its own clock
+       before it resets the bridge or the port, as the core reset passes its
+       pipelines. The minimum reset length grows from 16 to 20 ns.
+     - timing of the synthesized top, in which no path runs from either
+       reset port to those registers any more (run record *Top RTL: bridge
+       reset stages and partition scan chains*), and ``resets``

@@ -27,10 +27,10 @@ You supply two clocks and two resets.
      - 250 MHz in func and 100 MHz in shift, asynchronous to ``clk``, timed
        with 100 ps of setup and 8 ps of hold uncertainty
    * - ``rst_n``
-     - asynchronous, active low, at least 16 ``clk`` cycles with both clocks
+     - asynchronous, active low, at least 20 ``clk`` cycles with both clocks
        running
    * - ``reg_rst_n``
-     - asynchronous, active low, at least 4 ``reg_clk`` cycles with both clocks
+     - asynchronous, active low, at least 5 ``reg_clk`` cycles with both clocks
        running
 
 Both reset synchronizers are inside the block, so you may assert either reset

@@ -70,8 +70,22 @@ module top_reset_tree #(
 
   assign core_rst_n = core_stage[STAGES-1];
 
-  // Reset both sides of the bridge when either domain resets
-  assign bridge_rst_n = core_rst_n & register_in_core_n;
-  assign register_rst_n = register_sync_n & core_in_register_n;
+  // Reset both sides of the bridge when either domain resets. The synchronizer
+  // outputs pass a plain stage first, as the core reset does, because their
+  // assertion has no clock and could reach the bridge's registers at
+  // different edges.
+  logic register_in_core_stage;
+  logic register_stage;
+
+  always_ff @(posedge clk) begin
+    register_in_core_stage <= register_in_core_n;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    register_stage <= register_sync_n & core_in_register_n;
+  end
+
+  assign bridge_rst_n = core_rst_n & register_in_core_stage;
+  assign register_rst_n = register_stage;
 
 endmodule

@@ -4,8 +4,8 @@
 
 module weser_tsc_xcheck_tb;
 
-  localparam int CORE_RESET_CYCLES = 16;
-  localparam int REGISTER_RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 20;
+  localparam int REGISTER_RESET_CYCLES = 5;
   localparam int RUN_CYCLES = 400;
 
   logic clk = 1'b0;
