@@ -43,12 +43,12 @@ Clocks, resets and scan
      - in
      - 1
      - asynchronous
-     - core reset, active low, at least 16 ``clk`` cycles
+     - core reset, active low, at least 20 ``clk`` cycles
    * - ``reg_rst_n``
      - in
      - 1
      - asynchronous
-     - register reset, active low, at least 4 ``reg_clk`` cycles
+     - register reset, active low, at least 5 ``reg_clk`` cycles
    * - ``scan_in``
      - in
      - 9
@@ -58,7 +58,8 @@ Clocks, resets and scan
      - out
      - 9
      - as ``scan_in``
-     - scan chain outputs, 0 in RTL, stitched in the layout
+     - scan chain outputs, bits 0 to 7 from the partitions' chains in RTL
+       and bit 8 at 0, with the top's own flops stitched in the layout
    * - ``scan_en``
      - in
      - 1

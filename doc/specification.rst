@@ -699,6 +699,13 @@ partitions is one stage shorter than its pipeline to its own registers, and
 every level leaves reset in the same cycle. Both sides of the register bridge
 are reset when either domain is.
 
+The synchronizers assert without a clock, and the registers reset through their
+D logic. Each synchronizer output therefore passes a plain register in its own
+clock before it reaches the registers that it resets, so that an assertion
+close to a clock edge reaches all of them at the same edge. The core reset
+takes its pipelines, and each side of the bridge takes one stage
+(``register_in_core_stage`` in clk, ``register_stage`` in reg_clk).
+
 .. list-table::
    :header-rows: 1
    :widths: 26 37 37
@@ -727,13 +734,14 @@ are reset when either domain is.
      - kept
 
 **Minimum length.** Each reset must reach the other side of the bridge, which
-takes it through a two-stage synchronizer in the other clock. There it arrives
-within three periods (one to the first sampling edge and two stages) and must be
-seen at one more edge while the first side is still in reset. For the slower
-clock, reg_clk at 4 ns, this takes 4 × 4 ns = 16 ns. Both resets must therefore
-last at least 16 ns with both clocks running, which is 16 clk cycles for
-``rst_n`` and 4 reg_clk cycles for ``reg_rst_n``. The pipelines of the core
-reset delay the release but do not shorten the reset.
+takes it through a two-stage synchronizer and the plain stage behind it in the
+other clock. There it arrives within four periods (one to the first sampling
+edge, two synchronizer stages and the plain stage) and must be seen at one more
+edge while the first side is still in reset. For the slower clock, reg_clk at
+4 ns, this takes 5 × 4 ns = 20 ns. Both resets must therefore last at least
+20 ns with both clocks running, which is 20 clk cycles for ``rst_n`` and 5
+reg_clk cycles for ``reg_rst_n``. The pipelines of the core reset delay the
+release but do not shorten the reset.
 
 
 Modes and scan
@@ -768,8 +776,14 @@ chain i (0 to 7) threads chain i of each partition and some of the top's clk
 flops. Top chain 8 holds the reg_clk flops, so no chain crosses between clocks.
 All flops are scanned except the stages of the synchronizers (the reset
 synchronizers and the bridge's two-flop synchronizers), which the scan
-configuration lists. The chains are stitched by location in the layout, and the
-RTL ties ``scan_out`` to 0.
+configuration lists.
+
+The RTL connects the partitions' chains. ``scan_in[i]`` enters chain i of
+``u_tile4``, the chain runs on through tiles 5, 6, 7, 3, 2, 1 and 0, and tile
+0's ``scan_out[i]`` drives ``scan_out[i]``. The layout swaps in the scan flops
+and inserts the top's own clk flops, ordered by location, between tile 0 and
+``scan_out[i]``, so it rewires no partition pin. Chain 8 is stitched in the
+layout alone, and the RTL ties ``scan_out[8]`` to 0.
 
 
 Clocking and timing

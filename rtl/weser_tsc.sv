@@ -217,6 +217,7 @@ module weser_tsc
   logic [31:0] cfg_wdata;
   logic [7:0] cfg_rvalid;
   logic [31:0] cfg_rdata [8];
+  logic [7:0] tile_scan_out [8];
 
   seam_tile u_tile0 (
     .clk(clk),
@@ -254,10 +255,10 @@ module weser_tsc
     .cfg_wdata(cfg_wdata),
     .cfg_rvalid(cfg_rvalid[0]),
     .cfg_rdata(cfg_rdata[0]),
-    .scan_in(8'd0),
+    .scan_in(tile_scan_out[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_out()
+    .scan_out(tile_scan_out[0])
   );
 
   seam_tile u_tile1 (
@@ -296,10 +297,10 @@ module weser_tsc
     .cfg_wdata(cfg_wdata),
     .cfg_rvalid(cfg_rvalid[1]),
     .cfg_rdata(cfg_rdata[1]),
-    .scan_in(8'd0),
+    .scan_in(tile_scan_out[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_out()
+    .scan_out(tile_scan_out[1])
   );
 
   seam_tile u_tile2 (
@@ -338,10 +339,10 @@ module weser_tsc
     .cfg_wdata(cfg_wdata),
     .cfg_rvalid(cfg_rvalid[2]),
     .cfg_rdata(cfg_rdata[2]),
-    .scan_in(8'd0),
+    .scan_in(tile_scan_out[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_out()
+    .scan_out(tile_scan_out[2])
   );
 
   seam_tile u_tile3 (
@@ -380,10 +381,10 @@ module weser_tsc
     .cfg_wdata(cfg_wdata),
     .cfg_rvalid(cfg_rvalid[3]),
     .cfg_rdata(cfg_rdata[3]),
-    .scan_in(8'd0),
+    .scan_in(tile_scan_out[7]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_out()
+    .scan_out(tile_scan_out[3])
   );
 
   seam_tile u_tile4 (
@@ -422,10 +423,10 @@ module weser_tsc
     .cfg_wdata(cfg_wdata),
     .cfg_rvalid(cfg_rvalid[4]),
     .cfg_rdata(cfg_rdata[4]),
-    .scan_in(8'd0),
+    .scan_in(scan_in[7:0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_out()
+    .scan_out(tile_scan_out[4])
   );
 
   seam_tile u_tile5 (
@@ -464,10 +465,10 @@ module weser_tsc
     .cfg_wdata(cfg_wdata),
     .cfg_rvalid(cfg_rvalid[5]),
     .cfg_rdata(cfg_rdata[5]),
-    .scan_in(8'd0),
+    .scan_in(tile_scan_out[4]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_out()
+    .scan_out(tile_scan_out[5])
   );
 
   seam_tile u_tile6 (
@@ -506,10 +507,10 @@ module weser_tsc
     .cfg_wdata(cfg_wdata),
     .cfg_rvalid(cfg_rvalid[6]),
     .cfg_rdata(cfg_rdata[6]),
-    .scan_in(8'd0),
+    .scan_in(tile_scan_out[5]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_out()
+    .scan_out(tile_scan_out[6])
   );
 
   seam_tile u_tile7 (
@@ -548,10 +549,10 @@ module weser_tsc
     .cfg_wdata(cfg_wdata),
     .cfg_rvalid(cfg_rvalid[7]),
     .cfg_rdata(cfg_rdata[7]),
-    .scan_in(8'd0),
+    .scan_in(tile_scan_out[6]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_out()
+    .scan_out(tile_scan_out[7])
   );
 
   // Exchange switch
@@ -742,8 +743,9 @@ module weser_tsc
     .commit_pending(commit_pending)
   );
 
-  // Scan chains are stitched in the layout
-  assign scan_out = '0;
+  // Chain the partitions from tile 4 round to tile 0. The layout inserts the top's
+  // clk flops between tile 0 and scan_out, and gives chain 8 the reg_clk flops.
+  assign scan_out = {1'b0, tile_scan_out[0]};
 
   // Arm the checks once a reset has been seen, because a random start state
   // can show the pipelined reset high before the first reset arrives

@@ -123,6 +123,16 @@ area without macros, fill and tap cells.
      - 0 (router); DRC deck clean on 658 windows
      - 4,066
      - *Top sign-off, drop and port clock skew*
+   * - f4141ae with the RTL of its record
+     - weser_tsc (functional mode)
+     - global placement and repair
+     - +89.2
+     - 0
+     - +17.0
+     - 0.085
+     - not routed
+     - 2,963
+     - *Top RTL: bridge reset stages and partition scan chains*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from

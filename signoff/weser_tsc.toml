@@ -77,12 +77,12 @@ scheme = "qualified"
 from = ["u_register_bridge.response_data*"]
 reason = "answer held from the acknowledge until the next request"
 
-# Scan is swapped in and stitched in the layout
+# Scan is swapped in and the top's flops are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL ties scan_out low, and the layout swaps in scan flops and stitches nine chains by location"
+reason = "the RTL chains the partitions from scan_in[i] through tiles 4, 5, 6, 7, 3, 2, 1 and 0 to scan_out[i] and ties scan_out[8] low; the layout swaps in scan flops and inserts the top's own by location between tile 0 and scan_out[i], with the reg_clk flops alone in chain 8"
 
 # Output bytes that every beat carries
 [[allow]]

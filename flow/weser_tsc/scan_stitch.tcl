@@ -84,25 +84,30 @@ dict for {clock members} $flops {
   dict set flops $clock [lmap entry $order {lindex $entry 3}]
 }
 
-# Thread one chain from scan_in through partitions and flops to scan_out
-proc stitch {chain partitions flops} {
+# Check that the netlist carries chain i of the partitions from scan_in[i]
+# round to tile 0, and return the net on tile 0's scan_out[i]
+proc partition_chain {chain order} {
   set block [ord::get_db_block]
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  set source [$port getNet]
-  if {$source eq "NULL"} {
-    set source [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $port connect $source
-  }
-  foreach tile $partitions {
+  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set from "scan_in\[$chain\]"
+  foreach tile $order {
     set inst [$block findInst u_tile$tile]
-    set pin [$inst findITerm "scan_in\[$chain\]"]
-    release $pin
-    $pin connect $source
-    set pin [$inst findITerm "scan_out\[$chain\]"]
-    release $pin
-    set source [odb::dbNet_create $block "u_tile${tile}_scan_out_$chain"]
-    $pin connect $source
+    set net [[$inst findITerm "scan_in\[$chain\]"] getNet]
+    if {$source eq "NULL" || $net ne $source} {
+      utl::error FLW 942 "u_tile$tile/scan_in\[$chain\] is not on the net of $from"
+    }
+    set source [[$inst findITerm "scan_out\[$chain\]"] getNet]
+    set from "u_tile$tile/scan_out\[$chain\]"
   }
+  if {$source eq "NULL"} {
+    utl::error FLW 943 "$from drives no net"
+  }
+  return $source
+}
+
+# Thread the top's flops of one chain from a net to scan_out
+proc stitch {chain source flops} {
+  set block [ord::get_db_block]
   foreach inst $flops {
     set pin [$inst findITerm SI]
     release $pin
@@ -112,12 +117,12 @@ proc stitch {chain partitions flops} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   release $port
   $port connect $source
-  puts "scan chain $chain: [llength $partitions] partitions, [llength $flops] top flops"
+  puts "scan chain $chain: [llength $flops] top flops"
 }
 
 # Deal the clk flops to eight chains in turn along the serpentine, so that
-# each chain sweeps the whole top after chain i of every partition
-# The partitions go in a loop from the west row round to tile 0, next to the
+# each chain sweeps the whole top after chain i of every partition. The RTL
+# runs the partitions from the west row round to tile 0, next to the
 # serpentine's start.
 set core_flops [dict get $flops clk]
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -125,8 +130,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
   for {set position $chain} {$position < [llength $core_flops]} {incr position 8} {
     lappend members [lindex $core_flops $position]
   }
-  stitch $chain {4 5 6 7 3 2 1 0} $members
+  set source [partition_chain $chain {4 5 6 7 3 2 1 0}]
+
+  # Rename tile 0's net, which carries the port's name from the RTL. Left so,
+  # it would make the written netlists drive scan_out through an assign.
+  $source rename "u_tile0_scan_out_$chain"
+  stitch $chain $source $members
 }
 
 # Chain 8 holds the reg_clk flops alone
-stitch 8 {} [dict get $flops reg_clk]
+set port [$block findBTerm "scan_in\[8\]"]
+set source [$port getNet]
+if {$source eq "NULL"} {
+  set source [odb::dbNet_create $block "scan_in\[8\]"]
+  $port connect $source
+}
+stitch 8 $source [dict get $flops reg_clk]
