@@ -175,8 +175,13 @@ covers R10 and R13, is not built yet.
        only by the ports' 1 ns maximum delay.
      - minor
      - Each synchronizer output passes a plain register in its own clock
-       before it resets the bridge or the port, as the core reset passes its
-       pipelines. The minimum reset length grows from 16 to 20 ns.
+       before it resets the bridge or the port. The core reset's pipelines
+       had the same fault (every stage took the raw assertion, so the
+       partitions and the top could enter reset one edge apart) and now share
+       one such register. The bridge's request to the register bus is gated
+       by its reset, because the request level stays high for some cycles into
+       a reset and a PROFILE_DATA write could otherwise be repeated at the
+       next entry. The minimum reset length grows from 16 to 20 ns.
      - timing of the synthesized top, in which no path runs from either
        reset port to those registers any more (run record *Top RTL: bridge
        reset stages and partition scan chains*), and ``resets``

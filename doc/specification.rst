@@ -763,8 +763,10 @@ The synchronizers assert without a clock, and the registers reset through their
 D logic. Each synchronizer output therefore passes a plain register in its own
 clock before it reaches the registers that it resets, so that an assertion
 close to a clock edge reaches all of them at the same edge. The core reset
-takes its pipelines, and each side of the bridge takes one stage
-(``register_in_core_stage`` in clk, ``register_stage`` in reg_clk).
+takes one stage (``core_sample_n``) ahead of all its pipelines, and each side
+of the bridge takes one stage (``register_in_core_stage`` in clk,
+``register_stage`` in reg_clk). The bridge sends no request to the register
+bus while it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -781,7 +783,7 @@ takes its pipelines, and each side of the bridge takes one stage
      - reset
    * - open register request
      - not acknowledged during the reset, served after it
-     - abandoned, a write may or may not have been applied
+     - abandoned, a write may or may not have been applied, never twice
    * - response owed by a tile
      - cleared with the tile
      - taken and discarded before the next request

@@ -25,7 +25,9 @@ module top_register_bridge (
   );
 
   // Four-phase handshake with the register side
-  assign bus_request = request_seen & ~acknowledge_level & ~waiting & bus_idle;
+  // The request level stays high for some cycles into a reset while waiting is held clear, so the
+  // reset gates the request. Otherwise a PROFILE_DATA write could be repeated at the next entry.
+  assign bus_request = rst_n & request_seen & ~acknowledge_level & ~waiting & bus_idle;
   assign finish = waiting & bus_response_valid;
 
   always_ff @(posedge clk) begin

@@ -49,20 +49,27 @@ module top_reset_tree #(
   );
 
   // Spread the core reset over equal pipelines so every partition and the top leave reset together.
-  // Each stage clears as soon as the synchronizer asserts and only the release is delayed.
+  // Each stage clears as soon as the sampled reset asserts and only the release is delayed.
   // A partition registers rst_n at its pin, so the tile pipelines are one stage shorter.
+  // The synchronizer's output asserts without a clock, so one register samples it for every
+  // pipeline. Taken raw, it could clear some pipelines one edge before the others.
   localparam int TILE_STAGES = STAGES - 1;
 
+  logic core_sample_n;
   logic [STAGES-1:0] core_stage;
   logic [TILE_STAGES-1:0] tile_stage [8];
 
   always_ff @(posedge clk) begin
-    core_stage <= {core_stage[STAGES-2:0], 1'b1} & {STAGES{core_sync_n}};
+    core_sample_n <= core_sync_n;
+  end
+
+  always_ff @(posedge clk) begin
+    core_stage <= {core_stage[STAGES-2:0], 1'b1} & {STAGES{core_sample_n}};
   end
 
   for (genvar t = 0; t < 8; t++) begin : tile_path
     always_ff @(posedge clk) begin
-      tile_stage[t] <= TILE_STAGES'({tile_stage[t], 1'b1}) & {TILE_STAGES{core_sync_n}};
+      tile_stage[t] <= TILE_STAGES'({tile_stage[t], 1'b1}) & {TILE_STAGES{core_sample_n}};
     end
 
     assign tile_rst_n[t] = tile_stage[t][TILE_STAGES-1];
