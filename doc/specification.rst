@@ -844,6 +844,45 @@ hold by 8 ps at the fast corner in the sign-off command's timing (run record
 Synthesis maps to LVT. Repair may use SLVT where a path needs it, up to 25% of
 the cells.
 
+Clock distribution of the top
+-----------------------------
+
+The partition port budgets count from the clock at the registers on both
+sides, so you must clock every register of the top together with the
+partitions' registers. A partition's registers lie its insertion delay behind
+its clock pin. At the sharpest clock edge the timing views give 136 to 184 ps
+at the slow corner and 80 to 117 ps at the fast corner. The trunk takes the
+midpoint of the rising edge's range, 159 ps and 96 ps, and therefore reaches
+each partition's clock pin that much ahead of the top's registers.
+
+**Insertion target.** The latest registers set the target, and every other
+branch is delayed to it. The clock enters at the west edge in the channel
+between the rows. The upper merge's registers at the east end of that channel
+and the lower merge's registers at the south end of the strip beside tile 6
+both lie about 680 um of trunk away. One BUFx16f stage drives about 140 um of
+trunk in 60 to 80 ps at the slow corner, so the trunk takes about 450 ps. The
+tap, a leaf level, a clock gate and its own leaf level add about 150 ps. You
+should therefore expect about 600 ps at the slow corner and about 400 ps at the
+fast corner at the registers, and the same at the partitions' registers
+through their pins. Tile 7's clock pin, the farthest, lies about 300 ps of
+trunk from the port at the slow corner, so its registers would come at about
+460 ps and are delayed like the rest.
+
+**Skew bound.** Sign-off holds every register on a port path within 5% of the
+period of the mean arrival, 50 ps at every corner. Nearly every register of
+the top is such a register or talks to one in a partition, and the port
+budgets leave no share for skew. The skew between two registers of the top on
+one path is therefore bounded by the same 50 ps, at the slow and the fast
+corner, measured without derates and uncertainty. Note that the tree builder's
+own bound of 30 ps applies to the leaves below each tap, not to the top as a
+whole.
+
+Each ps of skew on a path without logic costs hold padding. A shift path from
+one scan flop to the next has about 50 ps of clock-to-output at the fast
+corner, which covers the hold time, the 8 ps of hold uncertainty and the
+derates on the clock paths below their common point. Skew near the bound
+therefore costs one or two hold buffers on each shift path that crosses it.
+
 
 Floorplan
 =========
@@ -976,13 +1015,20 @@ west row. That region also holds the row sequencer and the register bus. The
 register port, the clocks, the resets and the scan ports sit on the west edge
 with the bridge and the reset synchronizers.
 
-**Clock.** The core clock enters on the west edge and reaches the eight
-partitions' clock pins over a balanced trunk, then the register groups of the
-top. The trees inside the partitions are equal, so balance at their pins
-balances their registers. The tree builder takes each partition pin's
-insertion delay from the partition's timing view, and reaches the partitions'
-registers and the top's own within the same window (about 490 to 600 ps at the
-slow corner in the routed top).
+**Clock.** The core clock enters on the west edge in the channel between the
+rows. A trunk of placed buffers runs east along that channel, with a spine
+buffer at the west margin, in each vertical channel and at the east margin,
+and a rib north and south from each spine buffer where registers lie. One
+trunk feeds a tap beside each partition's clock pin. A second trunk feeds a
+tap at the centre of every 80 um square of the top's registers and another
+for the clock gates in it. Each clock gate is split among 50 um squares of its
+registers, with a copy at the centre of each share. The tree builder builds
+only the leaves below the taps and the gates. Delay buffers ahead of the rib
+heads, the taps and the gates then bring every branch to the latest one, with
+the partitions counted at their registers. The trees inside the partitions are
+equal, so balance at their pins balances their registers. The reg_clk
+registers and gates at the west edge get a trunk of their own in the same way.
+The target and the skew bound are derived in `Clock distribution of the top`_.
 
 Partition port budgets
 ----------------------

@@ -123,6 +123,36 @@ area without macros, fill and tap cells.
      - 0 (router); DRC deck clean on 658 windows
      - 4,066
      - *Top sign-off, drop and port clock skew*
+   * - f4141ae, with the clock trunk and a hold margin of -1 ps (run *trunk*)
+     - weser_tsc
+     - clock trunk and repair
+     - -27.7
+     - -73.0
+     - -4.0 (FF)
+     - not kept
+     - not routed
+     - not kept
+     - *Top clock trunk and hold padding*
+   * - f4141ae, run *trunk*
+     - weser_tsc
+     - global route, balanced again
+     - +12.2
+     - 0
+     - +3.4 (FF)
+     - 222 (the router's congestion total)
+     - not routed
+     - not kept
+     - *Top clock trunk and hold padding*
+   * - f4141ae, run *trunk*, nets of the trunk renamed
+     - weser_tsc
+     - routed, ECO, extracted; sign-off timing only
+     - +30.1 (sign-off +23.0)
+     - 0
+     - -5.3 (sign-off +9.3)
+     - 222 (as above)
+     - 0 (router); DRC deck not run
+     - 4,008
+     - *Top clock trunk and hold padding*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from

@@ -10,8 +10,9 @@ proc fail {text} {
   incr failures
 }
 
-# The tree builder bounds the skew of the trees at both levels (-max_skew in
-# the tool layer). The flat figures have no limit of their own.
+# The partition's tree has the tree builder's bound (-max_skew in the tool
+# layer), and the make include gives the top's own. The flat figures have no
+# limit of their own.
 if {$level eq "flat"} {
   set limit ""
 } elseif {[info exists ::env(CLOCK_SKEW_LIMIT_PS)]} {

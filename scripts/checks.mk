@@ -102,16 +102,20 @@ $(TILE_CHECKS)/clocks/passed: $(TILE_CHECKS)/clocks.stamp $(TILE_SPEF)
 	exit $$status
 	touch $@
 
+# Skew bound between the top's registers on a path (ps), from the sign-off
+# port window, as the specification derives it
+TOP_CLOCK_SKEW_LIMIT_PS := 50
+
 $(TOP_CHECKS)/clocks.stamp: FORCE
 	$(call stamp,$(TOP_CHECK_DB) $(TOP_FINAL)/weser_tsc.v $(TILE_FINAL)/seam_tile.v $(TILE_ROUTED_LIBS) $(TOP_SDC) \
-	  $(addprefix $(CHECK_SCRIPTS)/,load_level.tcl kit_libs.tcl check_clocks.tcl) $(PROJECT_ROOT)/tools/tools.mk,$(CHECK_CORNERS))
+	  $(addprefix $(CHECK_SCRIPTS)/,load_level.tcl kit_libs.tcl check_clocks.tcl) $(PROJECT_ROOT)/tools/tools.mk,$(CHECK_CORNERS) $(TOP_CLOCK_SKEW_LIMIT_PS))
 
 $(TOP_CHECKS)/clocks/passed: $(TOP_CHECKS)/clocks.stamp $(TILE_SPEF) $(TOP_SPEF)
 	@echo "check: weser_tsc clock insertion and skew, alone and flat"
 	rm -f $@
 	mkdir -p $(@D)
 	status=0; $(foreach corner,$(CHECK_CORNERS),\
-	  $(CHECK_TOP_SETTINGS) CHECK_LEVEL=top CHECK_CORNER=$(corner) CHECK_SDC=$(TOP_SDC) \
+	  CLOCK_SKEW_LIMIT_PS=$(TOP_CLOCK_SKEW_LIMIT_PS) $(CHECK_TOP_SETTINGS) CHECK_LEVEL=top CHECK_CORNER=$(corner) CHECK_SDC=$(TOP_SDC) \
 	  $(call layout_script,$(CHECK_SCRIPTS)/check_clocks.tcl,$(@D)/top_$(corner).log) || status=1; \
 	  $(CHECK_FLAT_SETTINGS) CHECK_LEVEL=flat CHECK_CORNER=$(corner) CHECK_SDC=$(TOP_SDC) \
 	  $(call layout_script,$(CHECK_SCRIPTS)/check_clocks.tcl,$(@D)/flat_$(corner).log) || status=1;) \

@@ -60,14 +60,38 @@ export SPARE_FOCUS = u_sequencer.* u_registers.*
 # Wire estimates, with the clock on M5
 export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/common/wire_rc.tcl
 
-# Clock tree. The tree builder balances each partition's clock pin against
-# the insertion delay in its timing view. Repair runs in the hook, with scan
-# held off for setup, because scan_en reaches the partitions' own scan enable
-# trees with no path that repair could mend.
+# Clock tree. The first hook lays a trunk from each clock port to taps at
+# the partitions' clock pins and at the top's registers and clock gates, and
+# leaves the tree builder the nets below the taps. The second delays the
+# early taps until every tap reaches its registers, or the partition's
+# registers through the insertion in its view, within a stage of the others.
+# Repair runs in the hook, with scan held off for setup, because scan_en
+# reaches the partitions' own scan enable trees with no path that repair
+# could mend.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export CLOCK_TRUNK_PORTS = clk reg_clk
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_FANOUT = 6
+export CLOCK_REPEATER_UM = 150
+export CLOCK_TAP_CELL_UM = 80
+export CLOCK_GATE_SPAN_UM = 50
+export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_CORNERS = slow
+export CLOCK_BALANCE_VIEWS = $(TILE_LIB_SLOW)
+export CLOCK_DELAY_STAGE_PS = 25
+export CLOCK_BALANCE_ROUNDS = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_tree.tcl
 export TIMING_SDC = $(TOP_SDC)
-export HOLD_SLACK_MARGIN = 10
+
+# Hold margin of the repairs on estimated wires, after the tree and on the
+# global routes. It lies just under zero because any margin from zero up
+# also pads every end that already meets hold by a few ps, about 2,600 ends
+# and 3,500 buffers at global route. The ECO on the extracted wires keeps
+# its margin.
+export HOLD_SLACK_MARGIN = -1
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

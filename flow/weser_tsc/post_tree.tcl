@@ -1,5 +1,8 @@
 # Top timing after the clock tree
 
+# Balance the taps of the trunk
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)

@@ -7,6 +7,12 @@
 global_route -start_incremental
 estimate_parasitics -global_routing
 
+# Balance the taps again on the global routes, tap by tap and gate by gate
+set ::clock_balance_wires global_routing
+set ::clock_balance_first_round 3
+source [file join [file dirname [info script]] clock_balance.tcl]
+estimate_parasitics -global_routing
+
 # Repair setup with scan held off, as in the functional mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0

@@ -1,0 +1,189 @@
+=====================================
+Top clock trunk and hold padding
+=====================================
+
+The top's clock was rebuilt as a trunk of placed buffers with taps, and the
+hold margins of the layout stages were changed, on the placed top of the
+first pass (the 39a7006 flow, placement unchanged). The tree, global route,
+detailed route with its ECO and the final stages ran once each on 6 threads
+(run *trunk*). Earlier trials of the trunk were judged at the tree and at
+global route only. *First pass* below is the layout of *Top routing, first
+pass* and *Top sign-off, drop and port clock skew*.
+
+Failing lines
+=============
+
+The first pass failed two clock items::
+
+    fail port_skew/func/SS/clk: 0.095199 ns (at most 0.05),
+    u_slice6.main_beat[20]$_DFF_P_/CLK at 0.6388, mean 0.5436
+    FAIL: weser_tsc alone slow clk: skew between registers on a path 103.4 ps, over 30 ps
+
+Its tree builder had reported the tree as balanced while the registers of
+``clk`` spread from 372 to 703 ps, and hold repair after the tree started from
+-160.2 ps at ``u_slice6.skid_beat[25]``.
+
+Diagnosis
+=========
+
+**Port skew.** Slice 6's 71 registers stand along 91 um of the north edge
+behind two clock gates at the west end. The tree builder fed each gate from a
+leaf net and put three buffer levels behind it, and it balances gated
+branches against free ones only coarsely. The slice came out 95 ps late at SS.
+Moving or lifting the gates, as in the earlier attempts, moved the lateness to
+slice 5 or cost setup on the input paths, which had relied on that
+lateness.
+
+**Hold padding.** The final netlist of the first pass holds 10,626 hold
+buffers among its 27,541 top cells. The repair after the tree added 5,767,
+the one on the global routes 3,312 for 563 ends, and the ECO 1,047. Three
+causes stack up:
+
+* Skew and derates make the misses. On the first pass's tree before repair,
+  a census of hold slack by end found 3,729 ends under 10 ps at FF (3,343 of
+  them scan inputs, 45.6 ns of padding in all). With the derates off it found
+  1,005, and with ideal clocks 28. The derates act on the clock paths below
+  the common point, which the builder's tree splits near the root.
+* Each stage pads to its margin on its own estimate of the wires. With
+  ``HOLD_SLACK_MARGIN = 10``, the repair also pads every end that meets hold
+  by less than that margin. On the first trunk at global route it found no
+  miss at all and then padded 2,580 such ends with 3,493 buffers.
+* With both corners in one session, a buffer chosen for the fast corner adds
+  about twice its delay at the slow one, so the slow corner ends far past need.
+
+The ``tile6_tdata[31]`` case shows all three. After the first pass's tree the
+13 buffers in front of ``u_slice6.main_beat[31]/D`` leave +103.9 ps at FF and
++217.6 ps at SS on the path from the port, and +168.5 ps on the path from
+``skid_beat[31]``. No path into that pin needs them. The repair's own history
+could not be replayed, because the tree builder did not build the same tree
+again on 6 threads.
+
+Fix
+===
+
+* ``flow/weser_tsc/clock_tree.tcl`` (before the tree) lays a trunk from each
+  clock port as the specification's section Floorplan describes. It splits
+  each clock gate among 50 um squares of its registers, at ICGx3, and leaves
+  the tree builder only the taps and the gated nets.
+* ``flow/weser_tsc/clock_balance.tcl`` (after the tree, and again on the
+  global routes) times every tap and gate at SS, with each partition counted
+  at its registers through the 159 ps insertion of its view, and puts delay
+  buffers ahead of the rib heads, the taps and the gates until all are within
+  a stage of the latest. It then marks the tree ``dont_touch`` so that setup
+  repair can't skew it.
+* ``HOLD_SLACK_MARGIN`` is -1 ps at the tree and global route stages. The
+  ECO on the extracted wires keeps its 5 ps.
+* The top's skew bound between registers on a path is 50 ps
+  (``make check-clocks-weser_tsc``), as the specification derives it.
+
+The first sign-off timing of run *trunk* failed its parasitics check on 770
+nets, because the hooks named each new net after the buffer that drives it
+and the extracted net then lost its parasitics when read back. The hooks now
+append ``_net``. Run *trunk* was not routed again: its final database had the
+same 830 nets renamed, with the layout unchanged, and the figures below come
+from that copy.
+
+Results
+=======
+
+Tree and global route figures come from the stage reports (hold with scan
+free) and, for the skews, from a session of the top alone that counts each
+partition at its pin plus its view's insertion. Routed figures come from the
+sign-off command (``--only timing``) and from the project's clock check on the
+extracted top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - trunk
+   * - mean arrival at the top's registers, SS / TT / FF (sign-off)
+     - 544 ps at SS
+     - 614 / 469 / 385 ps
+   * - top's own registers, insertion at SS (clock check)
+     - 473 to 602 ps
+     - 547 to 667 ps
+   * - port registers from the mean, SS / TT / FF (sign-off)
+     - 95.2 / 72.1 / 59.0 ps
+     - 49.3 / 37.1 / 28.2 ps
+   * - the same at global route, SS / FF
+     - 162.6 / 100.0 ps
+     - 23.4 / 30.5 ps
+   * - skew between top registers on a path, SS / FF (clock check)
+     - 103.4 / 73.7 ps
+     - 112.5 / 45.5 ps
+   * - the same at global route, SS / FF
+     - 163.8 / 119.9 ps
+     - 52.4 / 60.5 ps
+   * - setup WNS at SS: tree, global route, routed, sign-off
+     - +0.8, +0.2, +0.6, +18.2 ps
+     - -27.7, +12.2, +30.1, +23.0 ps
+   * - hold WNS at FF: tree, global route, routed, sign-off
+     - +10.0, +10.1, +10.4, +10.0 ps
+     - -4.0, +3.4, -5.3, +9.3 ps
+   * - global route congestion total, tightest spot
+     - 399, 107%
+     - 222, 105%
+   * - hold buffers added: tree, global route, ECO
+     - 5,767, 3,699, 1,047
+     - 2,586, 786, 4,871
+   * - hold buffers in the final netlist, top cells
+     - 10,626 of 27,541
+     - 8,155 of 27,285
+
+The flat clock check, with the partition's netlist and parasitics under all
+eight copies, reads the registers from 547 to 701 ps at SS and from 340 to
+418 ps at FF. The partitions' memories run from 595 ps in tile 7 to 689 ps in
+tile 0 at SS, so the east end of the trunk came out early on the partition
+trunk as well.
+
+On the trunk, ``tile6_tdata[31]`` passes 8 hold buffers (first pass 18) and
+keeps +30.7 ps of hold at FF into ``skid_beat[31]`` and +55.2 ps into
+``main_beat[31]``, with +155.3 ps of setup at SS (first pass +0.6 ps).
+
+Every slack item of the sign-off timing passed in both modes at SS, TT and
+FF, and every port skew item passed. The pending row for the port skew is
+removed. The routed hold WNS of the stage report (-5.3 ps) times both modes
+at once with scan free, which sign-off does not.
+
+The top's 27,285 routed cells against the estimate of 14,000 are 8,155 hold
+buffers, 1,500 buffers behind the spare cells' tie cells, 1,456 cells of the
+trunk and the trees (taps, gate copies, delay buffers and leaves), 900 spare
+cells and 15,274 others (the 10,566 of synthesis with repair's buffers).
+
+Still open
+==========
+
+* The top's own register skew misses 50 ps at SS on the routed top (112.5 ps)
+  and meets it at FF (45.5 ps). The worst pair is two spare scan flops at the
+  two ends of the north row. Their taps were within 12 ps of each other on
+  the global routes, and the eastern one, behind the 150 um rib in the channel
+  between tiles 3 and 7, came out 108 ps earlier once extracted. The balance
+  on the global routes trusts the estimate of the trunk's long wires, which
+  the extraction does not bear out there. A last balance round on the
+  extracted wires, in the ECO, is the next step.
+* The ECO padded 444 ends that missed hold in the shift mode by up to 54 ps
+  with 4,871 buffers, about eleven an end, to a worst slack of +10.1 ps
+  against its 5 ps margin. That is the same padding past need as at the
+  earlier stages. A margin just under zero in the ECO as well should end it,
+  but it was not tried, because detailed routing ran only once.
+* Setup after the tree started at -391 ps in run *trunk*, on the enable of the
+  register bus's request gate, whose copies now stand at their registers all
+  over the west of the die. Setup repair there made it worse and was taken
+  back, and in doing so put 1,500 buffers behind the spare cells' tie cells,
+  which no earlier run did. The repair on the global routes closed setup.
+* The port skew at SS passes by 0.7 ps.
+* Buffering the gate enables in the trunk hook, tried at global route only,
+  took setup after the tree from -27.7 to +0.6 ps but left hold at -2.6 ps at
+  FF on the global routes, and was not kept.
+
+Not checked
+===========
+
+Only the timing group of the sign-off command ran on run *trunk*, and the
+project's clock check ran by hand on its extraction, outside make. DRC, LVS,
+drop, equivalence, the scan shift (``make scan-weser_tsc``), flat timing and
+the routed views were not run, and the README's figures still describe the
+first pass. The router's log lines behind the diagnosis are
+kept with the tool layer.
