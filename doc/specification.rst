@@ -1143,6 +1143,33 @@ analysis assumes 5 mW per fakeram_256x64, 8 mW per fakeram_256x128 and 4 mW
 per fakeregfile_128x64, which is 40 mW of macro power per partition.
 
 
+Respin A1
+=========
+
+A1 is a metal-only respin of A0. It changes two results of the partition and
+nothing else: the ports, registers, timing budgets and throughput stay as they
+are, and so does the top, which takes the A1 partition's views and GDS.
+
+**Rounding of gap pixels.** Every gap pixel (gap row, vertical gaps and corner
+pixels) rounds S/1024 half to even instead of truncating::
+
+    result = clamp(round_half_even(S / 1024), 0, 65535)
+
+A sum of 31.5 (S = 32,256, from taps such as 10.75 and 20.75) gives 32, 30.5
+gives 30, and 31.4990 and 31.5010 give 31 and 32. Negative sums round the same
+way before the clamp, so -0.5 gives 0 and -1.5 gives -2, which clamps to 0.
+
+**Band updates at full scale.** A band's step is not recorded in a frame in
+which any pixel that adds into its sums was at full scale (see `Full-scale
+indication`_), own or neighbour. The band's gain is held for the next frame,
+its sums are written and read back as in A0, and the full-scale counters count
+as in A0. The band is updated again in the next frame without a full-scale
+pixel. The skip applies per band and per frame. A host write to BAND_GAIN is
+unaffected.
+
+The model gives A1's results behind a switch, and the A1 bench runs every A0
+run with it set, plus the ties and full-scale cases above.
+
 Spares and the A1 hooks
 =======================
 
