@@ -117,6 +117,19 @@ read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Keep the buffers at the data ports. Repair otherwise removes some of them
+# and rebuilds the logic behind the pins, which then meets the port unbuffered.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement
