@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=contention",
       "+test=alignment",
-      "+test=gains"
+      "+test=gains",
+      "+test=full_scale"
     ]
   },
   "spec": "doc/specification.rst",

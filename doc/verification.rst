@@ -6,9 +6,9 @@ The top-level testbench (module ``weser_tsc_tb``) drives all eight tile inputs,
 both outputs and the register port of ``weser_tsc`` and checks every output
 beat against the reference model (package ``weser_model_pkg``), which was
 written from the specification. The model also predicts band gains and sums
-from frame to frame, repair counts, frame acceptance and every register read.
-The partition ``seam_tile`` is tested where it stands, as the eight copies
-inside the top. Each run ends with ``BENCH PASS`` or stops with ``BENCH FAIL``
+from frame to frame, repair and full-scale counts, frame acceptance and every
+register read. The partition ``seam_tile`` is tested where it stands, as the
+eight copies inside the top. Each run ends with ``BENCH PASS`` or stops with ``BENCH FAIL``
 at the first mismatch, and a watchdog ends a run that hangs.
 
 Runs
@@ -16,13 +16,15 @@ Runs
 
 Select a run with ``+test=NAME``. The gains run takes one frame of 240 rows
 (FRAME_BANDS = 15), the shortest frame that reaches vertical band 14. Every
-other run uses frames of 16 or 32 rows (FRAME_BANDS = 1 or 2), so that all nine
+other run uses frames of 16 or 32 rows (FRAME_BANDS = 1 or 2), so that all ten
 stay under the sign-off command's aim of 40 seconds in all. The table gives the
 simulated time of each run and its processor time in the sign-off command's
-build of the bench at TAPS = 2, from the bench stage of the top (35.3 s in
-all). The processor time depends on the load of the machine. Three bench
-stages of this bench on a shared machine gave 24.7 to 35.7 s in all, and the
-bench before the 240-row frame was added took about 28 s.
+build of the bench at TAPS = 2, from the bench stage of the top (35.8 s in
+all). The processor time depends on the load of the machine. The bench stage
+of the partition took 33.9 s for the same runs, and one stage with the machine
+loaded to about 16 processes on 15 cores took 47.5 s, over the aim. Three bench
+stages of the nine runs before the full_scale run gave 24.7 to 35.7 s in all,
+and the bench before the 240-row frame was added took about 28 s.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +35,8 @@ bench before the 240-row frame was added took about 28 s.
      - CPU
      - what it checks
    * - workload
-     - 61 us
-     - 4.6 s
+     - 62 us
+     - 3.3 s
      - Three frames of 32 rows at the minimum blankings (16 cycles a row, 1,056
        cycles a frame) with the eight inputs started up to 64 cycles apart and
        both outputs always ready. Every beat, the counters, gains and sums are
@@ -44,19 +46,19 @@ bench before the 240-row frame was added took about 28 s.
        ``+bands=64`` runs full 1,024-row frames (about 125 s, outside the
        budget).
    * - pause_hold
-     - 36 us
-     - 2.6 s
+     - 37 us
+     - 1.8 s
      - Two input pauses of 2,000 cycles, and output holds of 700 to 2,000
        cycles in mid-row and in a gap row, checked pixel by pixel with every
        gap row and its corners.
    * - tready
      - 37 us
-     - 3.2 s
+     - 2.4 s
      - One-cycle and 400-cycle holds in mid-row, at gap beats and at a frame's
        first beat on each output, then a frame of random ``tready``.
    * - repair
-     - 50 us
-     - 2.8 s
+     - 52 us
+     - 3.2 s
      - Short rows (one beat included, and a start of frame that is also its
        row's last beat), long rows ended by ``tlast``, long rows without
        ``tlast`` that the next frame or an early start of frame ends, a long
@@ -64,35 +66,35 @@ bench before the 240-row frame was added took about 28 s.
        row 0 after its frame was accepted but inside the window, beats after a
        frame, the repair counters and their clear by write.
    * - commit
-     - 52 us
-     - 3.2 s
+     - 53 us
+     - 3.9 s
      - Coefficient sets and seam switches written across a frame start, a
        commit whose gap row starts while the previous row is still being sent,
        and ``reg_rst_n`` stepped across a band-sum read.
    * - resets
-     - 49 us
-     - 2.6 s
+     - 50 us
+     - 3.3 s
      - Minimum-length resets from a random start state, each reset stepped
        across a register transfer while the phase of ``reg_clk`` moves, each
        reset alone and both together in traffic (the core reset also with the
        inputs backed up), and an access in the first cycle after each reset.
    * - contention
      - 38 us
-     - 2.9 s
+     - 2.8 s
      - Column-profile entries rewritten while their pixels pass, row-profile
        entries rewritten and read back while row 0 reads the same memory (with
        the phase of ``reg_clk`` moved between writes, so that some writes wait
        for a pixel read), and 120 band-sum reads in traffic checked against
        the tracker's history.
    * - alignment
-     - 31 us
-     - 1.7 s
+     - 32 us
+     - 1.4 s
      - Tile 0 leads tile 1 by 100 cycles and ``rst_n`` falls between their
        first beats of a frame. Exactly one frame is dropped, and every output
        frame then joins the same input frame in all eight tiles.
    * - gains
-     - 178 us
-     - 11.8 s
+     - 179 us
+     - 11.9 s
      - PROFILE_INIT started in all tiles at once (busy just after each start,
        clear 600 cycles after the last), profile writes and read-back at every
        word position of both profile memories in every tile (while the long
@@ -104,20 +106,106 @@ bench before the 240-row frame was added took about 28 s.
        1, and two frames of 16 rows must apply those steps exactly once and
        leave vertical bands 1 to 14 alone. The vertical band gains of every tile are
        read back between and after the frames.
+   * - full_scale
+     - 32 us
+     - 1.9 s
+     - Pixels of 65535 and 64,000 at row 0 and at columns 0 and 1023 of both
+       tile rows, some under profile gains of 486 (0.949) and 538 (1.051) and
+       band gains of 400 and 600. A raw 65535 is stored as 62,207 or leaves as
+       51,199 and must count, while 64,000 clamps to 65,535 and must not. Of
+       two frames of 16 rows, the second closes the horizontal seam of tiles 2
+       and 6 and the east seam of tile 1 and holds the outputs for 3,000
+       cycles in row 9. After each frame both counters of every tile are
+       checked (see `Full-scale counts`_). The bands that met full scale must
+       still step their gains, except in tile 3, whose tracker is off, and
+       their sums are read.
 
 Every run reads FRAME_BANDS before writing it and expects the reset value. The
 gains run changes FRAME_BANDS between frames with the inputs stopped and the
 outputs idle, as *Weser-TSC specification*, section Geometry, allows.
 
+Full-scale counts
+-----------------
+
+The model flags a pixel whose raw value at the tile input is 65535, before the
+gain stage, and counts the accumulate steps of each seam in which an own or a
+neighbour pixel is flagged. A closed seam takes the own flags, as it takes the
+own pixels. Every run that checks the repair counters also reads
+FULL_SCALE_HORIZONTAL and FULL_SCALE_VERTICAL of every tile, and every run
+reads them once more at its end. No other run puts a full-scale pixel on a
+seam, so their counts stay at 0.
+
+The full_scale run holds the model to the counts below, worked out by hand,
+and the block to the model. The block gave exactly these counts at both
+levels. Between the frames the even tiles clear
+FULL_SCALE_HORIZONTAL and the odd tiles FULL_SCALE_VERTICAL by a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - tile
+     - horizontal, frame 0
+     - vertical, frame 0
+     - horizontal, end
+     - vertical, end
+   * - 0
+     - 8
+     - 1
+     - 8
+     - 1
+   * - 1
+     - 16
+     - 2
+     - 16
+     - 1
+   * - 2
+     - 16
+     - 0
+     - 0
+     - 0
+   * - 3
+     - 8
+     - 1
+     - 8
+     - 0
+   * - 4
+     - 8
+     - 0
+     - 8
+     - 1
+   * - 5
+     - 16
+     - 2
+     - 16
+     - 2
+   * - 6
+     - 16
+     - 0
+     - 8
+     - 0
+   * - 7
+     - 8
+     - 0
+     - 8
+     - 0
+
+The hold in the second frame stops the reader in row 9 while the input refills
+the same bank with row 13 behind it. Word 0 of the bank is rewritten during the
+hold and word 255 one cycle after the reader has passed it. A column flag taken
+any later than its word would therefore belong to row 13, and the full-scale
+pixels in row 13 of tile 4 (column 1023) and of tile 6 (column 0) would count
+twice.
+
 Coverage
 ========
 
 The sign-off command measures line and branch coverage of the RTL over all
-nine runs, with a bar of 90% for each. You run it for each level with
+runs, with a bar of 90% for each. You run it for each level with
 ``signoff run signoff/NAME.toml --only coverage``. The figures below come from
-the sign-off command 1.6d on an uncommitted working tree of commit bbad2dd, with
-this bench and model. The RTL, memory models and design files are the same at
-commit 32a9924. No exclusion is configured.
+the sign-off command 1.6d on the uncommitted working tree of the full-scale
+indication (RTL, bench and model) on commit 75d0874, with the full_scale run
+added to the bench's runs. No exclusion is configured.
 
 .. list-table::
    :header-rows: 1
@@ -126,18 +214,19 @@ commit 32a9924. No exclusion is configured.
    * - level
      - lines
      - branches
-     - with the previous bench
+     - before the full-scale indication
    * - weser_tsc
-     - 99.6% (1,273 of 1,278)
-     - 98.3% (530 of 539)
-     - 98.5% and 97.2%
+     - 99.6% (1,318 of 1,323)
+     - 98.4% (546 of 555)
+     - 99.6% and 98.3%
    * - seam_tile
-     - 99.5% (1,030 of 1,035)
-     - 98.2% (428 of 436)
-     - 98.2% and 96.8%
+     - 99.5% (1,075 of 1,080)
+     - 98.2% (444 of 452)
+     - 99.5% and 98.2%
 
-The points that no run reaches are the same at both levels, except that the
-reset synchronizer belongs to the top alone. None of them can be reached from
+Every line and branch of the full-scale indication is reached. The points that
+no run reaches are the same at both levels, except that the reset synchronizer
+belongs to the top alone. None of them can be reached from
 the ports in functional mode.
 
 .. list-table::
@@ -154,12 +243,12 @@ the ports in functional mode.
      - Filler after an early start of frame begins at least 512 beats after
        the frame's report, while the alignment answers every report within the
        256-cycle window and its pipelines. No frame is pending by then.
-   * - ``seam_tracker.sv:173`` (pixel read of the band-sum file)
+   * - ``seam_tracker.sv:212`` (pixel read of the band-sum file)
      - The output side sends each band's pixels in a run, and the word that a
        pixel adds to was written last by the band's previous pixel, so the
        bypass serves it and the pixel path never reads the register file.
    * - ``reset_synchronizer.sv:25``, the ``else`` arms in
-       ``link_receive.sv:65`` and ``tile_output.sv:507``, ``:635``, ``:641``
+       ``link_receive.sv:65`` and ``tile_output.sv:525``, ``:662``, ``:668``
      - Only ``test_mode`` reaches them. It bypasses the reset synchronizer and
        opens the clock gates, whose registers otherwise see a clock only when
        their enable is 1. The bench holds ``test_mode`` at 0.
@@ -168,8 +257,9 @@ Mutants
 =======
 
 The sign-off command draws mutants from the RTL and counts those that make a
-run fail. The draws below were made on the same working tree as the coverage,
-with ``signoff run signoff/NAME.toml --only mutants``.
+run fail. The draws below were made on an uncommitted working tree of commit
+bbad2dd, before the full-scale indication, with
+``signoff run signoff/NAME.toml --only mutants``.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +334,10 @@ the same, although *Weser-TSC specification*, section Tracker and band gain,
 can be read to mean that the write drops the step. Model checks of band-sum reads
 in traffic and of profile writes that meet their pixels accept any value the
 specification allows, so they are looser than the quiet-time checks.
+
+The full-scale counters tell how many accumulate steps met full scale, not
+which ones, so a flag that lands on another step of the same band, or on another
+row of the same tile, goes unseen unless it leaves the frame. The column link's
+flag in the gap row adds to no sum and cannot be seen at all. No run places a
+full-scale pixel in a row that an early start of frame cuts short or in a row 0
+that is restarted.

@@ -40,6 +40,11 @@ package weser_model_pkg;
   localparam int DROPPED_FRAMES = 5;
   localparam int COUNTERS = 6;
 
+  // Full-scale counter indices, at offsets 0x036 and 0x037
+  localparam int FULL_SCALE_HORIZONTAL = 0;
+  localparam int FULL_SCALE_VERTICAL = 1;
+  localparam int FULL_SCALE = 65535;
+
   // Coefficient sets
   localparam int SET_V = 0;
   localparam int SET_A = 1;
@@ -207,6 +212,16 @@ package weser_model_pkg;
   class pixel_row;
     bit [15:0] pixel [ROW_PIXELS];
     bit [15:0] alternative [int];
+    bit full_scale [ROW_PIXELS];
+
+    function bit band_full_scale(int band);
+      for (int column = BAND_PIXELS * band; column < BAND_PIXELS * (band + 1); column++) begin
+        if (full_scale[column]) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
   endclass
 
   class tile_frame;
@@ -242,6 +257,7 @@ package weser_model_pkg;
     longint sum_own [TILES][GAIN_WORDS];
     longint sum_neighbour [TILES][GAIN_WORDS];
     bit sum_valid [TILES][GAIN_WORDS];
+    int full_scale [TILES][2];
     int applied_commit;
     sum_record_t history [$];
     expected_row expected [2][$];
@@ -263,6 +279,7 @@ package weser_model_pkg;
           sum_neighbour[tile][word] = 0;
           sum_valid[tile][word] = 1'b0;
         end
+        full_scale[tile] = '{0, 0};
       end
       seams = 10'h3FF;
       applied_commit = 0;
@@ -279,6 +296,11 @@ package weser_model_pkg;
       return interpolate(taps, pixel);
     endfunction
 
+    function void count_full_scale(int tile, int index, int steps);
+      full_scale[tile][index] = (full_scale[tile][index] + steps > 65535) ? 65535
+                                                                           : full_scale[tile][index] + steps;
+    endfunction
+
     function output_state copy();
       output_state other = new();
       other.coefficient = coefficient;
@@ -289,6 +311,7 @@ package weser_model_pkg;
       other.sum_own = sum_own;
       other.sum_neighbour = sum_neighbour;
       other.sum_valid = sum_valid;
+      other.full_scale = full_scale;
       other.applied_commit = applied_commit;
       other.history = history;
       other.expected[0] = expected[0];
@@ -516,6 +539,7 @@ package weser_model_pkg;
 
     function void store_pixel(int tile, pixel_row row, int row_index, int column, int value);
       int entry = profile_entry(tile, row_index, column);
+      row.full_scale[column] = (value == FULL_SCALE);
       if (entry < 0) begin
         row.pixel[column] = value[15:0];
         return;
@@ -978,6 +1002,13 @@ package weser_model_pkg;
         for (int tile = 0; tile < TILES; tile++) begin
           int other = horizontal_seam_open(state.seams, tile) ? neighbour_tile(tile) : tile;
           for (int band = 0; band < BANDS; band++) begin
+            bit own_full_scale = frame.tile[tile].rows[0].band_full_scale(band);
+            bit other_full_scale = frame.tile[other].rows[0].band_full_scale(band);
+
+            // Count every step of the band, one a column pair
+            if (own_full_scale || other_full_scale) begin
+              state.count_full_scale(tile, FULL_SCALE_HORIZONTAL, BAND_PIXELS / 2);
+            end
             for (int pair = 0; pair < BAND_PIXELS / 2; pair++) begin
               int column = BAND_PIXELS * band + 2 * pair;
               longint own_pair = pixel[tile][column] + pixel[tile][column + 1];
@@ -1003,6 +1034,11 @@ package weser_model_pkg;
         bit open = east_seam_open(state.seams, tile);
         longint own_value = pixel[tile][ROW_PIXELS - 1];
         longint other_value = open ? pixel[tile + 1][0] : pixel[tile][ROW_PIXELS - 1];
+        bit own_full_scale = frame.tile[tile].rows[row_index].full_scale[ROW_PIXELS - 1];
+        bit other_full_scale = open ? frame.tile[tile + 1].rows[row_index].full_scale[0] : own_full_scale;
+        if (own_full_scale || other_full_scale) begin
+          state.count_full_scale(tile, FULL_SCALE_VERTICAL, 1);
+        end
         if (row_index % BAND_PIXELS == 0) begin
           state.sum_own[tile][word] = own_value;
           state.sum_neighbour[tile][word] = other_value;
@@ -1279,6 +1315,10 @@ package weser_model_pkg;
         if (offset == 12'h034) begin
           beats_fuzzy[tile] = 1'b0;
         end
+      end else if (offset == 12'h036 || offset == 12'h037) begin
+        foreach (candidate[index]) begin
+          candidate[index].full_scale[tile][offset - 12'h036] = 0;
+        end
       end else if (offset >= 12'h100 && offset < 12'h180) begin
         foreach (candidate[index]) begin
           candidate[index].gain[tile][offset - 12'h100] = data[9:0];
@@ -1343,6 +1383,8 @@ package weser_model_pkg;
         value = state.coefficient[tile][(offset - 12'h020) / 4][offset % 4];
       end else if (offset >= 12'h030 && offset < 12'h036) begin
         value = counter[tile][offset - 12'h030];
+      end else if (offset == 12'h036 || offset == 12'h037) begin
+        value = state.full_scale[tile][offset - 12'h036];
       end else if (offset >= 12'h100 && offset < 12'h180) begin
         value = state.gain[tile][offset - 12'h100];
       end else if (offset >= 12'h200 && offset < 12'h300) begin
@@ -1432,6 +1474,10 @@ package weser_model_pkg;
     function int output_frame_count();
       return frame_count;
     endfunction
+
+    function int full_scale_count(int tile, int index);
+      return candidate[0].full_scale[tile][index];
+    endfunction
   endclass
 
   // Hand-computed cases
@@ -1489,6 +1535,13 @@ package weser_model_pkg;
     if (tracker_step(1280, 1290) != 0) failures++;
     if (stepped_gain(1023, 1) != 1023 || stepped_gain(256, -1) != 256 || stepped_gain(257, -1) != 256) failures++;
     if (stepped_gain(200, -1) != 200 || stepped_gain(200, 1) != 201 || stepped_gain(200, 0) != 200) failures++;
+
+    // Check the full-scale flags of a band
+    begin
+      pixel_row row = new();
+      row.full_scale[37] = 1'b1;
+      if (!row.band_full_scale(2) || row.band_full_scale(1) || row.band_full_scale(3)) failures++;
+    end
 
     // Check field and floor helpers
     if (signed_field(12'hECD, 12) != -307) failures++;

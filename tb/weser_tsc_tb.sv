@@ -177,6 +177,9 @@ module weser_tsc_tb;
   int schedule_frames;
   bit accepted [TILES];
   int drive_tag [TILES];
+  int drive_row [TILES];
+  int drive_beat [TILES];
+  bit [15:0] placed_pixels [longint];
   bit drivers_busy [TILES];
   int beat_in_row [TILES];
   longint row_first_cycle [TILES];
@@ -229,6 +232,12 @@ module weser_tsc_tb;
 
   task automatic finish_test();
     drain_messages();
+    if (failures == 0 && checking && model.output_idle()) begin
+      check_full_scale_counters();
+      drain_messages();
+    end else if (failures == 0) begin
+      $display("[%0t] %s: full-scale counters not read at the end, outputs still busy", $time, test_name);
+    end
     if (failures == 0) begin
       $display("[%0t] %s: %0d output frames checked, %0d notes", $time, test_name,
                model.output_frame_count(), model.warnings);
@@ -257,6 +266,7 @@ module weser_tsc_tb;
       end
       $display("%s", line);
     end
+    show_full_scale_counters("status");
   endtask
 
   // Clocks
@@ -706,7 +716,7 @@ module weser_tsc_tb;
 
   // Hold a beat until it is taken; a core reset makes the source start over
   task automatic send_beat(input int tile, input bit last, input bit user);
-    bit [31:0] data = {pixel_value(tile), pixel_value(tile)};
+    bit [31:0] data = placed_data(tile, {pixel_value(tile), pixel_value(tile)});
     while (hold_inputs || rst_n !== 1'b1) begin
       tile_tvalid[tile] <= 1'b0;
       next_cycle();
@@ -743,6 +753,8 @@ module weser_tsc_tb;
                  frame, row);
         repeat (pause.cycles) next_cycle();
       end
+      drive_row[tile] = row;
+      drive_beat[tile] = beat;
       send_beat(tile, beat == last_beat, sof && beat == 0);
     end
   endtask
@@ -959,6 +971,7 @@ module weser_tsc_tb;
     end
     check_register(top_address(12'h005));
     check_register(top_address(12'h006));
+    check_full_scale_counters();
   endtask
 
   task automatic check_gains(input int tile);
@@ -1544,6 +1557,183 @@ module weser_tsc_tb;
     check_gains(7);
   endtask
 
+  // Full-scale indication
+
+  function automatic longint pixel_key(int frame, int tile, int row, int column);
+    return ((longint'(frame) * TILES + tile) * 4096 + row) * ROW_PIXELS + column;
+  endfunction
+
+  function automatic void place_pixel(int frame, int tile, int row, int column, int value);
+    placed_pixels[pixel_key(frame, tile, row, column)] = 16'(value);
+  endfunction
+
+  // Replace the pixels of a beat that a test has placed
+  function automatic bit [31:0] placed_data(int tile, bit [31:0] data);
+    for (int half = 0; half < 2; half++) begin
+      longint key = pixel_key(drive_tag[tile], tile, drive_row[tile], 2 * drive_beat[tile] + half);
+      if (drive_row[tile] >= 0 && placed_pixels.exists(key)) begin
+        data[16 * half +: 16] = placed_pixels[key];
+      end
+    end
+    return data;
+  endfunction
+
+  task automatic check_full_scale_counters();
+    for (int tile = 0; tile < TILES; tile++) begin
+      check_register(tile_address(tile, 12'h036));
+      check_register(tile_address(tile, 12'h037));
+    end
+  endtask
+
+  task automatic show_full_scale_counters(input string label);
+    bit [31:0] horizontal;
+    bit [31:0] vertical;
+    for (int tile = 0; tile < TILES; tile++) begin
+      read_register(tile_address(tile, 12'h036), horizontal);
+      read_register(tile_address(tile, 12'h037), vertical);
+      $display("%s: tile %0d FULL_SCALE_HORIZONTAL %0d (model %0d), FULL_SCALE_VERTICAL %0d (model %0d)", label,
+               tile, horizontal, model.full_scale_count(tile, FULL_SCALE_HORIZONTAL), vertical,
+               model.full_scale_count(tile, FULL_SCALE_VERTICAL));
+    end
+  endtask
+
+  // Hold the model to counts worked out by hand, then the block to the model
+  task automatic expect_full_scale(input int horizontal [TILES], input int vertical [TILES]);
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (model.full_scale_count(tile, FULL_SCALE_HORIZONTAL) != horizontal[tile] ||
+          model.full_scale_count(tile, FULL_SCALE_VERTICAL) != vertical[tile]) begin
+        fail($sformatf("model counts %0d and %0d full-scale steps in tile %0d, %0d and %0d worked out by hand",
+                       model.full_scale_count(tile, FULL_SCALE_HORIZONTAL),
+                       model.full_scale_count(tile, FULL_SCALE_VERTICAL), tile, horizontal[tile], vertical[tile]));
+      end
+    end
+    show_full_scale_counters(test_name);
+    check_full_scale_counters();
+  endtask
+
+  task automatic check_band(input int tile, input int word, input bit moved);
+    check_register(tile_address(tile, 12'h100 + word));
+    check_register(tile_address(tile, 12'h200 + 2 * word));
+    check_register(tile_address(tile, 12'h200 + 2 * word + 1));
+    if ((model.candidate[0].gain[tile][word] != GAIN_RESET) != moved) begin
+      fail($sformatf("model gain of tile %0d band %0d is %0d, the test needs it %s", tile, word,
+                     model.candidate[0].gain[tile][word], moved ? "stepped" : "held"));
+    end
+  endtask
+
+  task automatic test_full_scale();
+    int offset [TILES];
+    int below = 486 << 6;
+    int above = 538 << 6;
+    int control [TILES] = '{3, 3, 3, 0, 3, 2, 3, 2};
+    power_up(20, 5);
+    set_frame_bands(1);
+    data_mode = DATA_LEVEL;
+    for (int tile = 0; tile < TILES; tile++) begin
+      level[tile] = 16000 + 4000 * tile;
+    end
+
+    // Load gains of 0.95 and 1.05 at the placed pixels
+    init_profiles('{0, 1, 2, 4, 6});
+    write_profile(0, 37, '{below});
+    write_profile(1, 100, '{above});
+    write_profile(1, 3072 + 5, '{below});
+    write_profile(2, 2048 + 7, '{below});
+    write_profile(4, 900, '{above});
+    write_profile(4, 3072 + 9, '{above});
+    write_profile(6, 500, '{below});
+    write_profile(6, 2048 + 3, '{above});
+    write_profile(6, 2048 + 15, '{below});
+
+    // Enable the profiles where gains were loaded, and stop the tracker of tile 3
+    foreach (control[tile]) begin
+      write_register(tile_address(tile, 12'h001), control[tile]);
+    end
+
+    // Set band gains of 1.17 and 0.78 on the output side
+    write_register(tile_address(5, 12'h100 + 20), 600);
+    write_register(tile_address(5, 12'h100 + 21), 400);
+    write_register(tile_address(2, 12'h100 + 64), 600);
+
+    // Place row 0 cases in both tile rows
+    place_pixel(0, 0, 0, 37, 65535);
+    place_pixel(0, 1, 0, 100, 64000);
+    place_pixel(0, 6, 0, 500, 65535);
+    place_pixel(0, 4, 0, 900, 64000);
+    place_pixel(0, 2, 0, 645, 65535);
+    place_pixel(0, 3, 0, 170, 65535);
+    place_pixel(0, 3, 0, 171, 65535);
+    place_pixel(0, 7, 0, 175, 65535);
+    place_pixel(0, 5, 1, 300, 65535);
+    place_pixel(0, 5, 0, 325, 64000);
+    place_pixel(0, 5, 0, 340, 65535);
+
+    // Place column cases at column 1023 and at column 0 of the east tile
+    place_pixel(0, 1, 5, 1023, 65535);
+    place_pixel(0, 2, 7, 0, 65535);
+    place_pixel(0, 0, 11, 1023, 65535);
+    place_pixel(0, 1, 11, 0, 65535);
+    place_pixel(0, 4, 9, 1023, 64000);
+    place_pixel(0, 6, 3, 0, 64000);
+    place_pixel(0, 6, 15, 0, 65535);
+    place_pixel(0, 5, 0, 1023, 65535);
+    place_pixel(0, 3, 13, 1023, 65535);
+    place_pixel(0, 7, 2, 1023, 64000);
+    place_pixel(0, 0, 4, 0, 65535);
+    place_pixel(0, 2, 6, 1022, 65535);
+    place_pixel(0, 2, 10, 1023, 64000);
+
+    random_offsets(offset, 40);
+    run_frames(0, 1, offset);
+    wait_quiet(20000);
+    expect_full_scale('{8, 16, 16, 8, 8, 16, 16, 8}, '{1, 2, 0, 1, 0, 2, 0, 0});
+    check_band(0, 2, 1'b0);
+    check_band(6, 31, 1'b0);
+    check_band(1, 64, 1'b0);
+
+    // Clear half of the counters by a write
+    for (int tile = 0; tile < TILES; tile++) begin
+      write_register(tile_address(tile, (tile % 2 == 0) ? 12'h036 : 12'h037), 32'hFFFF_FFFF);
+    end
+    check_full_scale_counters();
+
+    // Close the seam of tiles 2 and 6 and the east seam of tile 1, whose counts then ignore the neighbour
+    write_register(top_address(12'h002), 10'h3FF & ~10'h004 & ~10'h020);
+    write_register(top_address(12'h004), 1);
+    place_pixel(1, 6, 0, 330, 65535);
+    place_pixel(1, 2, 6, 0, 65535);
+    place_pixel(1, 1, 8, 1023, 65535);
+    place_pixel(1, 4, 0, 16, 65535);
+
+    // Hold the outputs in row 9, so that the inputs refill its bank with row 13 behind the reader. A
+    // column flag taken later than its word would then belong to row 13, which would count twice.
+    add_stall(0, 2, 9, 200, 3000);
+    place_pixel(1, 6, 6, 0, 65535);
+    place_pixel(1, 6, 13, 0, 65535);
+    place_pixel(1, 4, 13, 1023, 65535);
+    run_frames(1, 1, offset);
+    wait_quiet(20000);
+    check_register(top_address(12'h003));
+    expect_full_scale('{8, 16, 0, 8, 8, 16, 8, 8}, '{1, 1, 0, 0, 1, 2, 0, 0});
+
+    // Check that bands which met full scale have stepped, except in the tile whose tracker is off
+    check_band(0, 2, 1'b1);
+    check_band(4, 2, 1'b1);
+    check_band(2, 31, 1'b1);
+    check_band(6, 31, 1'b1);
+    check_band(2, 40, 1'b1);
+    check_band(6, 40, 1'b1);
+    check_band(1, 63, 1'b1);
+    check_band(5, 63, 1'b1);
+    check_band(7, 10, 1'b1);
+    check_band(3, 10, 1'b0);
+    check_band(0, 64, 1'b1);
+    check_band(1, 64, 1'b1);
+    check_band(5, 64, 1'b1);
+    check_band(3, 64, 1'b0);
+    check_counters();
+  endtask
+
   // Main
 
   initial begin
@@ -1575,6 +1765,8 @@ module weser_tsc_tb;
     for (int tile = 0; tile < TILES; tile++) begin
       accepted[tile] = 1'b0;
       drive_tag[tile] = -1;
+      drive_row[tile] = 0;
+      drive_beat[tile] = 0;
       drivers_busy[tile] = 1'b0;
       rows_taken[tile] = 0;
       beat_in_row[tile] = 0;
@@ -1609,6 +1801,7 @@ module weser_tsc_tb;
       "contention": test_contention();
       "alignment": test_alignment();
       "gains": test_gains();
+      "full_scale": test_full_scale();
       default: begin
         $display("BENCH FAIL");
         $fatal(1, "unknown test %s", test_name);
