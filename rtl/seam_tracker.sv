@@ -344,11 +344,11 @@ module seam_tracker
                                shared_pending & recorded_up[shared_band],
                                shared_pending & recorded_down[shared_band]);
 
-  // A host write drops the step that the walk has not yet written back, and at frame_start the
-  // step that would land with it, so the host value wins.
+  // A host write drops the band's recorded step, whether the walk has yet to reach it or the frame
+  // that recorded it has not ended, so the host value wins.
   assign gain_write = host_gain_write | walk_step;
   assign gain_write_value = host_gain_write ? host_wdata : shared_gain;
-  assign step_clear = walk_step | (host_gain_write & (frame_start | shared_pending));
+  assign step_clear = walk_step | host_gain_write;
 
   // Write gains
   always_ff @(posedge clk) begin
