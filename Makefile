@@ -167,8 +167,13 @@ TILE_ROUTED_LIBS := $(foreach corner,slow fast typical,$(TILE_ROUTED_VIEWS)/seam
 
 views-seam_tile: $(TILE_ROUTED_VIEWS)/seam_tile.lef $(TILE_ROUTED_LIBS)
 
+# The top's M7 straps (flow/weser_tsc/pdn.tcl), on which the partition's
+# supply pins are cut into pieces
+TOP_STRAP_PITCH_UM := 10.8
+TOP_STRAP_WIDTH_UM := 0.544
+
 $(TILE)/views.stamp: $(TILE_FINAL)/seam_tile.def FORCE
-	$(call stamp,$(TILE_FINAL)/seam_tile.odb $(TILE_SDC) scripts/write_abstract.tcl scripts/kit_libs.tcl flow/weser_tsc/outline.tcl,)
+	$(call stamp,$(TILE_FINAL)/seam_tile.odb $(TILE_SDC) scripts/write_abstract.tcl scripts/kit_libs.tcl flow/weser_tsc/outline.tcl,$(TOP_STRAP_PITCH_UM) $(TOP_STRAP_WIDTH_UM))
 
 $(TILE_ROUTED_VIEWS)/seam_tile.sdc: $(TILE)/views.stamp
 	mkdir -p $(@D)
@@ -177,6 +182,7 @@ $(TILE_ROUTED_VIEWS)/seam_tile.sdc: $(TILE)/views.stamp
 $(TILE_ROUTED_VIEWS)/seam_tile_%.lib: $(TILE_ROUTED_VIEWS)/seam_tile.sdc
 	@echo "layout: routed seam_tile views at the $* corner"
 	CORNER_NAME=$* PLACED_DB=$(TILE_FINAL)/seam_tile.odb ROUTED=1 SDC_FILE=$< ABSTRACT_DIR=$(@D) \
+	  TOP_STRAP_PITCH_UM=$(TOP_STRAP_PITCH_UM) TOP_STRAP_WIDTH_UM=$(TOP_STRAP_WIDTH_UM) \
 	  $(call layout_script,$(PROJECT_ROOT)/scripts/write_abstract.tcl,$(@D)/$*.log)
 
 $(TILE_ROUTED_VIEWS)/seam_tile.lef: $(TILE_ROUTED_VIEWS)/seam_tile_slow.lib

@@ -195,7 +195,8 @@ The Makefile builds the following views. The top is not signed off yet.
      - ``views-seam_tile``
      - routed partition's abstract and timing views at the slow, fast and
        typical corners, each written in a session of its own from
-       constraints without the driving cell
+       constraints without the driving cell. The LEF gives each M6 supply
+       strap as overlapping pieces (*Weser-TSC specification*, section Power)
    * - partition GDS, netlist
      - ``route-seam_tile``
      - routed partition (build/seam_tile/final)

@@ -1012,13 +1012,31 @@ Power
 The supply drop budget is 3% per rail, split as 1.0% inside a partition and 2.0%
 in the top, because their drops add. Partitions route on M1 to M6 and end their
 grids in M6 straps, which are their supply pins. The top routes on M1 to M7 and
-runs M7 straps every 10.8 um for each rail across them, fed where the chip's
-M8 straps would cross M7, at a 40 um pitch. With M7 straps 40 um apart the
-partitions' M6 straps were fed at only two or three crossings each. A
-partition draws its current along all of its M6 straps, and with the current
-spread so the top's grid drops 0.70% on each rail at the partitions. The drop
-analysis assumes 5 mW per fakeram_256x64, 8 mW per fakeram_256x128 and 4 mW
-per fakeregfile_128x64, which is 40 mW of macro power per partition.
+runs M7 straps of 0.544 um every 10.8 um for each rail across them, fed where
+the chip's M8 straps would cross M7, at a 40 um pitch. With M7 straps 40 um
+apart the partitions' M6 straps were fed at only two or three crossings each.
+
+Over the partitions the top has its M7 straps alone. Where its own cells lie
+(the channels, the strip between tile 6 and the notch, the band below the west
+row and the edges of the die) the top also runs M6 straps every 10.8 um and M5
+straps every 5.4 um for each rail. The rows there are short, and with M5 at
+10.8 um some ended in a channel with a strap at one end only, which cost their
+cells 1.9% on VSS.
+
+The drop analysis joins a block's current to the centre of each of its supply
+pin shapes. A partition draws its current along all of its M6 straps, so its
+abstract gives each strap as ten pieces instead of one shape, and the current
+then enters the top's grid where the M7 straps land, as it does in the
+silicon. The pieces are the strap's own metal. Each is at least one M7 pitch
+plus one strap width long (11.344 um), and neighbours overlap by one strap
+width (0.544 um), so an M7 strap of the same rail lands whole on at least one
+piece wherever a partition is placed, and every crossing gets its full via. If
+you change the top's M7 pitch or width, change ``TOP_STRAP_PITCH_UM`` and
+``TOP_STRAP_WIDTH_UM`` in the Makefile with it and rebuild the partition's
+views before the top.
+
+The drop analysis assumes 5 mW per fakeram_256x64, 8 mW per fakeram_256x128 and
+4 mW per fakeregfile_128x64, which is 40 mW of macro power per partition.
 
 
 Spares and the A1 hooks

@@ -123,6 +123,29 @@ area without macros, fill and tap cells.
      - 0 (router); DRC deck clean on 658 windows
      - 4,066
      - *Top sign-off, drop and port clock skew*
+   * - f4141ae with M5 straps every 5.4 um in the top and the partition's
+       supply pins in pieces (NUM_CORES=4, ECO without a setup margin; not
+       kept)
+     - weser_tsc
+     - routed, ECO, extracted; sign-off drop, slack, load, grid and macros
+     - +1.1 (sign-off -2.0)
+     - 0 (sign-off -2.0)
+     - +11.5
+     - 704 (the router's congestion total)
+     - 0 (DRC deck not run)
+     - not kept
+     - *Top supply drop*
+   * - the same with the ECO aiming at 5 ps of setup slack
+     - weser_tsc
+     - routed, ECO, extracted; sign-off drop, slack, load, clocks, routing,
+       grid, macros and placement
+     - +10.6 (sign-off +7.7)
+     - 0
+     - +11.5 (sign-off +10.9)
+     - 704 (as above)
+     - 0 (router); DRC deck not run
+     - 4,126
+     - *Top supply drop*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from

@@ -56,11 +56,12 @@ foreach name {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7} {
 }
 puts "drop: ohms a square or a cut: [join $resistances {, }]"
 
-# Cut each supply pin of the partition into pieces one top strap pitch long,
-# so that its current enters the top's grid along the whole pin and not at
-# the pin's centre alone
+# Cut each supply pin shape of the partition into pieces of about one top
+# strap pitch, so that its current enters the top's grid along the whole pin
+# whether the abstract gives whole straps or pieces already
 set master [[ord::get_db] findMaster seam_tile]
 set step [expr {round($piece_um * $dbu)}]
+set shapes_in 0
 set pieces 0
 foreach term [$master getMTerms] {
   if {[$term getSigType] ni {POWER GROUND}} continue
@@ -72,14 +73,18 @@ foreach term [$master getMTerms] {
     }
     foreach shape $shapes {
       lassign $shape layer x0 y0 x1 y1
-      for {set x $x0} {$x < $x1} {incr x $step} {
-        odb::dbBox_create $mpin $layer $x $y0 [expr {min($x + $step, $x1)}] $y1
+      set count [expr {max(1, round(double($x1 - $x0) / $step))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set start [expr {$x0 + round(double($x1 - $x0) * $i / $count)}]
+        set end [expr {$x0 + round(double($x1 - $x0) * ($i + 1) / $count)}]
+        odb::dbBox_create $mpin $layer $start $y0 $end $y1
         incr pieces
       }
+      incr shapes_in
     }
   }
 }
-puts "drop: partition supply pins cut into $pieces pieces of $piece_um um"
+puts "drop: partition supply pins, $shapes_in shapes cut into $pieces pieces of about $piece_um um"
 
 # Give each partition copy the power of its own sign-off run
 set copies 0

@@ -229,9 +229,9 @@ check-targets-weser_tsc-bad:
 	grep -h "^FAIL channels" $(TOP_CHECKS)/targets/bad/outline.log
 
 # Static drop of the top with each partition's current entering along its
-# supply pins, where sign-off's analysis joins it to each pin's centre. The
-# partition's power is that of its own recorded sign-off run, at the typical
-# corner's 0.7 V.
+# supply pins in pieces of about one top strap pitch, whatever pieces the
+# partition's abstract gives. The partition's power is that of its own
+# recorded sign-off run, at the typical corner's 0.7 V.
 check-drop-weser_tsc: $(TOP_CHECKS)/drop/passed
 
 DROP_TILE_MW = $(shell awk -F, '$$1 == "seam_tile" && $$2 == "power_mw" {print $$3}' $(PROJECT_ROOT)/runs/signoff.csv)

@@ -86,9 +86,52 @@ proc cover_die_only {lef} {
   puts "abstract: obstructions cut to the die's [llength $rects] slabs"
 }
 
+# Give each supply strap as overlapping pieces. The drop analysis joins a
+# block's current to the centre of each pin shape, so a whole strap takes it
+# all in at the block's centre line. A piece is at least one top strap pitch
+# plus one width long, and neighbours overlap by one width, so a top strap of
+# its rail lands whole on some piece wherever the block is placed.
+proc cut_supply_pins {pitch_um width_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set min_length [expr {round(($pitch_um + $width_um) * $dbu)}]
+  set half_overlap [expr {round($width_um * $dbu / 2.0)}]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      set shapes [lmap box [$bpin getBoxes] {list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+        set length [expr {$horizontal ? $x1 - $x0 : $y1 - $y0}]
+        set pieces [expr {max(1, $length / $min_length)}]
+        for {set i 0} {$i < $pieces} {incr i} {
+          set start [expr {max(0, round(double($length) * $i / $pieces) - $half_overlap)}]
+          set end [expr {min($length, round(double($length) * ($i + 1) / $pieces) + $half_overlap)}]
+          if {$horizontal} {
+            odb::dbBox_create $bpin $layer [expr {$x0 + $start}] $y0 [expr {$x0 + $end}] $y1
+          } else {
+            odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $start}] $x1 [expr {$y0 + $end}]
+          }
+          incr count
+        }
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
+  puts "abstract: supply pins in $count pieces for top straps of $width_um um every $pitch_um um"
+}
+
 # Write the timing view, and the outline with the slow corner
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
+  if {[info exists ::env(TOP_STRAP_PITCH_UM)]} {
+    cut_supply_pins $::env(TOP_STRAP_PITCH_UM) $::env(TOP_STRAP_WIDTH_UM)
+  }
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
   cover_die_only $out_dir/$design.lef
 }

@@ -77,10 +77,12 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 
-# Timing ECO after detailed routing, in both modes, with hold held 5 ps
-# clear of sign-off's limit
+# Timing ECO after detailed routing, in both modes, with setup and hold held
+# 5 ps clear of sign-off's limits. The flow's extraction read setup 3 ps
+# better than sign-off's on an input path of the upper merge.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
 export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_MARGIN = 5
 
 # Repeatable runs
 export NUM_CORES = 8

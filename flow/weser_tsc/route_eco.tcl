@@ -27,7 +27,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # repair buffered some 1,100 nets that cross the partitions, for edge rates
 # that no limit asks for, and the router then did not converge.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design
+repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design
 
 # Show the result
 check_placement -verbose
