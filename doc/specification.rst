@@ -1101,10 +1101,14 @@ for the clock gates in it. Each clock gate is split among 50 um squares of its
 registers, with a copy at the centre of each share. The tree builder builds
 only the leaves below the taps and the gates. Delay buffers ahead of the rib
 heads, the taps and the gates then bring every branch to the latest one, with
-the partitions counted at their registers. The trees inside the partitions are
-equal, so balance at their pins balances their registers. The reg_clk
-registers and gates at the west edge get a trunk of their own in the same way.
-The target and the skew bound are derived in `Clock distribution of the top`_.
+the partitions counted at their registers. The taps and gates are balanced
+again on the global routes and, last, on the extracted wires after detailed
+routing, because the global routes' estimate makes the trunk's long M6 and M7
+runs up to 80 ps slower at the east end than extraction does. The trees
+inside the partitions are equal, so balance at their pins balances their
+registers. The reg_clk registers and gates at the west edge get a trunk of
+their own in the same way. The target and the skew bound are derived in
+`Clock distribution of the top`_.
 
 Partition port budgets
 ----------------------

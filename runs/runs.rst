@@ -163,6 +163,46 @@ area without macros, fill and tap cells.
      - 0 (router); DRC deck not run
      - 4,008
      - *Top clock trunk and hold padding*
+   * - f742de3, new RTL (run *new RTL*)
+     - weser_tsc
+     - routed, ECO, extracted; sign-off timing only
+     - +38.3 (sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 366 tracks over the adjusted capacity, all free
+     - 0 (router); DRC deck not run
+     - 3,955
+     - *Top clock trunk and hold padding*
+   * - f742de3, trunk balanced on extracted wires, ECO at 5 ps (not kept)
+     - weser_tsc
+     - routed, ECO, extracted; sign-off timing only
+     - +28.6 (sign-off)
+     - 0
+     - -5.1 (FF, sign-off)
+     - 366 tracks over the adjusted capacity, all free
+     - 0 (router); DRC deck not run
+     - 3,659
+     - *Top clock trunk and hold padding*
+   * - f742de3, estimates from the extraction rules, ECO at 5 ps (not kept)
+     - weser_tsc
+     - routed by hand past the global route gate, ECO, extracted; sign-off timing only
+     - +51.7 (sign-off)
+     - 0
+     - -6.7 (FF, sign-off)
+     - 163 tracks over the adjusted capacity, all free
+     - 0 (router); DRC deck not run
+     - 3,403
+     - *Top clock trunk and hold padding*
+   * - f742de3, trunk balanced on extracted wires, ECO at 15 ps (run *extracted balance*)
+     - weser_tsc
+     - routed, ECO, extracted; sign-off timing only
+     - +30.2 (sign-off)
+     - 0
+     - +0.9 (FF, sign-off)
+     - 366 tracks over the adjusted capacity, all free
+     - 0 (router); DRC deck not run
+     - 3,843
+     - *Top clock trunk and hold padding*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from

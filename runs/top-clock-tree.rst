@@ -187,3 +187,178 @@ drop, equivalence, the scan shift (``make scan-weser_tsc``), flat timing and
 the routed views were not run, and the README's figures still describe the
 first pass. The router's log lines behind the diagnosis are
 kept with the tool layer.
+
+New RTL: balance on extracted wires
+===================================
+
+The top was routed again on the RTL with the full-scale flag (33-bit row links
+and 17-bit column links), the bridge's reset stages and the partitions' scan
+chains connected in the top's RTL, on the partition rebuilt from that RTL. All
+layout stages ran on 6 threads. The first run used the flow of f742de3 as it
+stood (run *new RTL*), and the second the changes below (run *extracted
+balance*). Stages up to global route gave the same figures in both runs.
+
+Failing lines
+-------------
+
+Run *new RTL* passed every item of the sign-off timing, but the project's
+clock check failed at SS::
+
+    FAIL: weser_tsc alone slow clk: skew between registers on a path 75.8 ps, over 50 ps
+
+The ECO found 193 ends that missed hold, all on the extracted wires of a tree
+that had met hold on the global routes, and padded them with 4,054 buffers,
+about 21 an end::
+
+    [INFO RCX-0910] Routed: setup slack 76.070, total 0.000, hold slack -42.814, pins at or over limits 1120.
+        0 |       0 |       0 |            0 |    +0.0% | -42.814 | -1263.722 | u_tile0/s_axis_tlast
+    final |     357 |    4054 |            0 |    +0.2% |   5.294 |   0.000 | u_tile3/s_axis_tvalid
+
+Diagnosis
+---------
+
+**Trunk on extracted wires.** Each tap of run *new RTL* was timed at SS
+twice, once with the estimate of the global routes on which the taps had been
+balanced and once extracted from the routed database. Extraction made every
+tap earlier, by 10 ps at the west edge and by up to 84 ps at the east end of
+the north row (``clock_tap_58``). The difference grows by about 15 ps with
+each 130 um spine stage. The trunk's layers are not the cause, because the
+global router and the detailed router both put its long runs on M6 and M7.
+The estimate takes the platform's layer values, which give these runs about a
+third more capacitance than extraction (67 fF against 50 fF on the spine net
+that feeds column 3), so the balance delayed the west taps to match an east
+end that came out early. The tile 0 inputs that missed hold by 43 ps show the
+same skew. Tile 0 stands at the west end, where extraction changed the trunk
+least, so its registers came about 40 ps late against the mean of the top's
+registers, from which its input budgets count.
+
+**Hold padding.** The router's hold repair keeps an allowance for coupling
+at every end under its margin plus that allowance, unless it is told to pad
+only the ends that miss. On the same routed database, padding only the misses
+took 280 buffers in both modes for the same worst slack, so about 3,700 of the
+4,054 paid for that allowance. The misses themselves come from the trunk's
+skew, which the balance below removes. The buffer that the repair picks
+(BUFx4, about 14 ps at FF) was not a cause.
+
+**Correlation with sign-off.** Sign-off extracts the trunk with about 10%
+more coupling than the flow's own extraction (59.7 fF against 54.0 fF on
+``clock_clk_register_trunk_spine_1_net``, with the same resistance). A branch
+with more trunk wire therefore comes later in sign-off. With the ECO's 5 ps
+margin and nothing kept in hand, sign-off timed the shift path from
+``spare_28_flop`` (west, behind a long delay chain) into
+``u_lower_merge.storage[10].word[55]`` (behind column 3) at -5.1 ps at FF,
+where the flow had +12.9 ps.
+
+Fix
+---
+
+* ``flow/weser_tsc/route_eco.tcl`` balances the taps and gates again on the
+  extracted wires before any repair, with rounds 3 to 6 of the balance. Each
+  round places and routes its delay buffers before extraction, because
+  extraction stops on nets that lost their pins. The constraints are then read
+  again, so that the port budgets count from the mean arrival on the extracted
+  wires.
+* The ECO pads only the ends that miss its hold margin.
+* ``ECO_HOLD_MARGIN`` is 15 ps, to cover the difference between the flow's
+  extraction and sign-off's.
+* The ECO writes ``5_2_route_unrepaired.odb`` first, so that ECO trials can
+  start from the routed database.
+
+The extracted balance added 134 delay buffers, mostly at the east taps, and
+the taps then spread over 24 ps at SS (625 to 649 ps), within one delay stage.
+
+Results
+-------
+
+Sign-off figures come from ``signoff run ... --only timing``. The skews between
+registers on a path come from ``make check-clocks-weser_tsc``. Cells are the
+top's own instances without tap, fill and decap cells, and hold buffers are
+those that the repairs named as such.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - new RTL
+     - extracted balance
+   * - port registers from the mean, SS / TT / FF (sign-off)
+     - 30.9 / 20.2 / 23.9 ps
+     - 23.6 / 21.5 / 24.6 ps
+   * - mean arrival of ``clk`` at SS (sign-off)
+     - 610 ps
+     - 661 ps
+   * - skew between top registers on a path, SS / FF (clock check)
+     - 75.8 / 40.5 ps
+     - 40.6 / 41.5 ps
+   * - the same flat, with the partitions' registers, SS / FF
+     - 93.8 / 66.0 ps
+     - 43.9 / 51.4 ps
+   * - partition memories at SS (flat)
+     - 577 to 656 ps
+     - 602 to 656 ps
+   * - setup WNS at SS / FF (sign-off)
+     - +38.3 / +237.1 ps
+     - +30.2 / +236.2 ps
+   * - hold WNS at SS / FF (sign-off)
+     - +19.2 / +9.3 ps
+     - +20.0 / +0.9 ps
+   * - hold WNS, the ECO's own figure for both corners
+     - +5.9 ps
+     - +15.1 ps
+   * - ECO: ends padded, buffers
+     - 193 missed, 4,054
+     - 2,503 under 15 ps, 2,445
+   * - hold buffers added: tree, global route, ECO
+     - 2,812, 968, 4,054
+     - 2,812, 968, 2,445
+   * - hold buffers in the final netlist
+     - 7,833
+     - 6,224
+   * - top cells, cell area
+     - 26,899, 3,955 um²
+     - 25,424, 3,843 um²
+
+Every item of the sign-off timing passed in run *extracted balance*, in both
+modes at SS, TT and FF, and the clock check passed at SS and FF. The row for
+the clock check in the pending list is removed. For comparison, the trunk run
+on the previous RTL ended with 8,155 hold buffers, and the first pass with
+10,626.
+
+Two other setups were routed and timed in sign-off but not kept:
+
+* The same balance with the ECO at 5 ps: 3,871 hold buffers and 23,071 cells,
+  but hold at FF failed in sign-off at -5.1 ps on four shift paths (see
+  Diagnosis).
+* Estimates taken from the extraction rules in every stage of the top, with no
+  extracted balance and the ECO at 5 ps: 3,069 hold buffers and 20,782 cells,
+  and a skew on a path of 50.0 ps at SS, but hold at FF failed in sign-off at
+  -6.7 ps on 27 ends, the worst an input of slice 6. The stage reports time the platform's
+  estimate and stopped this run at global route (setup -17.3 ps against the
+  flow's own +45.7 ps), so it was finished by hand.
+
+Still open
+----------
+
+* Hold at FF passes sign-off by 0.9 ps, on the input path from
+  ``tile6_tdata[3]`` to ``u_slice6.main_beat[3]``, where the flow sees 15 ps.
+  Input budgets count from a reference register chosen at the mean arrival,
+  and the flow chooses one for both corners while sign-off takes each corner's
+  mean. This gap was not measured further.
+* The margin of 15 ps pads every end under it, which cost about 2,000 more
+  buffers than a margin of 5 ps would. Extraction in the flow that matched
+  sign-off's would let the margin come down.
+* The taps are balanced at SS alone. Delay chains speed up more than wires at
+  FF, so the west branches, with the longest chains, come early there. The
+  flat skew with the partitions' registers is 51.4 ps at FF, which no check
+  bounds.
+* The global route still ends over the adjusted capacity on 364 gcell edges
+  (366 tracks, all with free tracks), and detailed routing finished with no
+  violations.
+
+Not checked
+-----------
+
+Only the timing group of the sign-off command and the project's clock check
+ran on run *extracted balance*. DRC, LVS, antennas, drop, equivalence, the
+scan shift, flat timing and the routed views were not run. Router-specific
+notes and the log lines behind the diagnosis are kept with the tool layer.

@@ -6,6 +6,26 @@ set corner $::env(CLOCK_BALANCE_CORNERS)
 set wires [expr {[info exists ::clock_balance_wires] ? $::clock_balance_wires : "placement"}]
 set first_round [expr {[info exists ::clock_balance_first_round] ? $::clock_balance_first_round : 1}]
 
+# Time the wires of the placement, of the global routes or of the routed
+# metal. On routed metal the delay buffers of the last round are placed and
+# routed first, because extraction stops on nets that lost their pins.
+proc time_wires {wires} {
+  if {$wires ne "extracted"} {
+    estimate_parasitics -$wires
+    return
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_balance_drc.rpt -verbose 0
+  global_route -start_incremental
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file join $::env(RESULTS_DIR) clock_balance.spef]
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Take each partition's insertion from its timing view at each balance
 # corner, midway between the early and the late clock tree path at the
 # sharpest edge
@@ -162,7 +182,7 @@ foreach inst [$block getInsts] {
   }
 }
 for {set round $first_round} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
-  estimate_parasitics -$wires
+  time_wires $wires
   set means [tap_arrivals $corner $insertion]
   dict for {tap mean} $means {
     regexp {^clock_(.+)_(partition|register)_trunk} [dict get $::tap_group $tap] -> clock
@@ -224,7 +244,7 @@ for {set round $first_round} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr roun
   puts "clock balance: $added stages added in round $round"
 }
 detailed_placement
-estimate_parasitics -$wires
+time_wires $wires
 set means [tap_arrivals $corner $insertion]
 puts [format "clock balance: %d taps from %.1f to %.1f ps (corners summed)" [dict size $means] \
   [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]

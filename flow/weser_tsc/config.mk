@@ -101,10 +101,12 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 
-# Timing ECO after detailed routing, in both modes, with hold held 5 ps
-# clear of sign-off's limit
+# Timing ECO after detailed routing, in both modes. It pads only the ends
+# that miss its hold margin, so the margin has to cover sign-off's own
+# extraction, which puts about 10% more coupling on the trunk and timed a
+# west to east shift path 18 ps worse than the flow's extraction.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 15
 
 # Repeatable runs
 export NUM_CORES = 8
