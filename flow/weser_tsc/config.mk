@@ -101,11 +101,14 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 
-# Timing ECO after detailed routing, in both modes, with setup and hold held
-# 5 ps clear of sign-off's limits. The flow's extraction read setup 3 ps
-# better than sign-off's on an input path of the upper merge.
+# Timing ECO after detailed routing, in both modes. It pads only the ends
+# that miss its hold margin, so the margin has to cover sign-off's own
+# extraction, which puts about 10% more coupling on the trunk and timed a
+# west to east shift path 18 ps worse than the flow's extraction. Setup keeps
+# 5 ps, because the flow's extraction read an input path of the upper merge
+# 3 ps better than sign-off's.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 15
 export ECO_SETUP_MARGIN = 5
 
 # Repeatable runs
