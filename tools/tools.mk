@@ -43,6 +43,9 @@ endef
 # Clock tree options of the router, with the skew bound in ps
 LAYOUT_TREE_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
 
+# Repair on routed wires, which is the router's own command
+export ROUTED_REPAIR_HOOK := $(PROJECT_ROOT)/tools/hooks/routed_repair.tcl
+
 # Simulator, in four states
 SIM_TOOL := poppy
 SIM_THREADS := 3
