@@ -261,7 +261,7 @@ endef
 route-weser_tsc: $(TOP_FINAL)/weser_tsc.def
 
 $(TOP)/route.stamp: $(TOP_PLACED) FORCE
-	$(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SDC) $(wildcard flow/weser_tsc/* flow/common/*) scripts/report_stage.tcl scripts/kit_libs.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
+	$(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SDC) $(wildcard flow/weser_tsc/* flow/common/* tools/hooks/*) scripts/report_stage.tcl scripts/kit_libs.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
 
 $(TOP)/detail/report.log: $(TOP)/route.stamp
 	@echo "layout: weser_tsc repair and detailed placement"

@@ -3,6 +3,9 @@
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
 
+# Take the repair on routed wires from the tools layer
+source $::env(ROUTED_REPAIR_HOOK)
+
 # Keep the routed database ahead of the ECO
 write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
@@ -38,8 +41,7 @@ set_propagated_clock [all_clocks]
 # Scan held on times the shift paths without the scan enable's own path from
 # the port, which no repair can mend at the functional period.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -hold_args {-hold_missed_only} -skip_design
+repair_on_routes $rules 0 $::env(ECO_HOLD_MARGIN)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Mend setup and hold in the functional mode
@@ -47,8 +49,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # repair buffered some 1,100 nets that cross the partitions, for edge rates
 # that no limit asks for, and the router then did not converge.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -hold_margin $::env(ECO_HOLD_MARGIN) -hold_args {-hold_missed_only} -skip_design
+repair_on_routes $rules $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 
 # Show the result
 check_placement -verbose
