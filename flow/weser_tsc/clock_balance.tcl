@@ -176,9 +176,15 @@ proc group_head {group} {
 set_propagated_clock [all_clocks]
 set stage_delay $::env(CLOCK_DELAY_STAGE_PS)
 set latest [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
+# Release only the tree cells that an earlier round kept from repair. The
+# spare cells stay dont_touch: released, repair gave each spare input a tie
+# cell of its own (1,395 more ties, and 4.4% of the top's area in spares).
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      [$iterm getInst] setDoNotTouch 0
+    }
   }
 }
 for {set round $first_round} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
