@@ -434,6 +434,74 @@ power-sources-weser_tsc: $(TOP_FINAL)/weser_tsc.def
 	grep -h "^feed points" $(TOP)/sources.log
 	cmp -s $(TOP)/sources.toml $(POWER_SOURCES) || (cp $(TOP)/sources.toml $(POWER_SOURCES); echo "changed: $(POWER_SOURCES)")
 
+# Metal-only respin A1 of the partition, and the routed A0 top on its views and GDS
+TILE_A1 := $(BUILD)/seam_tile_a1
+TOP_A1 := $(BUILD)/weser_tsc_a1
+TILE_A1_GDS ?= $(TILE_A1)/final/seam_tile.gds
+TOP_A1_GDS ?= $(TOP_A1)/final/weser_tsc.gds
+
+# Stop on a missing A1 result, which the respin's own rules write
+$(TILE_A1)/% $(TOP_A1)/%:
+	@echo "FAIL: A1 has no $@ yet"
+	@exit 1
+
+# Hand-off views, a folder for each revision and level with its checksums
+.PHONY: handoff handoff-a0 handoff-a1
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_THREADS := 2
+
+handoff: handoff-a0 handoff-a1
+
+$(TILE_FINAL)/seam_tile.gds $(TILE_FINAL)/seam_tile.v $(TILE_FINAL)/seam_tile.odb: $(TILE_FINAL)/seam_tile.def
+$(TOP_FINAL)/weser_tsc.gds $(TOP_FINAL)/weser_tsc.v $(TOP_FINAL)/weser_tsc.odb: $(TOP_FINAL)/weser_tsc.def
+
+# Replace a copy only when its content changed
+define copy_view
+	@mkdir -p $(@D)
+	@if ! cmp -s $< $@; then cp $< $@; echo "changed: $(@:$(HANDOFF)/%=%)"; fi
+endef
+
+# Gather one level: $(1) revision, $(2) level, $(3) its build folder
+define handoff_level
+HANDOFF_FILES_$(1)_$(2) := $(addprefix $(HANDOFF)/$(1)/$(2)/$(2),.gds .v .lef _slow.lib _typical.lib _fast.lib .spef .sdc _shift.sdc)
+
+handoff-$(1): $(HANDOFF)/$(1)/$(2)/SHA256SUMS
+
+$(HANDOFF)/$(1)/$(2)/$(2).gds: $(3)/final/$(2).gds
+	$$(copy_view)
+
+$(HANDOFF)/$(1)/$(2)/$(2).v: $(3)/final/$(2).v
+	$$(copy_view)
+
+$(HANDOFF)/$(1)/$(2)/$(2).lef: $(3)/views/$(2).lef
+	$$(copy_view)
+
+$(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(3)/views/$(2)_%.lib
+	$$(copy_view)
+
+$(HANDOFF)/$(1)/$(2)/%.sdc: $(PROJECT_ROOT)/constraints/%.sdc
+	$$(copy_view)
+
+$(HANDOFF)/$(1)/$(2).spef.stamp: $(3)/final/$(2).odb FORCE
+	$$(call stamp,$(3)/final/$(2).odb scripts/extract_final.tcl,)
+
+$(HANDOFF)/$(1)/$(2)/$(2).spef: $(HANDOFF)/$(1)/$(2).spef.stamp
+	@echo "layout: $(1) $(2) parasitics from the final database"
+	mkdir -p $$(@D)
+	CHECK_THREADS=$(HANDOFF_THREADS) CHECK_DB=$(3)/final/$(2).odb CHECK_SPEF=$$@ \
+	  $$(call layout_script,$(PROJECT_ROOT)/scripts/extract_final.tcl,$(HANDOFF)/$(1)/$(2).spef.log)
+
+$(HANDOFF)/$(1)/$(2)/SHA256SUMS: $$(HANDOFF_FILES_$(1)_$(2))
+	cd $$(@D) && sha256sum $$(notdir $$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $(1)/$(2)/SHA256SUMS"; fi
+endef
+
+$(eval $(call handoff_level,a0,seam_tile,$(TILE)))
+$(eval $(call handoff_level,a0,weser_tsc,$(TOP)))
+$(eval $(call handoff_level,a1,seam_tile,$(TILE_A1)))
+$(eval $(call handoff_level,a1,weser_tsc,$(TOP_A1)))
+
 # Whole sign-off of both levels from a clean checkout, partition first, with
 # the project's own checks
 .PHONY: signoff signoff-seam_tile signoff-weser_tsc
@@ -452,8 +520,9 @@ signoff: signoff-seam_tile signoff-weser_tsc views-weser_tsc scan-seam_tile scan
 # Project checks of the routed levels, which sign-off does not make
 include $(PROJECT_ROOT)/scripts/checks.mk
 
-$(addprefix $(TILE_CHECKS)/,parasitics.stamp clocks.stamp spares.stamp targets.stamp) failing-checks-seam_tile \
-  check-clocks-seam_tile-bad check-spares-seam_tile-bad check-targets-seam_tile-bad: $(TILE_FINAL)/seam_tile.def
-$(addprefix $(TOP_CHECKS)/,parasitics.stamp clocks.stamp spares.stamp targets.stamp flat_timing.stamp drop.stamp) failing-checks-weser_tsc \
-  check-flat-timing-weser_tsc-bad check-clocks-weser_tsc-bad check-spares-weser_tsc-bad check-targets-weser_tsc-bad check-drop-weser_tsc-bad: \
+$(addprefix $(TILE_CHECKS)/,parasitics.stamp clocks.stamp spares.stamp targets.stamp xor.stamp) failing-checks-seam_tile \
+  check-clocks-seam_tile-bad check-spares-seam_tile-bad check-targets-seam_tile-bad xor-seam_tile-bad: $(TILE_FINAL)/seam_tile.def
+$(addprefix $(TOP_CHECKS)/,parasitics.stamp clocks.stamp spares.stamp targets.stamp flat_timing.stamp drop.stamp xor.stamp) failing-checks-weser_tsc \
+  check-flat-timing-weser_tsc-bad check-clocks-weser_tsc-bad check-spares-weser_tsc-bad check-targets-weser_tsc-bad check-drop-weser_tsc-bad \
+  xor-weser_tsc-bad: \
   $(TOP_FINAL)/weser_tsc.def $(TILE_FINAL)/seam_tile.def views-seam_tile

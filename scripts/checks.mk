@@ -5,7 +5,7 @@
   check-flat-timing-weser_tsc check-clocks-weser_tsc check-spares-weser_tsc check-targets-weser_tsc \
   check-clocks-seam_tile-bad check-spares-seam_tile-bad check-targets-seam_tile-bad \
   check-flat-timing-weser_tsc-bad check-clocks-weser_tsc-bad check-spares-weser_tsc-bad check-targets-weser_tsc-bad \
-  check-drop-weser_tsc check-drop-weser_tsc-bad
+  check-drop-weser_tsc check-drop-weser_tsc-bad xor-seam_tile xor-weser_tsc xor-seam_tile-bad xor-weser_tsc-bad
 
 CHECK_THREADS ?= 4
 CHECK_CORNERS := slow fast
@@ -14,11 +14,12 @@ TILE_CHECKS := $(TILE)/checks
 TOP_CHECKS := $(TOP)/checks
 CHECK_SCRIPTS := $(PROJECT_ROOT)/scripts
 
-checks-seam_tile: check-clocks-seam_tile check-spares-seam_tile check-targets-seam_tile
-checks-weser_tsc: check-flat-timing-weser_tsc check-clocks-weser_tsc check-spares-weser_tsc check-targets-weser_tsc check-drop-weser_tsc
-failing-checks-seam_tile: check-clocks-seam_tile-bad check-spares-seam_tile-bad check-targets-seam_tile-bad
+checks-seam_tile: check-clocks-seam_tile check-spares-seam_tile check-targets-seam_tile xor-seam_tile
+checks-weser_tsc: check-flat-timing-weser_tsc check-clocks-weser_tsc check-spares-weser_tsc check-targets-weser_tsc check-drop-weser_tsc \
+  xor-weser_tsc
+failing-checks-seam_tile: check-clocks-seam_tile-bad check-spares-seam_tile-bad check-targets-seam_tile-bad xor-seam_tile-bad
 failing-checks-weser_tsc: check-flat-timing-weser_tsc-bad check-clocks-weser_tsc-bad check-spares-weser_tsc-bad check-targets-weser_tsc-bad \
-  check-drop-weser_tsc-bad
+  check-drop-weser_tsc-bad xor-weser_tsc-bad
 
 # Libraries for a DEF read without its database
 CHECK_LEF_DIR := $(PLATFORM_DIR)/lef
@@ -265,3 +266,49 @@ check-drop-weser_tsc-bad:
 	! $(DROP_SETTINGS) DROP_TILE_MW=$$(awk 'BEGIN {print 4 * $(DROP_TILE_MW)}') DROP_DIR=$(TOP_CHECKS)/drop/bad \
 	  openroad -exit -no_splash -threads 1 $(CHECK_SCRIPTS)/check_drop.tcl > $(TOP_CHECKS)/drop/bad/drop.log 2>&1
 	grep -h "^FAIL: drop" $(TOP_CHECKS)/drop/bad/drop.log
+
+# Layers below M1 of the respin A1 against A0, which a metal-only respin
+# leaves as they are. The comparison fails while A1 is not built.
+XOR_THREADS ?= 2
+PYTHON_EXE ?= python3
+LAYER_XOR = $(PYTHON_EXE) $(CHECK_SCRIPTS)/layer_xor.py --platform $(PLATFORM_DIR) --threads $(XOR_THREADS)
+
+xor-seam_tile: $(TILE_CHECKS)/xor/passed
+xor-weser_tsc: $(TOP_CHECKS)/xor/passed
+
+$(TILE_CHECKS)/xor.stamp: $(TILE_A1_GDS) FORCE
+	$(call stamp,$(TILE_FINAL)/seam_tile.gds $(TILE_A1_GDS) $(CHECK_SCRIPTS)/layer_xor.py,$(TILE_A1_GDS))
+
+$(TILE_CHECKS)/xor/passed: $(TILE_CHECKS)/xor.stamp
+	@echo "check: seam_tile A1 against A0 below M1"
+	rm -f $@
+	mkdir -p $(@D)
+	$(LAYER_XOR) $(TILE_FINAL)/seam_tile.gds $(TILE_A1_GDS) > $(@D)/xor.log 2>&1 || (grep -h "^FAIL" $(@D)/xor.log; exit 1)
+	grep -h "^xor: .* compared" $(@D)/xor.log
+	touch $@
+
+$(TOP_CHECKS)/xor.stamp: $(TOP_A1_GDS) FORCE
+	$(call stamp,$(TOP_FINAL)/weser_tsc.gds $(TOP_A1_GDS) $(CHECK_SCRIPTS)/layer_xor.py,$(TOP_A1_GDS))
+
+$(TOP_CHECKS)/xor/passed: $(TOP_CHECKS)/xor.stamp
+	@echo "check: weser_tsc A1 against A0 below M1"
+	rm -f $@
+	mkdir -p $(@D)
+	$(LAYER_XOR) $(TOP_FINAL)/weser_tsc.gds $(TOP_A1_GDS) > $(@D)/xor.log 2>&1 || (grep -h "^FAIL" $(@D)/xor.log; exit 1)
+	grep -h "^xor: .* compared" $(@D)/xor.log
+	touch $@
+
+# A copy of A0 with one standard cell moved three sites east
+xor-seam_tile-bad:
+	@echo "check: seam_tile A0 against a copy with one cell moved, which must fail"
+	mkdir -p $(TILE_CHECKS)/xor/bad
+	$(PYTHON_EXE) $(CHECK_SCRIPTS)/move_gds_cell.py --platform $(PLATFORM_DIR) --sites 3 $(TILE_FINAL)/seam_tile.gds $(TILE_CHECKS)/xor/bad/seam_tile.gds
+	! $(LAYER_XOR) $(TILE_FINAL)/seam_tile.gds $(TILE_CHECKS)/xor/bad/seam_tile.gds > $(TILE_CHECKS)/xor/bad/xor.log 2>&1
+	grep -h "^FAIL" $(TILE_CHECKS)/xor/bad/xor.log
+
+xor-weser_tsc-bad:
+	@echo "check: weser_tsc A0 against a copy with one cell moved, which must fail"
+	mkdir -p $(TOP_CHECKS)/xor/bad
+	$(PYTHON_EXE) $(CHECK_SCRIPTS)/move_gds_cell.py --platform $(PLATFORM_DIR) --sites 3 $(TOP_FINAL)/weser_tsc.gds $(TOP_CHECKS)/xor/bad/weser_tsc.gds
+	! $(LAYER_XOR) $(TOP_FINAL)/weser_tsc.gds $(TOP_CHECKS)/xor/bad/weser_tsc.gds > $(TOP_CHECKS)/xor/bad/xor.log 2>&1
+	grep -h "^FAIL" $(TOP_CHECKS)/xor/bad/xor.log
