@@ -189,6 +189,105 @@ $(TILE_FINAL)/routed.png: $(TILE_FINAL)/seam_tile.def $(PROJECT_ROOT)/scripts/ro
 	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$< IMAGE_FILE=$@ \
 	  openroad -exit -no_splash $(PROJECT_ROOT)/scripts/routed_image.tcl > $(@D)/image.log 2>&1
 
+# Respin A1: the A1 patches on a copy of rtl, tb and model, so that the checkout
+# stays A0, and the metal-only ECO on the routed A0 partition
+.PHONY: sources-seam_tile_a1 synth-seam_tile_a1 eco-seam_tile views-seam_tile_a1 equiv-seam_tile_a1 signoff-seam_tile_a1
+
+A1 := $(BUILD)/seam_tile_a1
+A1_PATCHES := $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
+SEAM_TILE_A1_FILES = $(patsubst rtl/%,$(A1)/rtl/%,$(SEAM_TILE_FILES))
+ECO_THREADS ?= 3
+
+sources-seam_tile_a1: $(A1)/rtl/seam_tile.sv
+
+$(A1)/sources.stamp: FORCE
+	$(call stamp,$(wildcard rtl/*.sv tb/*.sv model/*.sv) $(A1_PATCHES),)
+
+$(A1)/rtl/seam_tile.sv: $(A1)/sources.stamp
+	@echo "respin A1: copy of rtl, tb and model with $(notdir $(A1_PATCHES))"
+	rm -rf $(A1)/rtl $(A1)/tb $(A1)/model
+	cp -r rtl tb model $(A1)/
+	for patch in $(A1_PATCHES); do patch -p1 -s -d $(A1) < $$patch || exit 1; done
+	touch $@
+
+# Synthesis of the A1 RTL, for the sign-off's synth netlist and the proof's hints
+A1_NETLIST := $(A1)/synth/seam_tile.v
+
+synth-seam_tile_a1: $(A1_NETLIST)
+
+$(A1)/synth.stamp: $(A1)/rtl/seam_tile.sv FORCE
+	$(call stamp,$(SEAM_TILE_A1_FILES) $(SYNTH_SCRIPT) $(TILE_SDC) tools/tools.mk,)
+
+$(A1_NETLIST): $(A1)/synth.stamp
+	@echo "synthesis: seam_tile A1"
+	$(call synthesize,seam_tile,$(A1)/synth,$(TILE_SDC),$(SEAM_TILE_A1_FILES))
+
+# ECO on the routed A0 database, then the stock final report and GDS of its
+# own flow variant. A1 must meet setup and hold at both corners.
+A1_FLOW := $(A1)/flow
+A1_RESULTS := $(A1_FLOW)/results/asap7/seam_tile/a1
+A1_FINAL := $(A1)/final
+A1_ORFS = $(MAKE) -j1 --no-print-directory -C $(A1_FLOW) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/seam_tile/config.mk WORK_HOME=$(A1_FLOW) FLOW_VARIANT=a1 NUM_CORES=$(ECO_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) SEAM_TILE_NETLIST=$(TILE_NETLIST) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+eco-seam_tile: $(A1_FINAL)/seam_tile.def
+
+$(A1)/eco.stamp: $(TILE_FINAL)/seam_tile.def FORCE
+	$(call stamp,$(TILE_FINAL)/seam_tile.odb $(TILE_FINAL)/seam_tile.sdc flow/seam_tile/eco_a1.tcl flow/seam_tile/config.mk scripts/report_stage.tcl scripts/kit_libs.tcl,)
+
+$(A1_FINAL)/seam_tile.def: $(A1)/eco.stamp
+	@echo "layout: seam_tile A1 from spare cells on the routed A0 database"
+	rm -rf $(A1_FLOW) $(A1)/eco $(A1)/route $(A1_FINAL)
+	mkdir -p $(A1_RESULTS) $(A1)/eco $(A1)/route $(A1_FINAL)
+	A0_DB=$(TILE_FINAL)/seam_tile.odb ECO_DB=$(A1_RESULTS)/6_1_fill.odb ECO_DIR=$(A1)/eco ECO_THREADS=$(ECO_THREADS) \
+	  $(call layout_script,$(PROJECT_ROOT)/flow/seam_tile/eco_a1.tcl,$(A1)/eco/eco.log)
+	grep -h "^eco: \(lane\|rounding\|tracker\|spares\)" $(A1)/eco/eco.log
+	cp $(TILE_FINAL)/seam_tile.sdc $(A1_RESULTS)/6_1_fill.sdc
+	cp $(TILE_FINAL)/seam_tile.sdc $(A1_RESULTS)/6_final.sdc
+	$(A1_ORFS) do-6_report do-gds
+	STAGE_NAME=route STAGE_DIR=$(A1)/route STAGE_DB=$(A1_RESULTS)/6_final.odb STAGE_SDC=$(A1_RESULTS)/6_final.sdc STAGE_WIRES=extracted STAGE_LEAST_SLACK="0 0" \
+	  $(call layout_script,$(PROJECT_ROOT)/scripts/report_stage.tcl,$(A1)/route/report.log)
+	grep -h "^Design area\|^slow \|^fast \|^FAIL" $(A1)/route/report.log
+	cp $(A1_RESULTS)/6_final.odb $(@D)/seam_tile.odb
+	cp $(A1_RESULTS)/6_final.gds $(@D)/seam_tile.gds
+	cp $(A1_RESULTS)/6_final.v $(@D)/seam_tile.v
+	cp $(A1_RESULTS)/6_final.sdc $(@D)/seam_tile.sdc
+	cp $(A1_RESULTS)/6_final.def $@
+
+# Routed A1 views, one corner a session
+A1_VIEWS := $(A1)/views
+A1_VIEW_LIBS := $(foreach corner,slow fast typical,$(A1_VIEWS)/seam_tile_$(corner).lib)
+
+views-seam_tile_a1: $(A1_VIEWS)/seam_tile.lef $(A1_VIEW_LIBS)
+
+$(A1_VIEWS)/seam_tile.sdc: $(A1_FINAL)/seam_tile.def
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $(TILE_SDC) > $@
+
+$(A1_VIEWS)/seam_tile_%.lib: $(A1_VIEWS)/seam_tile.sdc
+	@echo "layout: routed seam_tile A1 views at the $* corner"
+	CORNER_NAME=$* PLACED_DB=$(A1_FINAL)/seam_tile.odb ROUTED=1 SDC_FILE=$< ABSTRACT_DIR=$(@D) \
+	  $(call layout_script,$(PROJECT_ROOT)/scripts/write_abstract.tcl,$(@D)/$*.log)
+
+$(A1_VIEWS)/seam_tile.lef: $(A1_VIEWS)/seam_tile_slow.lib
+	@test -f $@ || (echo "the slow corner's session wrote no $@"; exit 1)
+
+# Equivalence of the A1 netlist with the patched RTL
+A1_EQUIV = $(realpath $(BUILD))/seam_tile_a1/equiv
+
+equiv-seam_tile_a1: $(A1)/equiv.passed
+
+$(A1)/equiv.passed: $(A1_FINAL)/seam_tile.def $(A1_NETLIST)
+	@echo "equivalence: seam_tile A1 netlist against the patched RTL"
+	rm -f $@
+	$(call equivalence,seam_tile,$(A1_EQUIV),$(A1_FINAL)/seam_tile.v,$(A1)/synth/stages,$(SEAM_TILE_A1_FILES))
+	touch $@
+
+signoff-seam_tile_a1: eco-seam_tile views-seam_tile_a1 synth-seam_tile_a1
+	@echo "sign-off: seam_tile A1, every check"
+	signoff run signoff/seam_tile_a1.toml --out $(BUILD)/signoff/seam_tile_a1 -j $(SIGNOFF_CORES)
+
 # Top synthesis with the partitions as black boxes
 TOP := $(BUILD)/weser_tsc
 TOP_NETLIST := $(TOP)/synth/weser_tsc.v

@@ -204,3 +204,53 @@ Timing that rests on the SRAM macros uses their typical views with a 10%
 derate, so those figures remain estimates. The view writer leaves out the
 exceptions that name ``-through`` or ``-to`` points, and it says that the
 model may then be tighter than the layout.
+
+
+Respin A1
+=========
+
+A1 is built from the routed A0 partition, so the checkout's RTL stays A0 and
+``make route-seam_tile`` still builds A0. The A1 changes to the sources are
+kept as patches in ``eco/`` (``eco/a1_rtl.patch`` for the RTL). Make applies
+every patch there, in name order, to a copy of ``rtl/``, ``tb/`` and
+``model/`` under ``build/seam_tile_a1``, and designs/seam_tile_a1.json lists
+those copies.
+
+The layout of A1 is the script ``flow/seam_tile/eco_a1.tcl``, run on
+build/seam_tile/final/seam_tile.odb. It finds the nets it needs by name (the
+registers of the interpolator's product and sum stages, the ties behind
+``round_carry``, ``full_scale_horizontal`` and ``full_scale_vertical``, the
+tracker's accumulate registers and the update enables' D logic) and takes
+the free spare gates and flops nearest to them. The round-up is decided a
+stage early and held in a spare flop whose output drives ``round_carry``,
+because the final adder's ripple leaves no time for gates after
+``sum_low``. It rewires only those spares, the ties
+behind ``round_carry`` (left unconnected) and the enables' D pins, and it
+reroutes the touched nets incrementally. No cell is added, moved or resized.
+The result is written as flow variant ``a1``, whose stock final report and
+GDS steps give the final files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - make target
+     - result
+   * - ``sources-seam_tile_a1``
+     - patched copies of rtl, tb and model (build/seam_tile_a1)
+   * - ``synth-seam_tile_a1``
+     - synthesized A1 netlist, which sign-off compares with the final one
+   * - ``eco-seam_tile``
+     - A1 database, DEF, GDS, netlist and SDC (build/seam_tile_a1/final);
+       the step fails if setup or hold slack is negative at either corner
+   * - ``views-seam_tile_a1``
+     - A1 LEF and Liberty at the slow, fast and typical corners, one
+       session a corner (build/seam_tile_a1/views)
+   * - ``equiv-seam_tile_a1``
+     - proof of the A1 final netlist against the patched RTL
+   * - ``signoff-seam_tile_a1``
+     - every sign-off check of signoff/seam_tile_a1.toml
+
+The top is still built on the A0 views. The ports and the footprint of A1
+are those of A0, so you can place A1 in the top by giving the top's layout
+the A1 views and GDS in place of A0's.

@@ -163,6 +163,16 @@ area without macros, fill and tap cells.
      - 0 (router); DRC deck not run
      - 4,008
      - *Top clock trunk and hold padding*
+   * - 16c5eb1 with the A1 patch and ECO script
+     - seam_tile A1 (metal-only respin of A0)
+     - ECO from spare cells, rerouted, extracted
+     - +9.2 (sign-off +18.8)
+     - 0
+     - +9.5 (FF) (sign-off +8.5)
+     - not kept
+     - 0 (router); DRC deck not run
+     - 4,247 (no cell added)
+     - *Partition respin A1 from spare cells*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from
