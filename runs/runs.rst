@@ -226,6 +226,26 @@ area without macros, fill and tap cells.
      - 0 (router); DRC deck not run
      - 3,843
      - *Top clock trunk and hold padding*
+   * - 3a8cc2b (run *3a8cc2b*)
+     - weser_tsc
+     - routed, ECO, extracted; sign-off slack, clocks and electrical only
+     - +31.1 (sign-off)
+     - 0
+     - -0.8 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck not run
+     - 3,905
+     - *Top clock trunk and hold padding*
+   * - 3a8cc2b, ECO with the last pass on OpenROAD's extraction (run *last pass*)
+     - weser_tsc
+     - routed, ECO, extracted; sign-off slack, clocks and electrical only
+     - +30.5 (sign-off)
+     - 0
+     - +2.7 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck not run
+     - 3,906
+     - *Top clock trunk and hold padding*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from

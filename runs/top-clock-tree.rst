@@ -362,3 +362,170 @@ Only the timing group of the sign-off command and the project's clock check
 ran on run *extracted balance*. DRC, LVS, antennas, drop, equivalence, the
 scan shift, flat timing and the routed views were not run. Router-specific
 notes and the log lines behind the diagnosis are kept with the tool layer.
+
+Port window and last hold pass
+==============================
+
+The top of 3a8cc2b was routed once on 6 threads with the flow as it stood
+(run *3a8cc2b*). Its detailed route and ECO were then run again from the same
+global routes with the changes below (run *last pass*). The ECO's repairs
+reported the same figures in both runs, so the two layouts differ only in
+the ECO's last pass.
+
+Failing lines
+-------------
+
+Sign-off (``--only slack,clocks,electrical``) failed one hold end at FF, in
+both modes, and the port window at SS::
+
+    fail hold/func/FF: -0.000771 ns (at least 0), spare_44_flop/QN to u_slice4.main_beat[20]$_DFF_P_/SI; 1 of 11899 endpoints miss
+    fail port_skew/func/SS/clk: 0.056857 ns (at most 0.05), u_slice6.skid_beat[3]$_DFF_P_/CLK at 0.7673, mean 0.7104; 4 of 519 port registers over
+
+The flow's own extraction timed that hold end at +17.2 ps at FF, over the
+ECO's 15 ps margin, and the four late registers at +39.2 ps from the mean.
+
+Diagnosis
+---------
+
+**Port window.** The four registers are the whole share of
+``u_slice6.u_skid_gate``, which drives them without a buffer. Before
+detailed routing, the balance had put two delay stages ahead of that gate
+(``clock_delay_303`` and ``clock_delay_304``). They came to 43 and 33 ps at
+SS rather than the 25 ps a stage that the balance counts on, because the
+first is driven over the long wire from the tap's leaf buffer and the second
+drives the gate's clock pin. The balance adds delay but never takes it out,
+so its rounds on the extracted wires left the branch 39 ps past the mean.
+Every other port register lay between -13 and +24 ps in the flow's
+extraction.
+
+**Extraction.** The router's extraction reads the trunk and the long clock
+wires lighter than the extraction that sign-off runs. On the same routed
+database the late branch came another 17.6 ps further out in sign-off, and
+the capture clock of the failing hold path 19 ps later (tap 18, behind the
+spine stage that feeds column 1), while its launch clock, behind a delay
+chain off the first spine stage, moved by 0.3 ps. Over the 8,669 ends that the
+flow timed under 60 ps of hold at FF, the two extractions differed by -26
+to +36 ps in hold slack, the router's mostly the better. The ECO's 15 ps margin covers most
+of that, but not every end. The router's notes on this are kept with the
+tool layer.
+
+OpenROAD's extraction of the routed DEF, with the platform's via resistance
+on the cut layers, gives the timing of sign-off. Read back into the flow's
+session, it timed the failing path at -0.68 ps and the mean arrival at
+SS at 710.6 ps (sign-off -0.77 ps and 710.4 ps).
+
+Fix
+---
+
+* ``flow/weser_tsc/route_final.tcl`` is the last pass of the ECO
+  (``route_eco.tcl``). Each round writes the DEF, extracts it in OpenROAD
+  (``flow/weser_tsc/open_extraction.tcl``) and reads the result for both
+  corners.
+* At the slow corner the pass takes each clock's mean over all its
+  registers, as sign-off does, and finds the branch (clock gate, or else tap)
+  above each of the 519 port registers. A branch with a register more than
+  ``CLOCK_PORT_WINDOW_PS`` (40 ps) after the mean loses the delay stage
+  just ahead of its gate or tap, and one more than 40 ps before it gains one.
+* At the fast corner, in the shift mode and then the functional one, every
+  hold end under ``HOLD_PAD_MARGIN`` (3 ps) gets one ``BUFx2`` at its pin by
+  ``insert_buffer -load_pins``, unless setup at SS has less than 60 ps. Ends
+  on paths from input ports are padded under ``HOLD_PAD_PORT_MARGIN``
+  (8 ps), because the flow's session chooses their reference register over
+  both corners and sign-off at each corner alone.
+* The changed cells are legalized and routed, and the pass repeats until a
+  round changes nothing, at most three rounds.
+
+Run *last pass* took one delay stage out ahead of ``u_slice6.u_skid_gate``
+and padded 9 hold ends in its first round, and found nothing to change in
+its second::
+
+    final timing: clk branch at u_slice6.u_skid_gate.u_icg up to +56.8 ps, one delay stage taken out
+    final timing: hold -0.7 ps at u_slice4.main_beat[20]$_DFF_P_/SI padded, setup 724.3 ps
+    final timing: hold 6.1 ps at u_slice6.main_beat[27]$_DFF_P_/D padded, setup 211.4 ps
+    final timing: round 1, 1 branches moved, 9 hold ends padded
+    final timing: clk mean 710.6 ps at the slow corner, port registers within 32.9 ps of it
+    final timing: round 2, 0 branches moved, 0 hold ends padded
+
+The detailed route with the ECO took 149 s against 91 s in run *3a8cc2b*,
+most of the difference in the two OpenROAD sessions of about 30 s each.
+
+A first run of the pass with the 3 ps margin for every end also passed
+sign-off, but with hold at FF at +0.2 ps on the input path from
+``tile6_tdata[27]``, which the pass had timed over 3 ps. That run is not
+kept, and the margin for paths from input ports comes from it.
+
+Results
+-------
+
+Sign-off figures come from ``signoff run ... --only slack,clocks,electrical``
+and the skews between registers on a path from ``make
+check-clocks-weser_tsc``. Cells are the top's own instances without tap,
+fill and decap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3a8cc2b
+     - last pass
+   * - port registers from the mean, SS / TT / FF (sign-off)
+     - 56.9 / 49.0 / 43.1 ps
+     - 33.0 / 31.5 / 29.3 ps
+   * - setup WNS at SS / FF (sign-off)
+     - +31.1 / +257.3 ps
+     - +30.5 / +257.3 ps
+   * - hold WNS at SS / FF (sign-off)
+     - +15.6 / -0.8 ps
+     - +15.6 / +2.7 ps
+   * - skew between top registers on a path, SS / FF (clock check)
+     - 53.9 / 55.8 ps
+     - 50.8 / 55.8 ps
+   * - the same flat, with the partitions' registers, SS / FF
+     - not run
+     - 51.5 / 61.9 ps
+   * - hold buffers: ECO, last pass
+     - 2,480, none
+     - 2,480, 9
+   * - delay stages in the trunk
+     - 716
+     - 715
+   * - top cells, cell area
+     - 25,718, 3,905 um²
+     - 25,726, 3,906 um²
+
+Every item of the sign-off slack, clocks and electrical groups passed in run
+*last pass*, in both modes at SS, TT and FF. The worst hold end at FF is now
+the input path from ``tile6_tdata[3]`` to ``u_slice6.main_beat[3]``
+(+2.7 ps), which the pass timed over its 8 ps margin. Setup and slew are as
+before.
+
+Still open
+----------
+
+* The project's clock check fails at SS (50.8 ps) and at FF (55.8 ps), and
+  it failed in run *3a8cc2b* as well (53.9 and 55.8 ps). The worst pairs are
+  ``u_switch.col_link_2_1.data_q[0]`` into
+  ``u_sequencer.command_path[1].u_commands.stage[1][3]`` at SS and
+  ``output_path[7].u_beat.stage[1][16]`` into
+  ``u_lower_merge.storage[0].word[112]`` at FF. The last pass bounds only
+  the port registers against the mean, and the balance times SS alone, so
+  nothing in the flow bounds this skew at FF.
+* Paths from input ports are timed in the flow against a reference register
+  chosen over both corners. Sign-off read them up to 6 ps worse than the pass
+  (``tile6_tdata[27]``, +6.1 ps in the pass and +0.2 ps in sign-off), and the
+  8 ps margin leaves little over that.
+* The window of 40 ps leaves 10 ps for what sign-off adds. On this layout
+  the pass put the port registers within 32.9 ps of the mean at SS and
+  sign-off within 33.0 ps, but only one layout bears that out.
+* The repairs before the last pass still run on the router's extraction, so
+  the ECO's 15 ps hold margin stays.
+
+Not checked
+-----------
+
+Only the sign-off groups slack, clocks and electrical and the project's
+clock check ran on run *last pass*. DRC, LVS, antennas, drop, equivalence,
+the scan shift, flat timing, the routed views and the README's figures were
+not run or updated. The route stage's stamp was bypassed with make's ``-o``
+and ``-W``, so the tree and global route are those of 3a8cc2b and were not
+built again from the committed flow.

@@ -111,6 +111,21 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
 export ECO_HOLD_MARGIN = 15
 export ECO_SETUP_MARGIN = 5
 
+# Last pass of the ECO, on parasitics from OpenROAD's extraction, which
+# matched sign-off's where the router's own read the trunk lighter. Port
+# register branches are kept within the window of their clock's mean at the
+# slow corner, 10 ps inside the sign-off bound. Hold ends under the margin
+# at the fast corner get one buffer each where setup can take it. Ends on
+# paths from input ports get 8 ps, since their reference register differs
+# from sign-off's, which timed tile6_tdata[27] at +0.2 ps where this pass
+# had it over 3 ps.
+export CLOCK_PORT_WINDOW_PS = 40
+export HOLD_PAD_MARGIN = 3
+export HOLD_PAD_PORT_MARGIN = 8
+export HOLD_PAD_CELL = BUFx2_ASAP7_75t_L
+export HOLD_PAD_SETUP_PS = 60
+export FINAL_TIMING_ROUNDS = 3
+
 # Repeatable runs
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1

@@ -51,6 +51,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_on_routes $rules $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 
+# Move port branches and pad the last hold ends on OpenROAD's parasitics
+source [file join [file dirname [info script]] route_final.tcl]
+
 # Show the result
 check_placement -verbose
 extract_parasitics -ext_model_file $rules
