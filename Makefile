@@ -65,8 +65,11 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(TILE_FLOW) -f $(FLOW_HOME)/Makefile
 
 place-seam_tile: $(TILE_PLACED)
 
+# The A0 layout's own scripts, without the respin's ECO
+TILE_FLOW_FILES = $(filter-out flow/seam_tile/eco_a1.tcl,$(wildcard flow/seam_tile/* flow/common/*))
+
 $(TILE)/place.stamp: $(TILE_NETLIST) FORCE
-	$(call stamp,$(TILE_NETLIST) $(TILE_SDC) $(wildcard flow/seam_tile/* flow/common/*) scripts/check_placed.tcl scripts/kit_libs.tcl,$(LAYOUT_DONT_USE))
+	$(call stamp,$(TILE_NETLIST) $(TILE_SDC) $(TILE_FLOW_FILES) scripts/check_placed.tcl scripts/kit_libs.tcl,$(LAYOUT_DONT_USE))
 
 $(TILE_PLACED): $(TILE)/place.stamp
 	@echo "layout: seam_tile through global placement"
@@ -124,7 +127,7 @@ endef
 route-seam_tile: $(TILE_FINAL)/seam_tile.def $(TILE_FINAL)/routed.png
 
 $(TILE)/route.stamp: $(TILE_PLACED) FORCE
-	$(call stamp,$(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC) $(wildcard flow/seam_tile/* flow/common/*) scripts/report_stage.tcl scripts/kit_libs.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
+	$(call stamp,$(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC) $(TILE_FLOW_FILES) scripts/report_stage.tcl scripts/kit_libs.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
 
 $(TILE)/detail/report.log: $(TILE)/route.stamp
 	@echo "layout: seam_tile repair and detailed placement"
