@@ -619,7 +619,8 @@ signoff-weser_tsc: route-weser_tsc power-sources-weser_tsc signoff-seam_tile
 	signoff run signoff/weser_tsc.toml -j $(SIGNOFF_CORES)
 
 signoff: signoff-seam_tile signoff-weser_tsc views-weser_tsc scan-seam_tile scan-weser_tsc xcheck-weser_tsc \
-  checks-seam_tile checks-weser_tsc failing-checks-seam_tile failing-checks-weser_tsc
+  checks-seam_tile checks-weser_tsc failing-checks-seam_tile failing-checks-weser_tsc \
+  signoff-seam_tile_a1 equiv-seam_tile_a1 handoff
 
 # Project checks of the routed levels, which sign-off does not make
 include $(PROJECT_ROOT)/scripts/checks.mk
