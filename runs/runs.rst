@@ -256,6 +256,28 @@ area without macros, fill and tap cells.
      - 0 (router); DRC deck not run
      - 3,906
      - *Top clock trunk and hold padding*
+   * - 3c4c839
+     - seam_tile
+     - routed and extracted; sign-off slack, clocks, electrical, drop and
+       routing only
+     - +75.0 (sign-off)
+     - 0
+     - +8.4 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck not run
+     - 4,384
+     - *Top sign-off, second pass*
+   * - 3c4c839
+     - weser_tsc
+     - routed, ECO with the last pass, extracted; sign-off timing, layout and
+       logic groups
+     - +26.3 (sign-off)
+     - 0
+     - +4.5 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck not run
+     - 3,817
+     - *Top sign-off, second pass*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from
