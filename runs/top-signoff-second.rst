@@ -22,7 +22,11 @@ that ``bench_row_cycles`` needs the bench, which these runs left out::
     PASS  equiv        6 of 6 items passed
     PASS  rtl          6 of 6 items passed
     PASS  ir           2 of 2 items passed
-    figures: setup_slack_ns=0.026268 hold_slack_ns=0.004505 port_skew_ns=0.0324 ir_drop_pct=1.349
+    figures: synth_cells=9880 die_area_um2=3.235e+05 core_area_um2=3.21e+05 cell_area_um2=3816.8
+      wire_length_um=5.6454e+05 power_mw=12.873 period_ns=1 setup_slack_ns=0.026268 hold_slack_ns=0.004505
+
+Its report gives the port registers' spread as port_skew_ns = 0.0324 and the
+worst drop as ir_drop_pct = 1.349.
 
 The equivalence and RTL checks now prove the partitions' 64 scan inputs,
 which the top's RTL connects, so their two 'tool:' rows are gone. The drop at
