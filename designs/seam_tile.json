@@ -67,7 +67,9 @@
       "+test=contention",
       "+test=alignment",
       "+test=gains",
-      "+test=full_scale"
+      "+test=full_scale",
+      "+test=commit_skew",
+      "+test=settle+gain_write"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,7 +78,9 @@
       "+test=contention",
       "+test=alignment",
       "+test=gains",
-      "+test=full_scale"
+      "+test=full_scale",
+      "+test=commit_skew",
+      "+test=settle+gain_write"
     ]
   },
   "spec": "doc/specification.rst",

@@ -184,4 +184,32 @@ covers R10 and R13, is not built yet.
        next entry. The minimum reset length grows from 16 to 20 ns.
      - timing of the synthesized top, in which no path runs from either
        reset port to those registers any more (run record *Top RTL: bridge
-       reset stages and partition scan chains*), and ``resets``
+       reset stages and partition scan chains*), and ``resets``, with
+       ``reg_rst_n`` stepped across a PROFILE_DATA write
+   * - R16
+     - The tiles' inputs may start a frame up to 256 cycles apart. A COMMIT
+       written after the start of frame in some tiles and before it in others
+       could take effect one frame apart in different tiles, so that one output
+       frame mixed old and new coefficients or seam switches.
+     - serious
+     - Already handled. The copy follows the output side, not the input's
+       start of frame. The sequencer sends ``seq_commit`` with the go of a gap
+       row, which reaches all eight tiles in the same cycle, and copies
+       SEAM_STAGE in that cycle. That go waits until the frame is accepted and
+       row 0 is complete in every tile, so a COMMIT written between the tiles'
+       starts of frame is still pending at it.
+     - ``commit_skew``, with the lower row's inputs 180 cycles behind the
+       upper row's and COMMIT written between them
+   * - R17
+     - Tiles c and c+4 both step the gain of their shared horizontal seam by
+       1/512 a frame, and each tile steps its east seam's vertical bands. Two
+       sides stepping at once could jump across the dead band of 1/128 and
+       oscillate, or a band could stop outside it.
+     - minor
+     - Already handled. Both sides together move a seam by about 2/512 a
+       frame, a quarter of the dead band's width of 8/512, and each step moves
+       toward the other side, so no step crosses the band. A vertical seam has
+       one tracker, in its west tile, because the east tile's column 0 takes
+       no band gain. With a 1% step across every seam the horizontal bands
+       settle after one step and the vertical bands after two, with 0.6% left.
+     - ``settle+gain_write``

@@ -511,8 +511,9 @@ The top registers have ``reg_addr[15]`` = 1 and offset ``reg_addr[11:0]``.
      - 0
      - frames dropped by the alignment, wrapping
 
-FRAME_BANDS reads back the value written. You change it only while the inputs
-are stopped and the outputs are idle, after reset and before the first frame.
+FRAME_BANDS reads back the value written. You may change it only while the
+inputs are stopped and the outputs are idle, before the first frame or between
+two frames (*Weser-TSC specification*, section Geometry).
 
 .. list-table::
    :header-rows: 1
@@ -689,9 +690,12 @@ accept both.
        busy to read 0.
    * - a BAND_SUM read and a tracker update of the same word
      - order free, the read returns the value before or after the update
-   * - a BAND_GAIN write and a step landing on the same band at a frame start
-     - the host value is kept. The cycle of the step can't be seen at the
-       ports, so a testbench accepts either value.
+   * - a BAND_GAIN write and a step recorded for the same band
+     - the host value is kept and the step is dropped, whether the write comes
+       between frames or during the walk (*Weser-TSC specification*, section
+       Tracker and band gain). A write that meets the end of the band's pixels
+       is order free, because the cycle in which the step is recorded can't be
+       seen at the ports.
    * - a BAND_GAIN write and pixels of the same band
      - the gain changes at once, and a pixel in the cycle of the write gets the
        old or the new gain (order free). Write band gains between frames to
@@ -720,9 +724,10 @@ accept both.
        the reset state, so a PROFILE_DATA access goes to entry 0. A write that
        reached the core before the reset may also have been applied.
    * - ``reg_rst_n`` and an open register request
-     - the request is abandoned, and a write may or may not have been applied.
-       A response still owed by a tile is taken and discarded before the next
-       request is accepted, so it never answers a later request.
+     - the request is abandoned, and a write may or may not have been applied,
+       but never twice. A response still owed by a tile is taken and discarded
+       before the next request is accepted, so it never answers a later
+       request.
    * - a register access in the first cycle after a reset ends
      - served normally. The host holds it until the acknowledge, which comes
        once both sides of the bridge have left reset.

@@ -36,7 +36,10 @@ a vertical seam, for c other than 3 and 7. A tile row has 1,024 pixels (columns
 0 to 1023, west to east). A tile frame has R = 16 × FRAME_BANDS rows, numbered
 from the horizontal seam, because upper tiles are read bottom-up and lower tiles
 top-down. FRAME_BANDS is 1 to 64 (reset 64, so R = 1,024). You may change it
-only while the inputs are stopped and the outputs are idle.
+only while the inputs are stopped and the outputs are idle, before the first
+frame or between two frames. Steps that the tracker recorded before the change
+are applied at the next frame start as usual, also in vertical bands that the
+new frame no longer reaches.
 
 
 Data formats
@@ -352,8 +355,14 @@ of frame F+1, so a frame uses the gains held at its start. They are not added
 to all 128 gains in that cycle. A walk writes them back one band a cycle from
 the frame start, so it takes 128 cycles, and a read of a band that the walk has
 not yet passed adds the band's pending step on the way out. A host access to a
-band gain holds the walk for that cycle. A host write to BAND_GAIN changes the
-held gain at once and drops a step still pending for that band.
+band gain holds the walk for that cycle.
+
+A host write to BAND_GAIN sets the held gain at once and drops any step that the
+band has recorded and the walk has not yet written back. This applies to a
+write between the end of the band in frame F and the go of the gap row of frame
+F+1 as well as to a write during the walk, so the next frame uses the written
+gain and a read returns it until a later step lands. A step that the band
+records after the write is applied as usual.
 
 The recording of a step is gated by one register per seam direction,
 ``update_enable_horizontal`` or ``update_enable_vertical``. Both follow

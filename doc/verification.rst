@@ -14,17 +14,21 @@ at the first mismatch, and a watchdog ends a run that hangs.
 Runs
 ====
 
-Select a run with ``+test=NAME``. The gains run takes one frame of 240 rows
-(FRAME_BANDS = 15), the shortest frame that reaches vertical band 14. Every
-other run uses frames of 16 or 32 rows (FRAME_BANDS = 1 or 2), so that all ten
-stay under the sign-off command's aim of 40 seconds in all. The table gives the
-simulated time of each run and its processor time in the sign-off command's
-build of the bench at TAPS = 2, from the bench stage of the top (35.8 s in
-all). The processor time depends on the load of the machine. The bench stage
-of the partition took 33.9 s for the same runs, and one stage with the machine
-loaded to about 16 processes on 15 cores took 47.5 s, over the aim. Three bench
-stages of the nine runs before the full_scale run gave 24.7 to 35.7 s in all,
-and the bench before the 240-row frame was added took about 28 s.
+Select a run with ``+test=NAME``. Tests joined by ``+``
+(``settle+gain_write``) run one after the other in one simulation, each from
+its own power-up and with a new model, so that the bench keeps to the sign-off
+command's twelve runs. The gains run takes one frame of 240 rows (FRAME_BANDS =
+15), the shortest frame that reaches vertical band 14. Every other run uses
+frames of 16 or 32 rows (FRAME_BANDS = 1 or 2), to keep the twelve runs near
+the sign-off command's aim of 40 seconds in all. The table
+gives the simulated time of each run and its processor time in the sign-off
+command's build of the bench at TAPS = 2, from the bench stage of the top,
+which took 42 s in all with the machine loaded by other sign-off runs. The
+sign-off command passes the stage with a note above 40 s. The processor time
+depends on the load of the machine. The ten runs before commit_skew,
+settle and gain_write were added took 35.8 s at the top and 33.9 s at the
+partition, and one stage with the machine loaded to about 16 processes on 15
+cores took 47.5 s.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +40,7 @@ and the bench before the 240-row frame was added took about 28 s.
      - what it checks
    * - workload
      - 62 us
-     - 3.3 s
+     - 4.3 s
      - Three frames of 32 rows at the minimum blankings (16 cycles a row, 1,056
        cycles a frame) with the eight inputs started up to 64 cycles apart and
        both outputs always ready. Every beat, the counters, gains and sums are
@@ -47,18 +51,18 @@ and the bench before the 240-row frame was added took about 28 s.
        budget).
    * - pause_hold
      - 37 us
-     - 1.8 s
+     - 2.6 s
      - Two input pauses of 2,000 cycles, and output holds of 700 to 2,000
        cycles in mid-row and in a gap row, checked pixel by pixel with every
        gap row and its corners.
    * - tready
      - 37 us
-     - 2.4 s
+     - 2.8 s
      - One-cycle and 400-cycle holds in mid-row, at gap beats and at a frame's
        first beat on each output, then a frame of random ``tready``.
    * - repair
      - 52 us
-     - 3.2 s
+     - 3.0 s
      - Short rows (one beat included, and a start of frame that is also its
        row's last beat), long rows ended by ``tlast``, long rows without
        ``tlast`` that the next frame or an early start of frame ends, a long
@@ -72,15 +76,18 @@ and the bench before the 240-row frame was added took about 28 s.
        commit whose gap row starts while the previous row is still being sent,
        and ``reg_rst_n`` stepped across a band-sum read.
    * - resets
-     - 50 us
-     - 3.3 s
-     - Minimum-length resets from a random start state, each reset stepped
-       across a register transfer while the phase of ``reg_clk`` moves, each
-       reset alone and both together in traffic (the core reset also with the
-       inputs backed up), and an access in the first cycle after each reset.
+     - 55 us
+     - 3.4 s
+     - Resets of the minimum length from a random start state. ``rst_n`` is
+       stepped across the cycles of a register write, and ``reg_rst_n``
+       across a write, a band-sum read and a PROFILE_DATA write, while the
+       phase of ``reg_clk`` moves (see `Abandoned writes`_). Each reset is
+       also applied alone and both together in traffic (the core reset also
+       with the inputs backed up), followed by an access in the first cycle
+       after the reset.
    * - contention
      - 38 us
-     - 2.8 s
+     - 2.9 s
      - Column-profile entries rewritten while their pixels pass, row-profile
        entries rewritten and read back while row 0 reads the same memory (with
        the phase of ``reg_clk`` moved between writes, so that some writes wait
@@ -88,13 +95,13 @@ and the bench before the 240-row frame was added took about 28 s.
        the tracker's history.
    * - alignment
      - 32 us
-     - 1.4 s
+     - 2.0 s
      - Tile 0 leads tile 1 by 100 cycles and ``rst_n`` falls between their
        first beats of a frame. Exactly one frame is dropped, and every output
        frame then joins the same input frame in all eight tiles.
    * - gains
      - 179 us
-     - 11.9 s
+     - 10.9 s
      - PROFILE_INIT started in all tiles at once (busy just after each start,
        clear 600 cycles after the last), profile writes and read-back at every
        word position of both profile memories in every tile (while the long
@@ -108,7 +115,7 @@ and the bench before the 240-row frame was added took about 28 s.
        read back between and after the frames.
    * - full_scale
      - 32 us
-     - 1.9 s
+     - 1.4 s
      - Pixels of 65535 and 64,000 at row 0 and at columns 0 and 1023 of both
        tile rows, some under profile gains of 486 (0.949) and 538 (1.051) and
        band gains of 400 and 600. A raw 65535 is stored as 62,207 or leaves as
@@ -119,10 +126,72 @@ and the bench before the 240-row frame was added took about 28 s.
        checked (see `Full-scale counts`_). The bands that met full scale must
        still step their gains, except in tile 3, whose tracker is off, and
        their sums are read.
+   * - commit_skew
+     - 21 us
+     - 1.2 s
+     - The lower row's inputs start each frame about 180 cycles after the
+       upper row's. New V sets in all eight tiles, A and B sets in two and two
+       closed seams are staged in frame 0, and COMMIT is written after tiles 0
+       to 3 have accepted the start of frame 1 and acknowledged before tiles 4
+       to 7 do. COMMIT must read 1 in every poll until the go of the gap row,
+       which comes at least 512 cycles after the last start of frame, and the
+       sets and seams must change at output frame 1 in all tiles, checked
+       pixel by pixel.
+   * - settle+gain_write
+     - 53 us
+     - 3.9 s
+     - Two tests, each from its own power-up. In settle, flat tiles at 30,000
+       and 30,300 in a checkerboard put a 1% step across every horizontal and
+       vertical seam for three frames of 16 rows. It prints the gains of each
+       frame and the final gains, and fails unless the last frame records no
+       step and every band's remaining mismatch is inside the dead band of
+       1/128 (``+test=settle +frames=N`` runs longer). In gain_write, after a
+       frame with the same checkerboard that recorded a step up in vertical
+       band 0 of tile 0 and a step down in that of tile 1, the two gains are
+       written (600 and 400) between the frames. Frame 1 must use exactly the
+       written values, which the test reads from the first pixel of each band
+       and from BAND_GAIN after the walk.
+
+Every reset in every run lasts the minimum length given in *Weser-TSC
+specification*, section Resets. At power-up both resets are asserted together
+and each is released once its length has passed in time, because the first
+clock edges come up to one period after the assertion.
 
 Every run reads FRAME_BANDS before writing it and expects the reset value. The
 gains run changes FRAME_BANDS between frames with the inputs stopped and the
 outputs idle, as *Weser-TSC specification*, section Geometry, allows.
+
+Abandoned writes
+----------------
+
+A register write cut by ``reg_rst_n`` may land once or not at all. The model
+applies such a write and keeps the register's earlier value as the only other
+value it accepts. The first read of the register settles which of the two
+holds, and the model continues with the value read. For a PROFILE_DATA write
+the two cases are the written value with PROFILE_ADDR one higher, or the
+entry's earlier value with PROFILE_ADDR unchanged, and a read of either
+register settles it. An abandoned BAND_GAIN write stays open, because it also
+drops the band's recorded step, which no read shows.
+
+The resets run steps ``reg_rst_n`` across a PROFILE_DATA write to tile 4 at 12
+offsets of 0 to 11 reg_clk cycles and checks the block apart from the model.
+PROFILE_ADDR must advance by at most one, the next entry must keep its value,
+and the addressed entry must hold the written value exactly when PROFILE_ADDR
+advanced. In the runs recorded here the write was lost at offsets 0 and 1,
+landed once at offsets 2 to 7 and was acknowledged from offset 8 on.
+
+Both checks were seen to fail. A copy of the RTL whose bridge sends its bus
+request regardless of its reset applied the write twice at offsets 3 to 6,
+for example::
+
+   MISMATCH resets: read of 4003: seen 00000030, expected 0000002f
+   MISMATCH resets: PROFILE_ADDR moved from 46 to 48 across one abandoned PROFILE_DATA write
+   MISMATCH resets: profile entry 47 changed from a503 to 00000f3f, the abandoned write to entry 46 landed twice
+
+The model before this rule expected the second of two abandoned writes to the
+same register, or the first, and failed the resets run on the RTL, which had
+kept the value from before both (``read of 3011: seen 00000155, expected
+000000c9``).
 
 Full-scale counts
 -----------------
@@ -203,9 +272,12 @@ Coverage
 The sign-off command measures line and branch coverage of the RTL over all
 runs, with a bar of 90% for each. You run it for each level with
 ``signoff run signoff/NAME.toml --only coverage``. The figures below come from
-the sign-off command 1.6d on the uncommitted working tree of the full-scale
-indication (RTL, bench and model) on commit 75d0874, with the full_scale run
-added to the bench's runs. No exclusion is configured.
+the sign-off command 1.6d on an uncommitted working tree of commit this run,
+with the twelve runs above and the RTL that gates the bridge's bus request with
+its reset and drops a band's recorded step on a BAND_GAIN write. The column
+headed "before" gives the figures of the ten runs before commit_skew, settle
+and gain_write were added, on the RTL of the full-scale indication. No
+exclusion is configured.
 
 .. list-table::
    :header-rows: 1
@@ -214,15 +286,15 @@ added to the bench's runs. No exclusion is configured.
    * - level
      - lines
      - branches
-     - before the full-scale indication
+     - before
    * - weser_tsc
-     - 99.6% (1,318 of 1,323)
+     - 99.6% (1,324 of 1,329)
      - 98.4% (546 of 555)
-     - 99.6% and 98.3%
+     - 99.6% (1,318 of 1,323) and 98.4%
    * - seam_tile
-     - 99.5% (1,075 of 1,080)
-     - 98.2% (444 of 452)
-     - 99.5% and 98.2%
+     - not measured on this tree
+     - not measured on this tree
+     - 99.5% (1,075 of 1,080) and 98.2% (444 of 452)
 
 Every line and branch of the full-scale indication is reached. The points that
 no run reaches are the same at both levels, except that the reset synchronizer
@@ -257,9 +329,11 @@ Mutants
 =======
 
 The sign-off command draws mutants from the RTL and counts those that make a
-run fail. The draws below were made on an uncommitted working tree of commit
-bbad2dd, before the full-scale indication, with
-``signoff run signoff/NAME.toml --only mutants``.
+run fail. The draws below were made on the same working tree and run list as
+the coverage, with ``signoff run signoff/NAME.toml --only mutants``. At the top
+one mutant of each draw was proved to change no output and was replaced. The
+columns headed "before" give the draws on an uncommitted working tree of
+commit bbad2dd, before the full-scale indication.
 
 .. list-table::
    :header-rows: 1
@@ -273,21 +347,19 @@ bbad2dd, before the full-scale indication, with
    * - weser_tsc
      - 29 of 30
      - 19 of 20
-     - 28 of 30
+     - 29 of 30
      - 19 of 20
    * - seam_tile
+     - not drawn on this tree
+     - not drawn on this tree
      - 26 of 30
      - 19 of 20
-     - 26 of 30
-     - 18 of 20
 
-Two survivors of the previous draws blocked the recording of a step down in a
+Two survivors of earlier draws blocked the recording of a step down in a
 vertical band that frames of 16 or 32 rows never reach: band 11 in tile 2 at
-the top and band 14 at the partition. The gains run now reaches both with its
+the top and band 14 at the partition. The gains run reaches both with its
 240-row frame, and both mutants make it fail. The two short frames after it
-also check that the walk clears each step once it has applied it. The columns
-headed "before" give the same draws with the bench before the 240-row frame
-was added.
+also check that the walk clears each step once it has applied it.
 
 The remaining survivors change nothing at the ports, for the reasons below.
 
@@ -327,13 +399,10 @@ Known gaps
 The following are not tested by any run: counter saturation at 65,535 and
 the wrap of FRAMES_ACCEPTED and FRAMES_DROPPED, FRAME_BANDS values of 0 or
 above 64, frames longer than 240 rows in the sign-off runs, BAND_GAIN writes
-while a step is pending, and scan and test mode. No run writes BAND_GAIN
-between frames after a frame that recorded a step for that band. The RTL then
-adds the step to the written value at the next frame start, and the model does
-the same, although *Weser-TSC specification*, section Tracker and band gain,
-can be read to mean that the write drops the step. Model checks of band-sum reads
-in traffic and of profile writes that meet their pixels accept any value the
-specification allows, so they are looser than the quiet-time checks.
+during a frame or during the walk, and scan and test mode. Model checks of
+band-sum reads in traffic and of profile writes that meet their pixels accept
+any value the specification allows, so they are looser than the quiet-time
+checks.
 
 The full-scale counters tell how many accumulate steps met full scale, not
 which ones, so a flag that lands on another step of the same band, or on another

@@ -89,6 +89,14 @@ package weser_model_pkg;
     longint ack_cycle;
   } profile_write_t;
 
+  // A tile's profile port as it would be had an abandoned PROFILE_DATA write not landed
+  typedef struct {
+    int address;
+    int entry;
+    bit [15:0] value;
+    bit known;
+  } profile_undo_t;
+
   // Arithmetic
 
   function automatic int signed_field(int value, int width);
@@ -259,6 +267,7 @@ package weser_model_pkg;
     bit sum_valid [TILES][GAIN_WORDS];
     int full_scale [TILES][2];
     int applied_commit;
+    int commit_frame;
     sum_record_t history [$];
     expected_row expected [2][$];
     int consumed [2];
@@ -283,6 +292,7 @@ package weser_model_pkg;
       end
       seams = 10'h3FF;
       applied_commit = 0;
+      commit_frame = -1;
       consumed[0] = 0;
       consumed[1] = 0;
       label = "single";
@@ -313,6 +323,7 @@ package weser_model_pkg;
       other.sum_valid = sum_valid;
       other.full_scale = full_scale;
       other.applied_commit = applied_commit;
+      other.commit_frame = commit_frame;
       other.history = history;
       other.expected[0] = expected[0];
       other.expected[1] = expected[1];
@@ -351,6 +362,7 @@ package weser_model_pkg;
     bit beats_fuzzy [TILES];
     profile_write_t profile_writes [$];
     bit [31:0] uncertain [int];
+    profile_undo_t profile_undo [int];
 
     // Tile inputs
     input_state_e input_state [TILES];
@@ -462,6 +474,9 @@ package weser_model_pkg;
       end
       profile_writes.delete();
       uncertain.delete();
+      for (int tile = 0; tile < TILES; tile++) begin
+        forget_profile_undo(tile);
+      end
       window_open = 1'b0;
       window_start = 0;
       window_reported = '0;
@@ -846,6 +861,7 @@ package weser_model_pkg;
       end
       state.seams = seam_stage[9:0];
       state.applied_commit = commit_count;
+      state.commit_frame = frame_count - 1;
     endfunction
 
     // Decide the COMMIT at a frame start, forking where the boundary leaves it open
@@ -1296,9 +1312,11 @@ package weser_model_pkg;
         end
         init_cycle[tile] = now;
       end else if (offset == 12'h003) begin
+        forget_profile_undo(tile);
         profile_address[tile] = data[11:0];
       end else if (offset == 12'h004) begin
         int entry = profile_address[tile];
+        shift_profile_undo(tile);
         profile[tile][entry] = data[15:0];
         profile_known[tile][entry] = 1'b1;
         profile_address[tile] = (entry + 1) % PROFILE_ENTRIES;
@@ -1320,8 +1338,10 @@ package weser_model_pkg;
           candidate[index].full_scale[tile][offset - 12'h036] = 0;
         end
       end else if (offset >= 12'h100 && offset < 12'h180) begin
+        // Drop the step that the band has recorded but not yet applied, so the next frame uses the written gain
         foreach (candidate[index]) begin
           candidate[index].gain[tile][offset - 12'h100] = data[9:0];
+          candidate[index].step[tile][offset - 12'h100] = 0;
         end
       end
       while (profile_writes.size() > 0 && profile_writes[0].ack_cycle >= 0 &&
@@ -1330,11 +1350,27 @@ package weser_model_pkg;
       end
     endfunction
 
-    // A write abandoned by reg_rst_n may or may not have landed
+    // A write abandoned by a reset may or may not have landed. Apply it, keep what the register held
+    // before, and let the first read settle which of the two holds.
     function void register_abandoned(bit write, bit [15:0] address, bit [31:0] data);
       bit [31:0] previous;
       bit known;
+      int tile = address[14:12];
       if (!write) begin
+        return;
+      end
+      if (is_profile_data(address) && profile_undo.exists(tile)) begin
+        register_write(address, data);
+        return;
+      end
+      if (is_profile_data(address)) begin
+        profile_undo_t undo;
+        undo.address = profile_address[tile];
+        undo.entry = profile_address[tile];
+        undo.value = profile[tile][undo.entry];
+        undo.known = profile_known[tile][undo.entry];
+        register_write(address, data);
+        profile_undo[tile] = undo;
         return;
       end
       known = expected_value(address, previous);
@@ -1342,6 +1378,81 @@ package weser_model_pkg;
       if (known) begin
         uncertain[address] = previous;
       end
+    endfunction
+
+    // Registers that read back what was written, so that a read can take an abandoned write back. A
+    // BAND_GAIN write also drops the band's recorded step, which no read shows, so it stays open.
+    function bit reads_written(bit [15:0] address);
+      int offset = address[11:0];
+      if (address[15]) begin
+        return offset == 12'h001 || offset == 12'h002;
+      end
+      return offset == 12'h001 || offset == 12'h003 || (offset >= 12'h010 && offset < 12'h01C);
+    endfunction
+
+    // What a PROFILE_DATA read would return had the abandoned write not landed; returns 0 if unknown
+    function bit unlanded_data(int tile, output bit [15:0] value);
+      profile_undo_t undo = profile_undo[tile];
+      if (undo.address == undo.entry) begin
+        value = undo.value;
+        return undo.known;
+      end
+      value = profile[tile][undo.address];
+      return profile_known[tile][undo.address];
+    endfunction
+
+    // Settle an abandoned PROFILE_DATA write by what PROFILE_ADDR or PROFILE_DATA read
+    function void settle_profile(int tile, bit [15:0] address, bit [31:0] seen);
+      profile_undo_t undo = profile_undo[tile];
+      int current = profile_address[tile];
+      bit [15:0] other;
+      bit landed;
+      if (address[11:0] == 12'h003) begin
+        landed = (seen != undo.address);
+      end else if (unlanded_data(tile, other) && seen[15:0] != other) begin
+        landed = 1'b1;
+      end else if (profile_known[tile][current] && seen[15:0] != profile[tile][current]) begin
+        landed = 1'b0;
+      end else begin
+        undo.address++;
+        profile_undo[tile] = undo;
+        return;
+      end
+      if (!landed) begin
+        profile_address[tile] = undo.address;
+        profile[tile][undo.entry] = undo.value;
+        profile_known[tile][undo.entry] = undo.known;
+      end
+      profile_undo.delete(tile);
+    endfunction
+
+    // PROFILE_ADDR is known again, but the entry may hold either value
+    function void forget_profile_undo(int tile);
+      profile_undo_t undo;
+      if (!profile_undo.exists(tile)) begin
+        return;
+      end
+      undo = profile_undo[tile];
+      if (!undo.known || !profile_known[tile][undo.entry] || undo.value != profile[tile][undo.entry]) begin
+        profile_known[tile][undo.entry] = 1'b0;
+      end
+      profile_undo.delete(tile);
+    endfunction
+
+    // A PROFILE_DATA write before the settle lands at one of two entries, so both become unknown
+    function void shift_profile_undo(int tile);
+      profile_undo_t undo;
+      if (!profile_undo.exists(tile)) begin
+        return;
+      end
+      undo = profile_undo[tile];
+      warning($sformatf("tile %0d: PROFILE_DATA written before an abandoned write was settled, entries %0d and %0d not checked",
+                        tile, undo.address, profile_address[tile]));
+      profile_known[tile][undo.address] = 1'b0;
+      profile_known[tile][profile_address[tile]] = 1'b0;
+      undo.known = 1'b0;
+      undo.address++;
+      profile_undo[tile] = undo;
     endfunction
 
     // Expected read value; returns 0 where the value is undefined
@@ -1400,6 +1511,7 @@ package weser_model_pkg;
     // Check a read taken while the block is quiet; returns the failure or ""
     function string check_read(bit [15:0] address, bit [31:0] seen);
       bit [31:0] value;
+      bit [15:0] other;
       int offset = address[11:0];
       int tile = address[14:12];
       if (!expected_value(address, value)) begin
@@ -1411,6 +1523,14 @@ package weser_model_pkg;
       if (uncertain.exists(address) && seen === uncertain[address]) begin
         return "";
       end
+      if (!address[15] && profile_undo.exists(tile)) begin
+        if (offset == 12'h003 && seen == profile_undo[tile].address) begin
+          return "";
+        end
+        if (offset == 12'h004 && (!unlanded_data(tile, other) || seen[15:0] == other)) begin
+          return "";
+        end
+      end
       if (!address[15] && offset == 12'h034 && beats_fuzzy[tile] &&
           seen <= value + DROP_SLACK && seen + DROP_SLACK >= value) begin
         return "";
@@ -1418,9 +1538,19 @@ package weser_model_pkg;
       return $sformatf("read of %h: seen %h, expected %h", address, seen, value);
     endfunction
 
-    // Side effects of a completed read
-    function void register_read(bit [15:0] address);
+    // Side effects of a completed read, which settles an abandoned write
+    function void register_read(bit [15:0] address, bit [31:0] seen);
       int tile = address[14:12];
+      bit [31:0] value;
+      if (uncertain.exists(address) && reads_written(address)) begin
+        if (expected_value(address, value) && seen !== value && seen === uncertain[address]) begin
+          register_write(address, seen);
+        end
+        uncertain.delete(address);
+      end
+      if (!address[15] && profile_undo.exists(tile) && (address[11:0] == 12'h003 || is_profile_data(address))) begin
+        settle_profile(tile, address, seen);
+      end
       if (is_profile_data(address)) begin
         profile_address[tile] = (profile_address[tile] + 1) % PROFILE_ENTRIES;
       end

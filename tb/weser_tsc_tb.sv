@@ -35,12 +35,32 @@ module weser_tsc_tb;
     int cycles;
   } stall_t;
 
-  typedef enum int {DATA_RANDOM, DATA_LEVEL, DATA_MIXED} data_mode_e;
+  typedef enum int {DATA_RANDOM, DATA_LEVEL, DATA_MIXED, DATA_STATIC} data_mode_e;
+
+  // Output pixel whose value shows the band gain in use
+  typedef struct {
+    int out;
+    int frame;
+    int row;
+    int beat;
+    int slot;
+    int tile;
+    int word;
+    int written;
+    int step;
+    bit seen;
+  } gain_probe_t;
+
+  typedef int gain_table_t [TILES][GAIN_WORDS];
 
   localparam int LINE_BLANK = 16;
   localparam int FRAME_BLANK = 2 * 528;
   localparam int REG_TIMEOUT = 64;
   localparam int MAX_MISMATCHES = 20;
+
+  // Minimum reset lengths, 20 ns in either clock
+  localparam int CORE_RESET_CYCLES = 20;
+  localparam int REGISTER_RESET_CYCLES = 5;
 
   // Clocks and resets
   logic clk;
@@ -159,6 +179,7 @@ module weser_tsc_tb;
   bit randomize_inputs;
   bit measure_rows;
   longint watchdog_cycles;
+  longint watchdog_start;
 
   // Stimulus settings
   data_mode_e data_mode;
@@ -184,7 +205,10 @@ module weser_tsc_tb;
   int beat_in_row [TILES];
   longint row_first_cycle [TILES];
   int rows_taken [TILES];
+  int sof_count [TILES];
+  longint sof_cycle [TILES];
   int row_cycles_max;
+  gain_probe_t probes [$];
   longint core_reset_cycle;
 
   // Output position, counted from the beats seen
@@ -230,7 +254,7 @@ module weser_tsc_tb;
     end
   endfunction
 
-  task automatic finish_test();
+  task automatic close_test();
     drain_messages();
     if (failures == 0 && checking && model.output_idle()) begin
       check_full_scale_counters();
@@ -238,15 +262,13 @@ module weser_tsc_tb;
     end else if (failures == 0) begin
       $display("[%0t] %s: full-scale counters not read at the end, outputs still busy", $time, test_name);
     end
-    if (failures == 0) begin
-      $display("[%0t] %s: %0d output frames checked, %0d notes", $time, test_name,
-               model.output_frame_count(), model.warnings);
-      $display("BENCH PASS");
-      $finish;
+    if (failures != 0) begin
+      dump_status();
+      $display("BENCH FAIL");
+      $fatal(1, "%s: %0d mismatches", test_name, failures);
     end
-    dump_status();
-    $display("BENCH FAIL");
-    $fatal(1, "%s: %0d mismatches", test_name, failures);
+    $display("[%0t] %s: %0d output frames checked, %0d notes", $time, test_name, model.output_frame_count(),
+             model.warnings);
   endtask
 
   // Print what the block itself counted, to help find the first fault
@@ -378,6 +400,8 @@ module weser_tsc_tb;
     model.input_beat(tile, tile_tdata[tile], tile_tlast[tile], tile_tuser[tile], drive_tag[tile]);
     if (tile_tuser[tile]) begin
       beat_in_row[tile] = 0;
+      sof_count[tile]++;
+      sof_cycle[tile] = cycle + 1;
     end
     if (beat_in_row[tile] == 0) begin
       row_first_cycle[tile] = cycle + 1;
@@ -428,16 +452,43 @@ module weser_tsc_tb;
       beat.keep = out_tkeep[out];
       beat.last = out_tlast[out];
       beat.user = out_tuser[out];
-      model.output_beat(out, beat);
       if (beat.user[0]) begin
         out_frames[out]++;
         out_row[out] = GAP_ROW;
         out_beat[out] = 0;
       end
+      check_probes(out, beat.data);
+      model.output_beat(out, beat);
       out_beat[out]++;
       if (out_beat[out] == ROW_SLOTS) begin
         out_beat[out] = 0;
         out_row[out]++;
+      end
+    end
+  endfunction
+
+  // Infer the band gain from a flat tile's pixel, ahead of the model's own comparison
+  function automatic void check_probes(int out, bit [127:0] data);
+    foreach (probes[index]) begin
+      gain_probe_t probe = probes[index];
+      int pixel;
+      int used = -1;
+      if (probe.seen || probe.out != out || probe.frame != out_frames[out] - 1 || probe.row != out_row[out] ||
+          probe.beat != out_beat[out]) begin
+        continue;
+      end
+      pixel = int'(data[16 * probe.slot +: 16]);
+      for (int gain = 0; gain < 1024; gain++) begin
+        if (band_correct(level[probe.tile], gain) == pixel) begin
+          used = gain;
+        end
+      end
+      probes[index].seen = 1'b1;
+      $display("[%0t] tile %0d BAND_GAIN %0d: frame %0d row %0d used gain %0d (pixel %0d), written %0d after a step of %0d",
+               $time, probe.tile, probe.word, probe.frame, probe.row, used, pixel, probe.written, probe.step);
+      if (used != probe.written) begin
+        fail($sformatf("tile %0d BAND_GAIN %0d: frame %0d used gain %0d, %0d was written", probe.tile, probe.word,
+                       probe.frame, used, probe.written));
       end
     end
   endfunction
@@ -534,7 +585,7 @@ module weser_tsc_tb;
           end
         end else begin
           read_message = model.check_read(address, rdata);
-          model.register_read(address);
+          model.register_read(address, rdata);
         end
         break;
       end
@@ -567,6 +618,10 @@ module weser_tsc_tb;
   // Read and compare against the model; only while the block is quiet
   task automatic check_register(input bit [15:0] address);
     bit [31:0] rdata;
+    check_register_value(address, rdata);
+  endtask
+
+  task automatic check_register_value(input bit [15:0] address, output bit [31:0] rdata);
     read_message = "";
     read_register(address, rdata);
     if (read_message != "") begin
@@ -644,22 +699,24 @@ module weser_tsc_tb;
     end
   endfunction
 
-  // Random start: inputs toggle while both resets are held, then go idle before release
+  // Random start: inputs toggle while both resets are held, then go idle before release. Each reset is
+  // held for its length in time and not in edges, because the first clock edges come some way after the
+  // assertion.
   task automatic power_up(input int cycles, input int reg_cycles);
     randomize_inputs = 1'b1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    core_reset_cycle = 0;
+    core_reset_cycle = cycle;
     fork
       begin
-        repeat (cycles - 2) next_cycle();
+        #((cycles - 2) * period_ns);
         randomize_inputs = 1'b0;
         idle_inputs();
-        repeat (2) next_cycle();
+        #(2 * period_ns);
         rst_n <= 1'b1;
-          end
+      end
       begin
-        repeat (reg_cycles) next_reg_cycle();
+        #(reg_cycles * reg_period_ns);
         reg_rst_n <= 1'b1;
       end
     join
@@ -694,6 +751,7 @@ module weser_tsc_tb;
     case (data_mode)
       DATA_RANDOM: return 16'($urandom);
       DATA_LEVEL: return 16'(level[tile] + $urandom_range(0, 255));
+      DATA_STATIC: return 16'(level[tile]);
       default: begin
         if ($urandom_range(0, 63) == 0) begin
           return 16'($urandom);
@@ -1052,7 +1110,7 @@ module weser_tsc_tb;
     void'($value$plusargs("bands=%d", bands));
     void'($value$plusargs("frames=%d", frames));
     watchdog_cycles = 30000 * bands * frames + 100000;
-    power_up(20, 5);
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
     set_frame_bands(bands);
     data_mode = DATA_MIXED;
     measure_rows = 1'b1;
@@ -1079,7 +1137,7 @@ module weser_tsc_tb;
 
   task automatic test_pause_hold();
     int offset [TILES];
-    power_up(20, 5);
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
     set_frame_bands(1);
     data_mode = DATA_RANDOM;
     random_offsets(offset, 40);
@@ -1098,7 +1156,7 @@ module weser_tsc_tb;
 
   task automatic test_tready();
     int offset [TILES];
-    power_up(20, 5);
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
     set_frame_bands(1);
     data_mode = DATA_RANDOM;
     random_offsets(offset, 64);
@@ -1129,7 +1187,7 @@ module weser_tsc_tb;
 
   task automatic test_repair();
     int offset [TILES];
-    power_up(20, 5);
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
     set_frame_bands(1);
     data_mode = DATA_RANDOM;
     frame_blank = 3200;
@@ -1182,7 +1240,7 @@ module weser_tsc_tb;
   task automatic test_commit();
     int offset [TILES];
     int last_tile;
-    power_up(20, 5);
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
     set_frame_bands(1);
     data_mode = DATA_RANDOM;
     model.keep_history = 1'b1;
@@ -1234,7 +1292,7 @@ module weser_tsc_tb;
         end
         begin
           repeat (delay + 1) next_reg_cycle();
-          register_reset(4);
+          register_reset(REGISTER_RESET_CYCLES);
         end
       join
       expect_register(tile_address(5, 12'h000), tile_id(5));
@@ -1253,14 +1311,14 @@ module weser_tsc_tb;
     int offset [TILES];
 
     // Step rst_n across the cycles of one register write
-    power_up(16, 4);
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
     for (int delay = 0; delay < 63; delay += 3) begin
       int value = 100 + delay;
       fork
         write_register(tile_address(2, 12'h010), value);
         begin
           repeat (delay) next_cycle();
-          core_reset(16);
+          core_reset(CORE_RESET_CYCLES);
         end
       join
       check_register(tile_address(2, 12'h010));
@@ -1275,7 +1333,7 @@ module weser_tsc_tb;
         reg_access(1'b1, tile_address(3, 12'h011), 200 + delay, lost, done);
         begin
           repeat (delay) next_reg_cycle();
-          register_reset(4);
+          register_reset(REGISTER_RESET_CYCLES);
         end
       join
       check_register(tile_address(3, 12'h011));
@@ -1283,11 +1341,53 @@ module weser_tsc_tb;
         reg_access(1'b0, tile_address(1, 12'h200), 0, lost, done);
         begin
           repeat (delay) next_reg_cycle();
-          register_reset(4);
+          register_reset(REGISTER_RESET_CYCLES);
         end
       join
       expect_register(tile_address(6, 12'h000), tile_id(6));
       reg_phase_step_ns = 0.31;
+    end
+
+    // Step reg_rst_n across a PROFILE_DATA write. It may land or not, but never also at the next entry.
+    for (int delay = 0; delay < 12; delay++) begin
+      int entry = 40 + 2 * delay;
+      bit [15:0] earlier [2] = '{16'h5A00 + 16'(delay), 16'hA500 + 16'(delay)};
+      bit [15:0] written = 16'h0F0F ^ 16'(delay << 4);
+      bit [31:0] lost;
+      bit [31:0] address;
+      bit [31:0] first;
+      bit [31:0] second;
+      bit done;
+      string outcome;
+      write_profile(4, entry, '{earlier[0], earlier[1]});
+      write_register(tile_address(4, 12'h003), entry);
+      fork
+        reg_access(1'b1, tile_address(4, 12'h004), written, lost, done);
+        begin
+          repeat (delay) next_reg_cycle();
+          register_reset(REGISTER_RESET_CYCLES);
+        end
+      join
+      check_register_value(tile_address(4, 12'h003), address);
+      write_register(tile_address(4, 12'h003), entry);
+      check_register_value(tile_address(4, 12'h004), first);
+      check_register_value(tile_address(4, 12'h004), second);
+      outcome = done ? "acknowledged" : "abandoned";
+      $display("[%0t] resets: PROFILE_DATA write %s with reg_rst_n after %0d reg_clk cycles, PROFILE_ADDR %0d to %0d, entries %h %h",
+               $time, outcome, delay, entry, address, first[15:0], second[15:0]);
+      if (address != entry && address != entry + 1) begin
+        fail($sformatf("PROFILE_ADDR moved from %0d to %0d across one abandoned PROFILE_DATA write", entry,
+                       address));
+      end
+      if (second != earlier[1]) begin
+        fail($sformatf("profile entry %0d changed from %h to %h, the abandoned write to entry %0d landed twice",
+                       entry + 1, earlier[1], second, entry));
+      end
+      if (first != ((address == entry + 1) ? written : earlier[0])) begin
+        fail($sformatf("profile entry %0d holds %h with PROFILE_ADDR at %0d after the abandoned write of %h",
+                       entry, first, address, written));
+      end
+      reg_phase_step_ns = 0.37;
     end
 
     set_frame_bands(1);
@@ -1298,7 +1398,7 @@ module weser_tsc_tb;
     // Register reset alone while pixels flow, then a read at once
     wait_output_frame(0, 1);
     repeat (3000) next_cycle();
-    register_reset(4);
+    register_reset(REGISTER_RESET_CYCLES);
     expect_register(tile_address(3, 12'h000), tile_id(3));
     check_register(top_address(12'h001));
 
@@ -1309,7 +1409,7 @@ module weser_tsc_tb;
     hold_outputs = 1'b1;
     repeat (2500) next_cycle();
     hold_inputs = 1'b1;
-    core_reset(16);
+    core_reset(CORE_RESET_CYCLES);
     hold_outputs = 1'b0;
     check_register(top_address(12'h001));
     for (int tile = 0; tile < TILES; tile++) begin
@@ -1322,7 +1422,7 @@ module weser_tsc_tb;
     wait_output_frame(0, 1);
     repeat (2222) next_cycle();
     hold_inputs = 1'b1;
-    both_resets(16, 4);
+    both_resets(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
     set_frame_bands(1);
     hold_inputs = 1'b0;
     wait_quiet(30000);
@@ -1335,7 +1435,7 @@ module weser_tsc_tb;
 
   task automatic test_contention();
     int offset [TILES];
-    power_up(20, 5);
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
     set_frame_bands(2);
     data_mode = DATA_RANDOM;
     model.keep_history = 1'b1;
@@ -1384,7 +1484,7 @@ module weser_tsc_tb;
 
   task automatic test_alignment();
     int offset [TILES];
-    power_up(20, 5);
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
     set_frame_bands(1);
     data_mode = DATA_RANDOM;
     for (int tile = 0; tile < TILES; tile++) begin
@@ -1405,7 +1505,7 @@ module weser_tsc_tb;
       fail("tile 1 started before the reset");
     end
     hold_inputs = 1'b1;
-    core_reset(16);
+    core_reset(CORE_RESET_CYCLES);
     set_frame_bands(1);
     hold_inputs = 1'b0;
     wait_quiet(30000);
@@ -1424,7 +1524,7 @@ module weser_tsc_tb;
     int profiled [4] = '{0, 2, 5, 7};
     int unprofiled [4] = '{1, 3, 4, 6};
     watchdog_cycles = 260000;
-    power_up(20, 5);
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
     set_frame_bands(15);
     data_mode = DATA_LEVEL;
 
@@ -1534,6 +1634,330 @@ module weser_tsc_tb;
     check_registers_idle();
   endtask
 
+  task automatic test_commit_skew();
+    int offset [TILES];
+    string early;
+    string late;
+    bit [31:0] value;
+    longint write_cycle;
+    longint ack_cycle;
+    longint last_sof;
+    longint clear_cycle;
+    int reads_pending;
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
+    set_frame_bands(1);
+    data_mode = DATA_RANDOM;
+
+    // Start the lower row about 180 cycles behind the upper row, inside the alignment window
+    for (int tile = 0; tile < TILES; tile++) begin
+      offset[tile] = (tile < 4) ? 6 * tile : 180 + 6 * (tile - 4);
+    end
+    run_frames(0, 2, offset);
+
+    // Stage a new V set in every tile, A and B sets in two tiles, and close seams 1/5 and 5/6
+    wait_output_frame(0, 1);
+    for (int tile = 0; tile < TILES; tile++) begin
+      write_coefficients(tile, SET_V, '{-200, 900 - 10 * tile, 400 + 10 * tile, -76},
+                         '{700 + 30 * tile, 324 - 30 * tile});
+    end
+    write_coefficients(2, SET_A, '{-100, 1200, 0, -76}, '{1200, -176});
+    write_coefficients(5, SET_B, '{10, 300, 900, -186}, '{300, 724});
+    write_register(top_address(12'h002), 10'h3FF & ~10'h002 & ~10'h100);
+    if (sof_count[0] > 1) begin
+      fail("input frame 1 started before the staged sets were written");
+    end
+
+    // Commit after the upper row has accepted the start of frame 1 and before the lower row has
+    while (sof_count[0] < 2 || sof_count[1] < 2 || sof_count[2] < 2 || sof_count[3] < 2) begin
+      next_cycle();
+    end
+    write_cycle = cycle;
+    write_register(top_address(12'h004), 1);
+    ack_cycle = cycle;
+    early = "";
+    late = "";
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (sof_count[tile] >= 2 && sof_cycle[tile] <= write_cycle) begin
+        early = {early, $sformatf(" %0d", tile)};
+      end else if (sof_count[tile] < 2) begin
+        late = {late, $sformatf(" %0d", tile)};
+      end
+    end
+    $display("[%0t] commit_skew: COMMIT requested after the start of frame 1 in tiles%s and acknowledged %0d cycles later, before it in tiles%s",
+             $time, early, ack_cycle - write_cycle, late);
+    if (early == "" || late == "") begin
+      fail("the COMMIT write did not fall between the tiles' starts of frame 1");
+    end
+
+    // Poll COMMIT. It must read 1 until the go of the gap row, which needs row 0 of the last tile.
+    reads_pending = 0;
+    clear_cycle = -1;
+    while (clear_cycle < 0 && cycle - ack_cycle < 20000) begin
+      bit started = out_frames[0] >= 2;
+      read_register(top_address(12'h004), value);
+      if (value == 1) begin
+        reads_pending++;
+        if (started) begin
+          fail("COMMIT still reads 1 after output frame 1 has started");
+        end
+      end else begin
+        clear_cycle = cycle;
+      end
+    end
+    last_sof = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (sof_cycle[tile] > last_sof) begin
+        last_sof = sof_cycle[tile];
+      end
+    end
+    if (clear_cycle < last_sof + ROW_BEATS) begin
+      fail($sformatf("COMMIT cleared %0d cycles after the last start of frame, before row 0 was complete",
+                     clear_cycle - last_sof));
+    end
+    while (out_frames[0] < 2 && cycle - clear_cycle < 200) begin
+      next_cycle();
+    end
+    if (out_frames[0] < 2) begin
+      fail("COMMIT cleared, but output frame 1 had not started 200 cycles later");
+    end
+    $display("[%0t] commit_skew: COMMIT read 1 in %0d reads and cleared %0d cycles after the last start of frame",
+             $time, reads_pending, clear_cycle - last_sof);
+    expect_register(top_address(12'h004), 0);
+    wait_quiet(30000);
+
+    // Check the frame that took the commit. The model applies a COMMIT to all tiles at once, so the pixel
+    // checks already rule out a split.
+    if (model.candidate.size() != 1 || model.candidate[0].commit_frame != 1) begin
+      fail($sformatf("COMMIT applied at output frame %0d, expected frame 1", model.candidate[0].commit_frame));
+    end
+    $display("[%0t] commit_skew: sets and seams changed together at output frame %0d", $time,
+             model.candidate[0].commit_frame);
+    if (model.output_frame_count() != 2) begin
+      fail($sformatf("%0d of 2 frames came out", model.output_frame_count()));
+    end
+    check_register(top_address(12'h003));
+    check_register(top_address(12'h004));
+    for (int tile = 0; tile < TILES; tile++) begin
+      check_register(tile_address(tile, 12'h020));
+      check_register(tile_address(tile, 12'h021));
+    end
+    check_register(tile_address(2, 12'h024));
+    check_register(tile_address(5, 12'h029));
+  endtask
+
+  // Flat tiles in a checkerboard of two levels 1% apart, so that every seam has the same step
+  task automatic set_checkerboard();
+    data_mode = DATA_STATIC;
+    for (int tile = 0; tile < TILES; tile++) begin
+      level[tile] = ((tile + tile / 4) % 2 == 0) ? 30000 : 30300;
+    end
+  endtask
+
+  function automatic bit band_in_use(int tile, int word);
+    return word < BANDS || (word < BANDS + model.frame_rows() / BAND_PIXELS && tile % 4 != 3);
+  endfunction
+
+  function automatic string gain_summary(gain_table_t gains, int tile);
+    int low = GAIN_HIGH;
+    int high = 0;
+    for (int word = 0; word < BANDS; word++) begin
+      low = (gains[tile][word] < low) ? gains[tile][word] : low;
+      high = (gains[tile][word] > high) ? gains[tile][word] : high;
+    end
+    return (low == high) ? $sformatf("%0d/%0d", low, gains[tile][BANDS])
+                         : $sformatf("%0d-%0d/%0d", low, high, gains[tile][BANDS]);
+  endfunction
+
+  task automatic test_settle();
+    int offset [TILES];
+    int frames = 3;
+    int steady_from;
+    real worst [TILES][2];
+    gain_table_t gain_log [$];
+    gain_table_t final_gain;
+    output_state state;
+    string unsettled [$];
+    void'($value$plusargs("frames=%d", frames));
+    watchdog_cycles = 12000 * frames + 60000;
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
+    set_frame_bands(1);
+    set_checkerboard();
+    random_offsets(offset, 30);
+    run_frames(0, frames, offset);
+
+    // Log the gains that each output frame uses
+    fork
+      begin
+        while (gain_log.size() < frames) begin
+          next_cycle();
+          if (model.output_frame_count() > gain_log.size()) begin
+            gain_log.push_back(model.candidate[0].frame_gain);
+          end
+        end
+      end
+    join_none
+    wait_quiet(30000);
+    if (gain_log.size() != frames) begin
+      fail($sformatf("%0d of %0d frames came out", gain_log.size(), frames));
+      return;
+    end
+
+    // Apply the last frame's steps
+    state = model.candidate[0];
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int word = 0; word < GAIN_WORDS; word++) begin
+        final_gain[tile][word] = stepped_gain(state.gain[tile][word], state.step[tile][word]);
+      end
+    end
+    foreach (gain_log[frame]) begin
+      string line = $sformatf("settle: frame %0d gains (horizontal/vertical 0)", frame);
+      for (int tile = 0; tile < TILES; tile++) begin
+        line = {line, $sformatf(" %0d:%s", tile, gain_summary(gain_log[frame], tile))};
+      end
+      $display("%s", line);
+    end
+
+    // Find the first frame from which no band gain changes
+    steady_from = frames;
+    for (int frame = frames - 1; frame >= 0; frame--) begin
+      bit same = 1'b1;
+      for (int tile = 0; tile < TILES; tile++) begin
+        for (int word = 0; word < GAIN_WORDS; word++) begin
+          if (band_in_use(tile, word) && gain_log[frame][tile][word] != final_gain[tile][word]) begin
+            same = 1'b0;
+          end
+        end
+      end
+      if (!same) begin
+        break;
+      end
+      steady_from = frame;
+    end
+
+    // Check the dead band, one report per tile and seam
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int side = 0; side < 2; side++) begin
+        int first = -1;
+        int count = 0;
+        worst[tile][side] = 0.0;
+        for (int word = side * BANDS; word < (side + 1) * BANDS; word++) begin
+          longint own = state.sum_own[tile][word];
+          longint other = state.sum_neighbour[tile][word];
+          real mismatch;
+          if (!band_in_use(tile, word)) begin
+            continue;
+          end
+          mismatch = 100.0 * real'(own - other) / real'(other);
+          if ((mismatch < 0 ? -mismatch : mismatch) > (worst[tile][side] < 0 ? -worst[tile][side] : worst[tile][side])) begin
+            worst[tile][side] = mismatch;
+          end
+          if (own > other + other / 128 || own + own / 128 < other ||
+              final_gain[tile][word] != gain_log[frames - 1][tile][word]) begin
+            first = (first < 0) ? word : first;
+            count++;
+          end
+        end
+        if (first >= 0) begin
+          string history = "";
+          foreach (gain_log[frame]) begin
+            history = {history, $sformatf(" %0d", gain_log[frame][tile][first])};
+          end
+          unsettled.push_back($sformatf("tile %0d: %0d %s bands do not settle, first BAND_GAIN %0d with own sum %0d, neighbour %0d, gains per frame%s, then %0d",
+                                        tile, count, side ? "vertical" : "horizontal", first,
+                                        state.sum_own[tile][first], state.sum_neighbour[tile][first], history,
+                                        final_gain[tile][first]));
+        end
+      end
+      $display("settle: tile %0d final gains %s, largest mismatch %.2f%% horizontal, %.2f%% vertical",
+               tile, gain_summary(final_gain, tile), worst[tile][0], worst[tile][1]);
+    end
+    if (steady_from >= frames) begin
+      $display("settle: band gains still change after frame %0d", frames - 1);
+    end else begin
+      $display("settle: every band gain steady from frame %0d, %0d frames to settle", steady_from, steady_from);
+    end
+    foreach (unsettled[index]) begin
+      fail(unsettled[index]);
+    end
+
+    // Read back gains and sums of the seam bands
+    for (int tile = 0; tile < TILES; tile++) begin
+      check_register(tile_address(tile, 12'h100));
+      check_register(tile_address(tile, 12'h100 + BANDS - 1));
+      check_register(tile_address(tile, 12'h100 + BANDS));
+      check_register(tile_address(tile, 12'h200));
+      check_register(tile_address(tile, 12'h201));
+      check_register(tile_address(tile, 12'h200 + 2 * BANDS));
+      check_register(tile_address(tile, 12'h201 + 2 * BANDS));
+    end
+  endtask
+
+  task automatic test_gain_write();
+    int offset [TILES];
+    int tiles [2] = '{0, 1};
+    int written [2] = '{600, 400};
+    int word = BANDS;
+    bit [31:0] value;
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
+    set_frame_bands(1);
+    set_checkerboard();
+    random_offsets(offset, 30);
+    run_frames(0, 1, offset);
+    wait_quiet(30000);
+
+    // Overwrite vertical band 0 of two tiles whose frame recorded a step up and a step down
+    foreach (tiles[index]) begin
+      gain_probe_t probe;
+      int tile = tiles[index];
+      probe.step = model.candidate[0].step[tile][word];
+      if (probe.step == 0) begin
+        fail($sformatf("tile %0d recorded no step in BAND_GAIN %0d", tile, word));
+      end
+      check_register(tile_address(tile, 12'h100 + word));
+      write_register(tile_address(tile, 12'h100 + word), written[index]);
+      check_register(tile_address(tile, 12'h100 + word));
+      $display("[%0t] gain_write: tile %0d BAND_GAIN %0d recorded a step of %0d in frame 0, %0d written",
+               $time, tile, word, probe.step, written[index]);
+
+      // Probe column 1023 of row 1, the band's first pixel
+      probe.out = 0;
+      probe.frame = 1;
+      probe.row = 1;
+      probe.beat = ROW_BEATS - 1;
+      probe.slot = 2 * tile + 1;
+      probe.tile = tile;
+      probe.word = word;
+      probe.written = written[index];
+      probe.seen = 1'b0;
+      probes.push_back(probe);
+    end
+    run_frames(1, 1, offset);
+
+    // Read the gains back once the walk has passed and before the band's pixels leave
+    while (out_frames[0] < 2 || out_row[0] < 0) begin
+      next_cycle();
+    end
+    foreach (tiles[index]) begin
+      read_register(tile_address(tiles[index], 12'h100 + word), value);
+      $display("[%0t] gain_write: tile %0d BAND_GAIN %0d reads %0d in frame 1, %0d written", $time, tiles[index],
+               word, value, written[index]);
+      if (value != written[index]) begin
+        fail($sformatf("tile %0d BAND_GAIN %0d reads %0d in frame 1, %0d was written", tiles[index], word, value,
+                       written[index]));
+      end
+    end
+    wait_quiet(30000);
+    foreach (probes[index]) begin
+      if (!probes[index].seen) begin
+        fail($sformatf("no pixel of tile %0d BAND_GAIN %0d was seen in frame 1", probes[index].tile, word));
+      end
+    end
+    foreach (tiles[index]) begin
+      check_register(tile_address(tiles[index], 12'h100 + word));
+    end
+    check_register(tile_address(2, 12'h100 + word));
+  endtask
+
   task automatic check_registers_idle();
     check_register(top_address(12'h000));
     check_register(top_address(12'h001));
@@ -1626,7 +2050,7 @@ module weser_tsc_tb;
     int below = 486 << 6;
     int above = 538 << 6;
     int control [TILES] = '{3, 3, 3, 0, 3, 2, 3, 2};
-    power_up(20, 5);
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
     set_frame_bands(1);
     data_mode = DATA_LEVEL;
     for (int tile = 0; tile < TILES; tile++) begin
@@ -1734,34 +2158,28 @@ module weser_tsc_tb;
     check_counters();
   endtask
 
-  // Main
-
-  initial begin
-    int seed;
-    failures = 0;
+  // Bring the testbench back to its start, with a fresh model and quiet inputs
+  task automatic clear_bench();
     checking = 1'b0;
     hold_inputs = 1'b0;
     hold_outputs = 1'b0;
     randomize_inputs = 1'b0;
     measure_rows = 1'b0;
-    cycle = 0;
-    reg_busy = 1'b0;
     reg_abandon = 1'b0;
-    ack_seen = 1'b0;
-    ack_previous = 1'b0;
-    ack_data = '0;
     reg_open = 1'b0;
-    reg_done_time = -1;
-    reg_latency_max = 0;
+    reg_phase_step_ns = 0.0;
     row_cycles_max = 0;
-    core_reset_cycle = 0;
+    core_reset_cycle = cycle;
     data_mode = DATA_RANDOM;
     line_blank = LINE_BLANK;
     frame_blank = FRAME_BLANK;
     ready_percent[0] = 100;
     ready_percent[1] = 100;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
+    defects.delete();
+    stalls[0].delete();
+    stalls[1].delete();
+    probes.delete();
+    placed_pixels.delete();
     for (int tile = 0; tile < TILES; tile++) begin
       accepted[tile] = 1'b0;
       drive_tag[tile] = -1;
@@ -1769,6 +2187,8 @@ module weser_tsc_tb;
       drive_beat[tile] = 0;
       drivers_busy[tile] = 1'b0;
       rows_taken[tile] = 0;
+      sof_count[tile] = 0;
+      sof_cycle[tile] = 0;
       beat_in_row[tile] = 0;
       row_first_cycle[tile] = 0;
       level[tile] = 10000;
@@ -1776,20 +2196,12 @@ module weser_tsc_tb;
     reset_positions();
     model = new();
     model.verbose = $test$plusargs("verbose");
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-
-    // Check the model on hand-computed cases first
-    if (self_test() != 0) begin
-      $display("BENCH FAIL");
-      $fatal(1, "model self-test failed");
-    end
-
     watchdog_cycles = 300000;
+    watchdog_start = cycle;
+  endtask
+
+  task automatic run_test(input string name);
+    test_name = name;
     $display("[%0t] %s: start with %0d taps", $time, test_name, TAPS);
     case (test_name)
       "workload": test_workload();
@@ -1802,22 +2214,75 @@ module weser_tsc_tb;
       "alignment": test_alignment();
       "gains": test_gains();
       "full_scale": test_full_scale();
+      "commit_skew": test_commit_skew();
+      "settle": test_settle();
+      "gain_write": test_gain_write();
       default: begin
         $display("BENCH FAIL");
         $fatal(1, "unknown test %s", test_name);
       end
     endcase
-    finish_test();
+    close_test();
+  endtask
+
+  // Main
+
+  initial begin
+    int seed;
+    string run_name;
+    string tests [$];
+    int first;
+    failures = 0;
+    cycle = 0;
+    reg_busy = 1'b0;
+    ack_seen = 1'b0;
+    ack_previous = 1'b0;
+    ack_data = '0;
+    reg_done_time = -1;
+    reg_latency_max = 0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    clear_bench();
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
+    end
+
+    // Check the model on hand-computed cases first
+    if (self_test() != 0) begin
+      $display("BENCH FAIL");
+      $fatal(1, "model self-test failed");
+    end
+
+    // Split a run such as settle+gain_write into tests, each of which starts from its own power-up
+    first = 0;
+    for (int index = 0; index <= run_name.len(); index++) begin
+      if (index == run_name.len() || run_name[index] == "+") begin
+        tests.push_back(run_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    foreach (tests[index]) begin
+      if (index > 0) begin
+        next_cycle();
+        clear_bench();
+      end
+      run_test(tests[index]);
+    end
+    $display("BENCH PASS");
+    $finish;
   end
 
   // Watchdog
   initial begin
     #1;
-    while (watchdog_cycles == 0 || cycle < watchdog_cycles) begin
+    while (watchdog_cycles == 0 || cycle - watchdog_start < watchdog_cycles) begin
       @(posedge clk);
     end
-    $display("[%0t] %s: watchdog after %0d cycles (upper at %s, lower at %s)", $time, test_name, cycle,
-             model.output_position(0), model.output_position(1));
+    $display("[%0t] %s: watchdog after %0d cycles (upper at %s, lower at %s)", $time, test_name,
+             cycle - watchdog_start, model.output_position(0), model.output_position(1));
     $display("BENCH FAIL");
     $fatal(1, "watchdog");
   end
