@@ -272,7 +272,7 @@ Coverage
 The sign-off command measures line and branch coverage of the RTL over all
 runs, with a bar of 90% for each. You run it for each level with
 ``signoff run signoff/NAME.toml --only coverage``. The figures below come from
-the sign-off command 1.6d on an uncommitted working tree of commit this run,
+the sign-off command 1.6d on the working tree that became commit d376412,
 with the twelve runs above and the RTL that gates the bridge's bus request with
 its reset and drops a band's recorded step on a BAND_GAIN write. The column
 headed "before" gives the figures of the ten runs before commit_skew, settle
