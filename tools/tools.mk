@@ -40,8 +40,8 @@ define equivalence
 	cd $(2) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" $(2)/run.log | cut -c1-300; exit $$status
 endef
 
-# Clock tree options of the router, with the skew bound in ps
-LAYOUT_TREE_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
+# Clock tree options of the router: $(1) skew bound in ps
+layout_tree_args = -sink_clustering_enable -repair_clock_nets -max_skew $(1)
 
 # Repair on routed wires, which is the router's own command
 export ROUTED_REPAIR_HOOK := $(PROJECT_ROOT)/tools/hooks/routed_repair.tcl
