@@ -111,7 +111,12 @@ $(TILE)/equiv.passed: $(TILE)/equiv.stamp
 .PHONY: route-seam_tile views-seam_tile
 
 TILE_FINAL := $(TILE)/final
-ROUTE_ORFS = $(ORFS) CTS_ARGS="$(LAYOUT_TREE_ARGS)"
+
+# The partition's registers are held to 30 ps of skew on a path. The tree is
+# built to 25 ps, because a tree built to 30 ps came out at 30.1 ps once routed.
+TILE_CLOCK_SKEW_LIMIT_PS := 30
+TILE_TREE_SKEW_PS := 25
+ROUTE_ORFS = $(ORFS) CTS_ARGS="$(call layout_tree_args,$(TILE_TREE_SKEW_PS))"
 
 # Start detailed routing only from global routes that nearly meet timing (ps)
 GLOBAL_ROUTE_LEAST_SETUP := -10
@@ -127,7 +132,7 @@ endef
 route-seam_tile: $(TILE_FINAL)/seam_tile.def $(TILE_FINAL)/routed.png
 
 $(TILE)/route.stamp: $(TILE_PLACED) FORCE
-	$(call stamp,$(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC) $(TILE_FLOW_FILES) scripts/report_stage.tcl scripts/kit_libs.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
+	$(call stamp,$(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC) $(TILE_FLOW_FILES) scripts/report_stage.tcl scripts/kit_libs.tcl tools/tools.mk,$(TILE_TREE_SKEW_PS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
 
 $(TILE)/detail/report.log: $(TILE)/route.stamp
 	@echo "layout: seam_tile repair and detailed placement"
@@ -351,7 +356,8 @@ $(TOP)/check/passed: $(TOP)/check.stamp
 .PHONY: route-weser_tsc views-weser_tsc
 
 TOP_FINAL := $(TOP)/final
-TOP_ROUTE_ORFS = $(TOP_ORFS) CTS_ARGS="$(LAYOUT_TREE_ARGS)"
+TOP_TREE_SKEW_PS := 30
+TOP_ROUTE_ORFS = $(TOP_ORFS) CTS_ARGS="$(call layout_tree_args,$(TOP_TREE_SKEW_PS))"
 
 # Report a top stage at both corners: $(1) stage, $(2) database, $(3) SDC, $(4) wires, $(5) least slacks
 define top_stage_report
@@ -363,7 +369,7 @@ endef
 route-weser_tsc: $(TOP_FINAL)/weser_tsc.def
 
 $(TOP)/route.stamp: $(TOP_PLACED) FORCE
-	$(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SDC) $(wildcard flow/weser_tsc/* flow/common/* tools/hooks/*) scripts/report_stage.tcl scripts/kit_libs.tcl tools/tools.mk,$(LAYOUT_TREE_ARGS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
+	$(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SDC) $(wildcard flow/weser_tsc/* flow/common/* tools/hooks/*) scripts/report_stage.tcl scripts/kit_libs.tcl tools/tools.mk,$(TOP_TREE_SKEW_PS) $(GLOBAL_ROUTE_LEAST_SETUP) $(GLOBAL_ROUTE_LEAST_HOLD))
 
 $(TOP)/detail/report.log: $(TOP)/route.stamp
 	@echo "layout: weser_tsc repair and detailed placement"

@@ -929,6 +929,11 @@ hold by 8 ps at the fast corner in the sign-off command's timing (run record
 Synthesis maps to LVT. Repair may use SLVT where a path needs it, up to 25% of
 the cells.
 
+The partition's tree must keep any two registers on one path within 30 ps of
+each other at both corners, measured without derates and uncertainty. The
+tree builder is given 25 ps, because a tree built to 30 ps came out at 30.1 ps
+once routed.
+
 Clock distribution of the top
 -----------------------------
 

@@ -10,15 +10,12 @@ proc fail {text} {
   incr failures
 }
 
-# The partition's tree has the tree builder's bound (-max_skew in the tool
-# layer), and the make include gives the top's own. The flat figures have no
-# limit of their own.
+# The make files give each level's bound. The flat figures have no limit of
+# their own.
 if {$level eq "flat"} {
   set limit ""
-} elseif {[info exists ::env(CLOCK_SKEW_LIMIT_PS)]} {
-  set limit $::env(CLOCK_SKEW_LIMIT_PS)
 } else {
-  set limit 30
+  set limit $::env(CLOCK_SKEW_LIMIT_PS)
 }
 
 # Take derates and uncertainty off, since the bound is on the tree's own

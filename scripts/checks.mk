@@ -90,14 +90,14 @@ check-clocks-seam_tile: $(TILE_CHECKS)/clocks/passed
 check-clocks-weser_tsc: $(TOP_CHECKS)/clocks/passed
 
 $(TILE_CHECKS)/clocks.stamp: FORCE
-	$(call stamp,$(TILE_CHECK_DB) $(TILE_SDC) $(addprefix $(CHECK_SCRIPTS)/,load_level.tcl kit_libs.tcl check_clocks.tcl) $(PROJECT_ROOT)/tools/tools.mk,$(CHECK_CORNERS))
+	$(call stamp,$(TILE_CHECK_DB) $(TILE_SDC) $(addprefix $(CHECK_SCRIPTS)/,load_level.tcl kit_libs.tcl check_clocks.tcl) $(PROJECT_ROOT)/tools/tools.mk,$(CHECK_CORNERS) $(TILE_CLOCK_SKEW_LIMIT_PS))
 
 $(TILE_CHECKS)/clocks/passed: $(TILE_CHECKS)/clocks.stamp $(TILE_SPEF)
 	@echo "check: seam_tile clock insertion and skew"
 	rm -f $@
 	mkdir -p $(@D)
 	status=0; $(foreach corner,$(CHECK_CORNERS),\
-	  $(CHECK_TILE_SETTINGS) CHECK_LEVEL=tile CHECK_CORNER=$(corner) CHECK_SDC=$(TILE_SDC) \
+	  CLOCK_SKEW_LIMIT_PS=$(TILE_CLOCK_SKEW_LIMIT_PS) $(CHECK_TILE_SETTINGS) CHECK_LEVEL=tile CHECK_CORNER=$(corner) CHECK_SDC=$(TILE_SDC) \
 	  $(call layout_script,$(CHECK_SCRIPTS)/check_clocks.tcl,$(@D)/$(corner).log) || status=1;) \
 	grep -h "^FAIL\|^ok\|: .*registers, insertion\|memory clock pins" $(addprefix $(@D)/,$(addsuffix .log,$(CHECK_CORNERS))); \
 	exit $$status
