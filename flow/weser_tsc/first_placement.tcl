@@ -57,19 +57,36 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
 }
 puts "spare cells: [expr {$index - $first_cluster}] clusters on the top's free grid points"
 
-# Place clusters along the channels between the partitions and along the
-# strip between tile 6 and the notch
+# Place clusters along the channels between the partitions, along the strip
+# between tile 6 and the notch and along the strip between the notch and the
+# partitions above it
 # The grid's points seldom fall into a 12 um channel, which holds the link
-# stages and the lanes' buffers. The strip's clusters start a pitch higher,
-# clear of its south end, where the lower merge's wires turn east.
+# stages and the lanes' buffers. A cluster is centred across a vertical
+# channel, because the rows beside tile 6 are narrower than two clusters.
+# The strip's clusters start a pitch higher, clear of its south end, where
+# the lower merge's wires turn east. Points within half a pitch of a cluster
+# are skipped, to keep the spares' share of the area.
+# Return 1 where a spare flop lies within a distance of a point
+proc cluster_within {x y distance} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_*_flop [$inst getName]]} continue
+    lassign [$inst getLocation] flop_x flop_y
+    if {abs($flop_x - $x) < $distance && abs($flop_y - $y) < $distance} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc add_line {x1 y1 x2 y2 start} {
   upvar index index pitch pitch reach reach cluster_width cluster_width
   upvar block block db db spare_gates spare_gates clock_net clock_net enable_net enable_net taken taken rows rows
   set vertical [expr {$x1 == $x2}]
   set length [expr {$vertical ? $y2 - $y1 : $x2 - $x1}]
   for {set step $start} {$step < $length} {incr step $pitch} {
-    set x [expr {$vertical ? $x1 : $x1 + $step}]
+    set x [expr {$vertical ? $x1 - $cluster_width / 2 : $x1 + $step}]
     set y [expr {$vertical ? $y1 + $step : $y1}]
+    if {[cluster_within $x $y [expr {$pitch / 2}]]} continue
     set spot [free_spot $x $y $cluster_width]
     if {$spot ne {} && [lindex $spot 0] <= $reach} {
       add_cluster $index $x $y
@@ -98,6 +115,9 @@ foreach box $partition_boxes {
   }
   if {$north ne ""} {
     add_line $x1 [expr {($y2 + $north) / 2}] $x2 [expr {($y2 + $north) / 2}] [expr {$pitch / 2}]
+  }
+  if {$x1 >= $notch_x && $y1 > $notch_y} {
+    add_line $x1 [expr {($y1 + $notch_y) / 2}] $x2 [expr {($y1 + $notch_y) / 2}] [expr {$pitch / 2}]
   }
 }
 puts "spare cells: [expr {$index - $first_channel_cluster}] clusters along the channels"
