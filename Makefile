@@ -356,7 +356,9 @@ $(TOP)/check/passed: $(TOP)/check.stamp
 .PHONY: route-weser_tsc views-weser_tsc
 
 TOP_FINAL := $(TOP)/final
-TOP_TREE_SKEW_PS := 30
+# The top's leaves below each tap get 20 ps of the 50 ps that its registers on
+# a path may differ, and the balance's stages and the trunk the rest
+TOP_TREE_SKEW_PS := 20
 TOP_ROUTE_ORFS = $(TOP_ORFS) CTS_ARGS="$(call layout_tree_args,$(TOP_TREE_SKEW_PS))"
 
 # Report a top stage at both corners: $(1) stage, $(2) database, $(3) SDC, $(4) wires, $(5) least slacks

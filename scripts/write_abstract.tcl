@@ -126,8 +126,35 @@ proc cut_supply_pins {pitch_um width_um} {
   puts "abstract: supply pins in $count pieces for top straps of $width_um um every $pitch_um um"
 }
 
+# Write the registers' mean clock arrival beside the timing view, because the
+# view gives only the earliest and latest clock paths, and the top balances
+# its registers against this level's mean
+proc write_register_insertion {file_name} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    sta::with_output_to_variable text {report_arrival -digits 3 [get_pins [$inst getName]/CLK]}
+    if {[regexp {\(\w+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 960 "no register clock arrival to write"
+  }
+  set file [open $file_name w]
+  puts $file [format "%.1f" [expr {$sum / $count}]]
+  close $file
+  puts [format "abstract: %d registers, mean clock arrival %.1f ps" $count [expr {$sum / $count}]]
+}
+
 # Write the timing view, and the outline with the slow corner
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+if {$routed} {
+  write_register_insertion $out_dir/${design}_$corner.insertion
+}
 if {$corner eq "slow"} {
   if {[info exists ::env(TOP_STRAP_PITCH_UM)]} {
     cut_supply_pins $::env(TOP_STRAP_PITCH_UM) $::env(TOP_STRAP_WIDTH_UM)

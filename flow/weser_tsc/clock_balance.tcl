@@ -26,19 +26,17 @@ proc time_wires {wires} {
   }
 }
 
-# Take each partition's insertion from its timing view at each balance
-# corner, midway between the early and the late clock tree path at the
-# sharpest edge
+# Take each partition's insertion at each balance corner from the mean clock
+# arrival at its registers, which is written beside its timing view
 proc view_insertion {library} {
-  set text [read [open $library]]
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $type;.*?values\\(\"(\[0-9.\]+)\[,\"\]" $text -> value]} {
-      utl::error FLW 951 "no $type in $library"
-    }
-    lappend values $value
+  set file_name [file rootname $library].insertion
+  if {![file exists $file_name]} {
+    utl::error FLW 951 "no register insertion beside $library"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  set file [open $file_name]
+  set value [string trim [read $file]]
+  close $file
+  return $value
 }
 set insertion 0
 foreach corner_name $corner view $::env(CLOCK_BALANCE_VIEWS) {

@@ -64,7 +64,8 @@ export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/common/wire_rc.tcl
 # the partitions' clock pins and at the top's registers and clock gates, and
 # leaves the tree builder the nets below the taps. The second delays the
 # early taps until every tap reaches its registers, or the partition's
-# registers through the insertion in its view, within a stage of the others.
+# registers through the mean insertion written beside its view, within a
+# stage of the others.
 # Repair runs in the hook, with scan held off for setup, because scan_en
 # reaches the partitions' own scan enable trees with no path that repair
 # could mend.
@@ -78,9 +79,15 @@ export CLOCK_TAP_CELL_UM = 80
 export CLOCK_GATE_SPAN_UM = 50
 export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export CLOCK_BALANCE_CORNERS = slow
-export CLOCK_BALANCE_VIEWS = $(TILE_LIB_SLOW)
-export CLOCK_DELAY_STAGE_PS = 25
+# Balance the sum of both corners' arrivals, because the partitions' trees
+# and the top's delay chains scale differently between them: balanced at the
+# slow corner alone, the upper merge's output registers were clocked 74 ps
+# ahead of the partition register that the output ports' reference takes at
+# the fast corner, in flat timing. A delay stage is a BUFx4, about 25 ps at
+# the slow corner and 15 ps at the fast one.
+export CLOCK_BALANCE_CORNERS = slow fast
+export CLOCK_BALANCE_VIEWS = $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+export CLOCK_DELAY_STAGE_PS = 40
 export CLOCK_BALANCE_ROUNDS = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_tree.tcl
