@@ -18,7 +18,9 @@ proc excluded {name patterns} {
   return 0
 }
 
-# Replace every other DFFHQN by its SDFH twin under the same name
+# Replace every other DFFHQN by its SDFH twin under the same name. A flop
+# kept from the floorplan's dead-logic removal is released here, because the
+# chains and the clock tree must connect it.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -36,14 +38,13 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
-  set dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $name]
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
   }
   [$inst findITerm SE] connect $scan_enable
-  $inst setDoNotTouch $dont_touch
   incr swapped
 }
 

@@ -26,7 +26,11 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORE_TARGET_UTILIZATION = 0.54
 export CORE_ASPECT_TARGET = 1.35
 export CORE_MARGIN_UM = 0.54
-export KEEP_CELLS = *u_round_option.u_tie
+# Keep the metal-option ties, and the low sum's registers of bits 7:0, which
+# A0 does not read and the floorplan would drop, so that the respin's rounding
+# can take the low sum's zero flag from their D nets. The patterns also take
+# bits 9:8, which A0 reads.
+export KEEP_CELLS = *u_round_option.u_tie *.sum_low?0????$$_DFFE_PP_ *.sum_low?1????$$_DFFE_PP_
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/seam_tile/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/seam_tile/footprint.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
@@ -39,9 +43,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/common/pdn_partition.tcl
 
-# Routing layers
+# Routing layers, the clock's on the estimate's layer and the one above
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export CLOCK_ROUTING_LAYERS = M5-M6
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/seam_tile/routing_layers.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62

@@ -3,7 +3,7 @@
 # Bar the cells that repair must not use, from the floorplan's first repair on
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Keep the metal-option ties where synthesis put them, so that a respin can rewire their nets
+# Keep the metal-option ties and the respin's registers where synthesis put them
 foreach pattern $::env(KEEP_CELLS) {
   set cells [get_cells -quiet $pattern]
   if {[llength $cells] == 0} {
