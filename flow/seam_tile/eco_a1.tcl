@@ -287,12 +287,11 @@ proc flop {change d_net near_nets} {
   return $inst
 }
 
-# Round half to even in each lane. A0 kept no register for the low sum's
-# bits 7:0, and round_carry must arrive before integer_carry to meet setup
-# through the adder's ripple, so the round-up is decided a stage early, from
-# the products and the sum registers' D nets, and held in a spare flop
-# beside the adder. Bit i of (a + b) is zero in all eight places exactly
-# when a[i] ^ b[i] equals a[i-1] | b[i-1] everywhere.
+# Round half to even in each lane. round_carry must arrive before
+# integer_carry to meet setup through the adder's ripple, so the round-up is
+# decided a stage early, from the sum registers' D nets, and held in a spare
+# flop beside the adder. A0 keeps the low sum's registers of bits 7:0, which
+# it does not read, for their D nets.
 set hold_qn [register_qn hold]
 foreach lane {0 1} {
   set change "rounding lane $lane"
@@ -345,31 +344,15 @@ foreach lane {0 1} {
   odb::dbNet_destroy $round_carry
 }
 
-# Mark the bits where each lane's low sum differs from zero, from the products
-set xor_pairs 1
+# Join each lane's next low sum bits 7:0 into its zero flag
 foreach lane {0 1} {
   set change "rounding lane $lane"
   set zero [net_named eco_a1_l${lane}_zero]
-  set errors {}
-  set previous_or {}
-  for {set bit 0} {$bit < 8} {incr bit} {
-    set a_n [register_qn u_interpolator.product_low\[$lane\]\[0\]\[$bit\]]
-    set b_n [register_qn u_interpolator.product_low\[$lane\]\[1\]\[$bit\]]
-    set differ [gate $change xor [list $a_n $b_n] l${lane}_p$bit]
-    if {$previous_or eq {}} {
-      lappend errors $differ
-    } else {
-      lappend errors [gate $change xor [list $differ $previous_or] l${lane}_e$bit]
-    }
-    if {$bit < 7} {
-      set previous_or [gate $change nand [list $a_n $b_n] l${lane}_k$bit]
-    }
-  }
-
-  # Join the marks into the low sum's zero flag
   set nor_terms {}
-  foreach {first second} $errors index {0 1 2 3} {
-    lappend nor_terms [gate $change nor [list $first $second] l${lane}_y$index]
+  foreach {first second} {0 1 2 3 4 5 6 7} index {0 1 2 3} {
+    set first_net [[[dict get $registers u_interpolator.sum_low\[$lane\]\[$first\]] findITerm D] getNet]
+    set second_net [[[dict get $registers u_interpolator.sum_low\[$lane\]\[$second\]] findITerm D] getNet]
+    lappend nor_terms [gate $change nor [list $first_net $second_net] l${lane}_y$index]
   }
   set low_or [gate $change nand [lrange $nor_terms 0 1] l${lane}_t0]
   set high_or [gate $change nand [lrange $nor_terms 2 3] l${lane}_t1]
