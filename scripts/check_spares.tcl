@@ -184,7 +184,8 @@ proc driver {net} {
   return {}
 }
 
-# Walk from a pin's net up through buffers, inverters and clock gates to a
+# Walk from a pin's net up through buffers, inverters (the clock inverters
+# that repair also takes) and clock gates to a
 # port; return the port's name, the cells passed and the inversions, or {}
 proc source_port {net} {
   set cells 0
@@ -199,9 +200,9 @@ proc source_port {net} {
       return [list [$object getName] $cells $inversions]
     }
     set master [[$object getMaster] getName]
-    if {[string match BUF* $master]} {
+    if {[regexp {^(CK)?BUF} $master]} {
       set net [[$object findITerm A] getNet]
-    } elseif {[string match INV* $master]} {
+    } elseif {[regexp {^(CK)?INV} $master]} {
       set net [[$object findITerm A] getNet]
       incr inversions
     } elseif {[string match ICG* $master]} {
@@ -236,7 +237,7 @@ proc scan_loads {net} {
         lappend reached [list flop $inst $iterm]
       } elseif {[$master isBlock] && [string match scan_in* $pin]} {
         lappend reached [list block $inst $pin]
-      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+      } elseif {[regexp {^(CK)?(BUF|INV)} [$master getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL" && ![dict exists $seen [$output getName]]} {
           dict set seen [$output getName] 1
