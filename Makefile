@@ -113,7 +113,8 @@ $(TILE)/equiv.passed: $(TILE)/equiv.stamp
 TILE_FINAL := $(TILE)/final
 
 # The partition's registers are held to 30 ps of skew on a path. The tree is
-# built to 25 ps, because a tree built to 30 ps came out at 30.1 ps once routed.
+# built to 25 ps and its clock routed on the estimate's layers, because
+# routing on any layer added up to 15 ps to a built tree's skew.
 TILE_CLOCK_SKEW_LIMIT_PS := 30
 TILE_TREE_SKEW_PS := 25
 ROUTE_ORFS = $(ORFS) CTS_ARGS="$(call layout_tree_args,$(TILE_TREE_SKEW_PS))"
@@ -550,12 +551,56 @@ TOP_A1 := $(BUILD)/weser_tsc_a1
 TILE_A1_GDS ?= $(TILE_A1)/final/seam_tile.gds
 TOP_A1_GDS ?= $(TOP_A1)/final/weser_tsc.gds
 
-# Results of the respin's layout, and a stop on the top's, which nothing builds yet
 $(A1_FINAL)/seam_tile.gds $(A1_FINAL)/seam_tile.v $(A1_FINAL)/seam_tile.odb: $(A1_FINAL)/seam_tile.def
 
-$(TOP_A1)/%:
-	@echo "FAIL: A1 has no $@ yet"
-	@exit 1
+# The A1 top is the routed A0 top unchanged, its GDS merged again with the A1
+# partition's, and its views written on the A1 partition's views
+.PHONY: route-weser_tsc_a1 views-weser_tsc_a1 signoff-weser_tsc_a1
+
+TOP_A1_FLOW := $(TOP_A1)/flow
+TOP_A1_RESULTS := $(TOP_A1_FLOW)/results/asap7/weser_tsc/a1
+TOP_A1_FINAL := $(TOP_A1)/final
+TOP_A1_ORFS = $(MAKE) -j1 --no-print-directory -C $(TOP_A1_FLOW) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/weser_tsc/config.mk WORK_HOME=$(TOP_A1_FLOW) FLOW_VARIANT=a1 \
+  OPENROAD_EXE=$(LAYOUT_TOOL) TOP_NETLIST=$(TOP_NETLIST) TILE_ABSTRACT=$(A1_VIEWS) TILE_GDS=$(TILE_A1_GDS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+route-weser_tsc_a1: $(TOP_A1_FINAL)/weser_tsc.def
+
+$(TOP_A1)/final.stamp: $(TOP_FINAL)/weser_tsc.def $(A1_FINAL)/seam_tile.def $(A1_VIEWS)/seam_tile.lef FORCE
+	$(call stamp,$(TOP_FINAL)/weser_tsc.odb $(TOP_FINAL)/weser_tsc.def $(TILE_A1_GDS),)
+
+$(TOP_A1_FINAL)/weser_tsc.def: $(TOP_A1)/final.stamp
+	@echo "layout: weser_tsc A1, the A0 top's GDS merged with the A1 partition's"
+	rm -rf $(TOP_A1_FLOW) $(TOP_A1_FINAL)
+	mkdir -p $(TOP_A1_RESULTS) $(TOP_A1_FINAL)
+	cp $(TOP_FINAL)/weser_tsc.def $(TOP_A1_RESULTS)/6_final.def
+	$(TOP_A1_ORFS) do-gds
+	cp $(TOP_A1_RESULTS)/6_final.gds $(TOP_A1_FINAL)/weser_tsc.gds
+	cp $(TOP_FINAL)/weser_tsc.odb $(TOP_FINAL)/weser_tsc.v $(TOP_FINAL)/weser_tsc.sdc $(TOP_A1_FINAL)/
+	cp $(TOP_FINAL)/weser_tsc.def $@
+
+$(TOP_A1_FINAL)/weser_tsc.gds $(TOP_A1_FINAL)/weser_tsc.v $(TOP_A1_FINAL)/weser_tsc.odb: $(TOP_A1_FINAL)/weser_tsc.def
+
+TOP_A1_VIEWS := $(TOP_A1)/views
+TOP_A1_VIEW_LIBS := $(foreach corner,slow fast typical,$(TOP_A1_VIEWS)/weser_tsc_$(corner).lib)
+
+views-weser_tsc_a1: $(TOP_A1_VIEWS)/weser_tsc.lef $(TOP_A1_VIEW_LIBS)
+
+$(TOP_A1_VIEWS)/weser_tsc.sdc: $(TOP_A1_FINAL)/weser_tsc.def $(A1_VIEW_LIBS)
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $(TOP_SDC) > $@
+
+$(TOP_A1_VIEWS)/weser_tsc_%.lib: $(TOP_A1_VIEWS)/weser_tsc.sdc
+	@echo "layout: routed weser_tsc A1 views at the $* corner"
+	CORNER_NAME=$* PLACED_DB=$(TOP_A1_FINAL)/weser_tsc.odb ROUTED=1 SDC_FILE=$< ABSTRACT_DIR=$(@D) TILE_VIEWS=$(A1_VIEWS) \
+	  $(call layout_script,$(PROJECT_ROOT)/scripts/write_abstract.tcl,$(@D)/$*.log)
+
+$(TOP_A1_VIEWS)/weser_tsc.lef: $(TOP_A1_VIEWS)/weser_tsc_slow.lib
+	@test -f $@ || (echo "the slow corner's session wrote no $@"; exit 1)
+
+signoff-weser_tsc_a1: route-weser_tsc_a1 views-seam_tile_a1 signoff-seam_tile_a1 power-sources-weser_tsc
+	@echo "sign-off: weser_tsc A1, every check"
+	signoff run signoff/weser_tsc_a1.toml --out $(BUILD)/signoff/weser_tsc_a1 -j $(SIGNOFF_CORES)
 
 # Hand-off views, a folder for each revision and level with its checksums
 .PHONY: handoff handoff-a0 handoff-a1
@@ -628,7 +673,7 @@ signoff-weser_tsc: route-weser_tsc power-sources-weser_tsc signoff-seam_tile
 
 signoff: signoff-seam_tile signoff-weser_tsc views-weser_tsc scan-seam_tile scan-weser_tsc xcheck-weser_tsc \
   checks-seam_tile checks-weser_tsc failing-checks-seam_tile failing-checks-weser_tsc \
-  signoff-seam_tile_a1 equiv-seam_tile_a1 handoff
+  signoff-seam_tile_a1 equiv-seam_tile_a1 signoff-weser_tsc_a1 handoff
 
 # Project checks of the routed levels, which sign-off does not make
 include $(PROJECT_ROOT)/scripts/checks.mk

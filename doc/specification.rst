@@ -931,8 +931,9 @@ the cells.
 
 The partition's tree must keep any two registers on one path within 30 ps of
 each other at both corners, measured without derates and uncertainty. The
-tree builder is given 25 ps, because a tree built to 30 ps came out at 30.1 ps
-once routed.
+tree builder is given 25 ps, and the clock is routed on M5 and M6, whose
+resistance the builder's wire estimate takes. Routed on any layer, a tree
+built with 16.3 ps of skew came out at 30.9 ps.
 
 Clock distribution of the top
 -----------------------------
