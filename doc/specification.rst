@@ -1214,18 +1214,23 @@ The metal-only respin A1 changes two things in the partition, and both are
 prepared in A0.
 
 * Gap fill rounds half to even instead of truncating. The final adder of each
-  lane keeps the nets ``fraction[9:0]`` and ``integer_carry`` (bits 7:0 of the
-  fraction are the low sum's own bits) and has a second carry input
-  ``round_carry`` into the integer part. In A0 a tie-low cell behind the wrapper
-  ``metal_option_low`` drives it. A1 moves the tie's net to a spare gate that
-  drives::
+  lane has a second carry input ``round_carry`` into the integer part, which a
+  tie-low cell behind the wrapper ``metal_option_low`` drives in A0. The ripple
+  from ``round_carry`` to the integer's top bit takes most of a cycle, so
+  ``round_carry`` must come straight from a register. A1 therefore decides the
+  round-up one stage early, from the D nets of the registers ``sum_low`` and
+  ``sum_high``, and holds it in a spare flop that the pipeline's hold stops like
+  the sums::
 
-      round_up = fraction[9] & (|fraction[8:0] | lsb)
+      round_up <= next_fraction[9] & (|next_fraction[8:0] | next_lsb)
 
-  Here lsb, the LSB of the truncated integer, is the XOR of the integer adder's
-  LSB inputs and ``integer_carry``. This takes about eight spare gates a lane.
-  The second carry input is needed because the fraction's carry and the
-  round-up can both be 1, which adds two to the truncated integer.
+  Bits 7:0 of the next fraction are the D nets of ``sum_low[7:0]``. A0 does not
+  read these registers, and the layout keeps them for their D nets. Bits 9:8,
+  their carry and the integer's next LSB come from the D nets of
+  ``sum_low[10:8]`` and ``sum_high[2:0]``. This takes 19 spare gates and one
+  spare flop a lane. The second carry input is needed because the fraction's
+  carry and the round-up can both be 1, which adds two to the truncated
+  integer.
 * The tracker skips a band's update in a frame in which a contributing pixel hit
   full scale. The kept nets ``full_scale_horizontal`` and
   ``full_scale_vertical`` give the indication at each accumulate step (see
@@ -1245,13 +1250,14 @@ prepared in A0.
   the next band's first step changes the enable only after that. The kept
   nets belong to the tracker's accumulate stage, and a hold stops the steps,
   not the decision that follows the last one. This takes two spare flops and
-  about 20 gates.
+  nine spare gates.
 
 Spare gates and spare scan flops (on clock leaves and in the chains) sit on a
 regular grid in each partition and in the top, denser beside gap fill and the
 tracker, within 3% of the cell area. The partition's grid has a 20 um pitch.
 The top's grid has a 40 um pitch over the free area, and clusters also stand
-every 40 um along each channel between two partitions and along the strip
-between tile 6 and the notch, because the grid's points seldom fall into a
-12 um channel. ICGs are counted apart from the spares. A1
+every 40 um along each channel between two partitions, along the strip
+between tile 6 and the notch and along the strip between the notch and the
+partitions above it, because the grid's points seldom fall into a 12 um
+channel. ICGs are counted apart from the spares. A1
 adds, moves or resizes no cell.
