@@ -572,7 +572,7 @@ $(TOP_A1)/final.stamp: $(TOP_FINAL)/weser_tsc.def $(A1_FINAL)/seam_tile.def $(A1
 $(TOP_A1_FINAL)/weser_tsc.def: $(TOP_A1)/final.stamp
 	@echo "layout: weser_tsc A1, the A0 top's GDS merged with the A1 partition's"
 	rm -rf $(TOP_A1_FLOW) $(TOP_A1_FINAL)
-	mkdir -p $(TOP_A1_RESULTS) $(TOP_A1_FINAL)
+	mkdir -p $(TOP_A1_RESULTS) $(TOP_A1_FLOW)/logs/asap7/weser_tsc/a1 $(TOP_A1_FINAL)
 	cp $(TOP_FINAL)/weser_tsc.def $(TOP_A1_RESULTS)/6_final.def
 	$(TOP_A1_ORFS) do-gds
 	cp $(TOP_A1_RESULTS)/6_final.gds $(TOP_A1_FINAL)/weser_tsc.gds
