@@ -1255,8 +1255,8 @@ prepared in A0.
 Spare gates and spare scan flops (on clock leaves and in the chains) sit on a
 regular grid in each partition and in the top, denser beside gap fill and the
 tracker, within 3% of the cell area. The partition's grid has a 20 um pitch.
-The top's grid has a 40 um pitch over the free area, and clusters also stand
-every 40 um along each channel between two partitions, along the strip
+The top's grid has a 44 um pitch over the free area, and clusters also stand
+every 44 um along each channel between two partitions, along the strip
 between tile 6 and the notch and along the strip between the notch and the
 partitions above it, because the grid's points seldom fall into a 12 um
 channel. ICGs are counted apart from the spares. A1

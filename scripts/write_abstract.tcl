@@ -126,9 +126,9 @@ proc cut_supply_pins {pitch_um width_um} {
   puts "abstract: supply pins in $count pieces for top straps of $width_um um every $pitch_um um"
 }
 
-# Write the registers' mean clock arrival beside the timing view, because the
-# view gives only the earliest and latest clock paths, and the top balances
-# its registers against this level's mean
+# Write the registers' mean clock arrival and their count beside the timing
+# view, because the view gives only the earliest and latest clock paths, and
+# the top balances its registers against this level's mean
 proc write_register_insertion {file_name} {
   set sum 0.0
   set count 0
@@ -145,7 +145,7 @@ proc write_register_insertion {file_name} {
     utl::error FLW 960 "no register clock arrival to write"
   }
   set file [open $file_name w]
-  puts $file [format "%.1f" [expr {$sum / $count}]]
+  puts $file [format "%.1f %d" [expr {$sum / $count}] $count]
   close $file
   puts [format "abstract: %d registers, mean clock arrival %.1f ps" $count [expr {$sum / $count}]]
 }

@@ -27,14 +27,15 @@ proc time_wires {wires} {
 }
 
 # Take each partition's insertion at each balance corner from the mean clock
-# arrival at its registers, which is written beside its timing view
+# arrival at its registers, which is written beside its timing view with
+# their count
 proc view_insertion {library} {
   set file_name [file rootname $library].insertion
   if {![file exists $file_name]} {
     utl::error FLW 951 "no register insertion beside $library"
   }
   set file [open $file_name]
-  set value [string trim [read $file]]
+  set value [lindex [string trim [read $file]] 0]
   close $file
   return $value
 }

@@ -54,7 +54,10 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placement_repair.tcl
 export PLACE_DENSITY = 0.55
-export SPARE_PITCH_UM = 40
+# The spread check wants a cluster within one 40.8 um square of every square
+# with logic, which a 44 um pitch still gives. A 40 um pitch took 3.03% of
+# the cell area, over the 3% limit.
+export SPARE_PITCH_UM = 44
 export SPARE_FOCUS = u_sequencer.* u_registers.*
 
 # Wire estimates, with the clock on M5
@@ -129,6 +132,12 @@ export ECO_SETUP_MARGIN = 5
 export CLOCK_PORT_WINDOW_PS = 40
 export HOLD_PAD_MARGIN = 3
 export HOLD_PAD_PORT_MARGIN = 8
+# Paths to output ports get 40 ps. This pass read upper_tdata[93] at over
+# 30 ps, the top alone at +9.2 ps and flat timing at -3.5 ps. This pass takes
+# one reference register over both corners, which comes early at the fast
+# one, and flat timing's lies in a partition, 12.5 ps after the top's
+# registers' mean at the fast corner.
+export HOLD_PAD_OUTPUT_MARGIN = 40
 export HOLD_PAD_CELL = BUFx2_ASAP7_75t_L
 export HOLD_PAD_SETUP_PS = 60
 export FINAL_TIMING_ROUNDS = 3

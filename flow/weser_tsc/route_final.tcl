@@ -4,6 +4,7 @@ set pad_master [[ord::get_db] findMaster $::env(HOLD_PAD_CELL)]
 set window $::env(CLOCK_PORT_WINDOW_PS)
 set margin $::env(HOLD_PAD_MARGIN)
 set port_margin $::env(HOLD_PAD_PORT_MARGIN)
+set output_margin $::env(HOLD_PAD_OUTPUT_MARGIN)
 set spef [file join $::env(RESULTS_DIR) 5_2_route_final.spef]
 set ::final_script_dir [file dirname [info script]]
 
@@ -147,21 +148,33 @@ proc port_window {ports window} {
 # its pin, where setup at the slow corner can take it. Paths from an input
 # port have a margin of their own, because their budgets count from a
 # reference register that this session chooses over both corners and
-# sign-off at each corner alone. Both modes are timed, and the functional
-# one is left set.
-proc pad_hold {margin port_margin master} {
+# sign-off at each corner alone. Paths to an output port have another, and
+# are padded ahead of the port's buffer, because flat timing takes their
+# reference from the partitions' registers, which come later at the fast
+# corner than the top's own. Both modes are timed, and the functional one is
+# left set.
+proc pad_hold {margin port_margin output_margin master} {
   set padded 0
   foreach mode {1 0} {
     set_case_analysis $mode [get_ports {scan_en test_mode}]
     set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 -endpoint_path_count 1 \
-      -slack_max [expr {max($margin, $port_margin)}]]
+      -slack_max [expr {max($margin, $port_margin, $output_margin)}]]
     set pins {}
     foreach end $ends {
       set pin [get_property $end endpoint]
-      if {[$pin is_top_level_port]} continue
+      set end_pin $pin
       set hold [get_property $end slack]
-      if {![[get_property $end startpoint] is_top_level_port] && $hold >= $margin} continue
-      set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+      if {[$pin is_top_level_port]} {
+        if {$hold >= $output_margin} continue
+        set buffer [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        if {$buffer eq ""} continue
+        set pin [get_pins [get_full_name [$buffer instance]]/A]
+      } elseif {![[get_property $end startpoint] is_top_level_port] && $hold >= $margin} {
+        continue
+      } elseif {$hold >= $port_margin} {
+        continue
+      }
+      set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $end_pin] 0] slack]
       if {$setup < $::env(HOLD_PAD_SETUP_PS)} {
         puts [format "final timing: hold %.1f ps at %s left, setup %.1f ps" $hold [get_full_name $pin] $setup]
         continue
@@ -185,7 +198,7 @@ for {set round 1} {$round <= $::env(FINAL_TIMING_ROUNDS)} {incr round} {
   open_extraction $spef
   global_route -start_incremental
   set moved [port_window $ports $window]
-  set padded [pad_hold $margin $port_margin $pad_master]
+  set padded [pad_hold $margin $port_margin $output_margin $pad_master]
   puts "final timing: round $round, $moved branches moved, $padded hold ends padded"
   set changed [expr {$moved + $padded}]
   if {!$changed} {
