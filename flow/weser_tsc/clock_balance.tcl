@@ -40,22 +40,22 @@ proc view_insertion {library} {
   return $value
 }
 set insertion 0
-foreach corner_name $corner view $::env(CLOCK_BALANCE_VIEWS) {
+foreach corner_name $corner view $::env(CLOCK_BALANCE_VIEWS) weight $::env(CLOCK_BALANCE_WEIGHTS) {
   set view_time [view_insertion $view]
-  set insertion [expr {$insertion + $view_time}]
+  set insertion [expr {$insertion + $weight * $view_time}]
   puts [format "clock balance: partition insertion %.1f ps at the %s corner" $view_time $corner_name]
 }
 
 # Return the clock arrival at a pin, midway between early and late and
-# summed over the balance corners, or {}
+# summed over the balance corners with their weights, or {}
 proc arrival {pin corners} {
   set sum 0
-  foreach corner $corners {
+  foreach corner $corners weight $::env(CLOCK_BALANCE_WEIGHTS) {
     sta::with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {![regexp {\(\w+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
       return {}
     }
-    set sum [expr {$sum + ($early + $late) / 2}]
+    set sum [expr {$sum + $weight * ($early + $late) / 2}]
   }
   return $sum
 }

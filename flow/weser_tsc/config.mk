@@ -82,15 +82,19 @@ export CLOCK_TAP_CELL_UM = 80
 export CLOCK_GATE_SPAN_UM = 50
 export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-# Balance the sum of both corners' arrivals, because the partitions' trees
-# and the top's delay chains scale differently between them: balanced at the
-# slow corner alone, the upper merge's output registers were clocked 74 ps
-# ahead of the partition register that the output ports' reference takes at
-# the fast corner, in flat timing. A delay stage is a BUFx4, about 25 ps at
-# the slow corner and 15 ps at the fast one.
+# Balance a weighted sum of both corners' arrivals, because the partitions'
+# trees and the top's delay chains scale differently between them: balanced
+# at the slow corner alone, the upper merge's output registers were clocked
+# 74 ps ahead of the partition register that the output ports' reference
+# takes at the fast corner, in flat timing. With equal weights the top's
+# registers lay 52.2 ps apart on a path at the slow corner and 40.1 ps at the
+# fast one, so the fast corner counts half. A delay stage is a BUFx4, about
+# 25 ps at the slow corner and 15 ps at the fast one.
 export CLOCK_BALANCE_CORNERS = slow fast
 export CLOCK_BALANCE_VIEWS = $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
-export CLOCK_DELAY_STAGE_PS = 40
+export CLOCK_BALANCE_WEIGHTS = 1 0.5
+export CLOCK_DELAY_STAGE_PS = 32
+export CLOCK_DELAY_STAGE_SLOW_PS = 25
 export CLOCK_BALANCE_ROUNDS = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_tree.tcl

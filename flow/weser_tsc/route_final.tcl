@@ -93,7 +93,7 @@ proc drop_delay {head} {
 # stays inside. The mean is taken over all registers of the clock, the way
 # sign-off takes it.
 proc port_window {ports window} {
-  set stage $::env(CLOCK_DELAY_STAGE_PS)
+  set stage $::env(CLOCK_DELAY_STAGE_SLOW_PS)
   set moved 0
   foreach clock [all_clocks] {
     set name [get_name $clock]
