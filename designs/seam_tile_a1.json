@@ -66,7 +66,10 @@
       "+test=resets",
       "+test=contention",
       "+test=alignment",
-      "+test=gains"
+      "+test=gains",
+      "+test=full_scale+full_scale_skip",
+      "+test=commit_skew+round_ties",
+      "+test=settle+gain_write"
     ]
   },
   "spec": "doc/specification.rst",

@@ -379,7 +379,8 @@ Respin A1
 
 A1 is built from the routed A0 partition, so the checkout's RTL stays A0 and
 ``make route-seam_tile`` still builds A0. The A1 changes to the sources are
-kept as patches in ``eco/`` (``eco/a1_rtl.patch`` for the RTL). Make applies
+kept as patches in ``eco/`` (``eco/a1_rtl.patch`` for the RTL and
+``eco/a1_bench.patch`` for the testbench, which sets the model to A1). Make applies
 every patch there, in name order, to a copy of ``rtl/``, ``tb/`` and
 ``model/`` under ``build/seam_tile_a1``, and designs/seam_tile_a1.json lists
 those copies.

@@ -1183,29 +1183,99 @@ The drop analysis assumes 5 mW per fakeram_256x64, 8 mW per fakeram_256x128 and
 Respin A1
 =========
 
-A1 is a metal-only respin of A0. It changes two results of the partition and
-nothing else: the ports, registers, timing budgets and throughput stay as they
-are, and so does the top, which takes the A1 partition's views and GDS.
+A1 is a metal-only respin of the partition. It changes two results and nothing
+else. The ports, the register map with every field and reset value, the
+latencies, the timing budgets and the throughput are those of A0. The top
+takes the A1 partition's views and GDS and is otherwise unchanged. Note that
+the ID registers read as in A0, so software cannot tell the two revisions
+apart by a register.
 
-**Rounding of gap pixels.** Every gap pixel (gap row, vertical gaps and corner
-pixels) rounds S/1024 half to even instead of truncating::
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
-    result = clamp(round_half_even(S / 1024), 0, 65535)
+   * - result
+     - A0
+     - A1
+   * - gap pixels (gap row, vertical gaps, corner pixels)
+     - floor(S/1024), clamped
+     - S/1024 rounded half to even, clamped
+   * - step of a band in a frame in which a pixel of the band was at full
+       scale
+     - recorded
+     - not recorded
 
-A sum of 31.5 (S = 32,256, from taps such as 10.75 and 20.75) gives 32, 30.5
-gives 30, and 31.4990 and 31.5010 give 31 and 32. Negative sums round the same
-way before the clamp, so -0.5 gives 0 and -1.5 gives -2, which clamps to 0.
+Rounding of gap pixels
+----------------------
 
-**Band updates at full scale.** A band's step is not recorded in a frame in
-which any pixel that adds into its sums was at full scale (see `Full-scale
-indication`_), own or neighbour. The band's gain is held for the next frame,
-its sums are written and read back as in A0, and the full-scale counters count
-as in A0. The band is updated again in the next frame without a full-scale
-pixel. The skip applies per band and per frame. A host write to BAND_GAIN is
-unaffected.
+Let q = floor(S/1024) and f = S - 1024q, the fraction in units of 1/1024 (0 to
+1023). A1 adds one to q when f is above 512, or when f is exactly 512 and q is
+odd, and then clamps::
 
-The model gives A1's results behind a switch, and the A1 bench runs every A0
-run with it set, plus the ties and full-scale cases above.
+    result = clamp(q + (f > 512 || (f == 512 && q odd)), 0, 65535)
+
+As a worked tie, take V = (256, 256), own[0][x] = 43 and nbr[0][x] = 83. The
+taps give 10.75 and 20.75, so S = 11,008 + 21,248 = 32,256, which is 31.5 with
+q = 31 and f = 512. Because 31 is odd, the gap pixel is 32, where A0 gives 31.
+With nbr[0][x] = 79 the sum is 30.5, and the pixel stays at the even 30. One
+step of 1/1024 either side of a tie is decided by the fraction alone, so
+S = 32,255 (31.4990) gives 31 and S = 32,257 (31.5010) gives 32. Negative sums
+round the same way before the clamp (-0.5 gives 0 and -1.5 gives -2), so they
+still leave as 0, and 65,535.5 rounds to 65,536 and clamps to 65,535.
+
+The final adder takes the round-up as ``round_carry``. Its ripple from that
+input to the clamped pixel leaves no time for gates after the sum registers,
+so A1 decides the round-up one pipeline stage early, from the sums that enter
+``sum_low`` and ``sum_high``, and holds it in a spare flop that loads with
+them on ``advance``. The flop keeps the complement (``truncate``), and its
+inverted output drives ``round_carry``. The interpolator's latency is
+unchanged.
+
+Band updates at full scale
+--------------------------
+
+The tracker records no step for a band in an output frame in which any
+accumulate step of that band had its full-scale net at 1, that is, in which
+any pixel that added into the band's sums was 65535 at its tile input (see
+`Full-scale indication`_). The flags that count are these:
+
+* For horizontal band b, the row-0 band flag of the tile and the one that the
+  vertical neighbour sends with the band's column pairs over the row link
+  (``full_scale_horizontal``).
+* For vertical band b, the column-1023 flag of the tile and the column-0 flag
+  of the east neighbour from the column link, in any of the band's 16 rows,
+  row 0 included (``full_scale_vertical``).
+
+A closed seam takes the own flags in place of the neighbour's, so a band of a
+closed seam is held only by its own pixels.
+
+The skip applies to one band in one frame. A band held in frame F keeps the
+gain that it had at the start of F through frame F+1. The step that it records
+in frame F+1, if none of its pixels is at full scale there, applies at the go
+of the gap row of frame F+2 as usual. Everything else goes on as in A0. The
+band's sums are written and can be read, the full-scale counters count,
+CONTROL.tracker_enable gates every step, and a host write to BAND_GAIN sets
+the gain and drops a recorded step.
+
+**Decision cycle.** Each seam direction has one sticky flag, which the band's
+first accumulate step loads with that step's full-scale net and each further
+step of the band ORs in. Every cycle, the update enable of the direction
+loads CONTROL.tracker_enable AND the inverse of the flag's next value. The tracker
+decides a band in the cycle after the band's last step, when the enable holds
+the flag with the last step included, so a full-scale pixel in the band's last
+column pair or last row holds the band. Horizontal bands follow each other on
+consecutive cycles, so the next band's first step falls in the decision cycle.
+It reaches the enable only one cycle later, and a full-scale pixel in the
+first pair of band b+1 holds band b+1 alone. A hold stops the steps but not
+the decision that follows the last one.
+
+The flags are spare flops without a reset, so each is unknown after power-up
+until the first band of its direction starts. No decision reads an enable
+before then, because a band is decided only after its first step.
+
+The reference model computes A1 when its package variable ``revision`` is
+``REVISION_A1`` and A0 by default. *Weser-TSC verification*, section Respin
+A1, describes the runs that check A1.
 
 Spares and the A1 hooks
 =======================
@@ -1227,8 +1297,9 @@ prepared in A0.
   Bits 7:0 of the next fraction are the D nets of ``sum_low[7:0]``. A0 does not
   read these registers, and the layout keeps them for their D nets. Bits 9:8,
   their carry and the integer's next LSB come from the D nets of
-  ``sum_low[10:8]`` and ``sum_high[2:0]``. This takes 19 spare gates and one
-  spare flop a lane. The second carry input is needed because the fraction's
+  ``sum_low[10:8]`` and ``sum_high[2:0]``. This took 19 spare gates and one
+  spare flop a lane (see `Rounding of gap pixels`_ and the run record *Both
+  levels, third pass*). The second carry input is needed because the fraction's
   carry and the round-up can both be 1, which adds two to the truncated
   integer.
 * The tracker skips a band's update in a frame in which a contributing pixel hit
@@ -1244,13 +1315,10 @@ prepared in A0.
 
       sticky <= step ? (band_first ? full_scale : sticky | full_scale) : sticky
 
-  and drives each update enable's D input with CONTROL.tracker_enable and not
-  the flag's next value. The decision of a band samples the enable in the
-  cycle after the band's last step, so it sees every pixel of the band, and
-  the next band's first step changes the enable only after that. The kept
-  nets belong to the tracker's accumulate stage, and a hold stops the steps,
-  not the decision that follows the last one. This takes two spare flops and
-  nine spare gates.
+  and drives each update enable's D input with CONTROL.tracker_enable AND the
+  inverse of the flag's next value (see `Band updates at full scale`_). The kept nets
+  belong to the tracker's accumulate stage. This took 2 spare flops and 9
+  gates.
 
 Spare gates and spare scan flops (on clock leaves and in the chains) sit on a
 regular grid in each partition and in the top, denser beside gap fill and the

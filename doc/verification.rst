@@ -393,6 +393,110 @@ The remaining survivors change nothing at the ports, for the reasons below.
      - The transmit register then loads every cycle, but the receiver takes its
        value only with the link's valid bit.
 
+Respin A1
+=========
+
+The A1 bench is the testbench with ``eco/a1_bench.patch`` applied, in the
+copies that ``make sources-seam_tile_a1`` writes, and signoff/seam_tile_a1.toml
+runs it on the A1 RTL. The patch sets the model's ``revision`` to A1 before the
+first reset, so every run in the table of `Runs`_ checks each gap pixel rounded
+half to even and each band step with the full-scale skip. In the full_scale run
+every band that met full scale in frame 0 must therefore keep its gain after
+frame 1. Two tests are joined to existing runs, so the bench keeps twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 7 72
+
+   * - run
+     - simulated
+     - CPU
+     - what the added test checks
+   * - commit_skew+round_ties
+     - 33 us
+     - 1.7 s
+     - In round_ties all tiles are flat at 1,000 with their trackers off,
+       tiles 0 and 4 take V = (256, 256) and tile 0 takes A = (1, 1023) and
+       B = (1023, 1), so that only the placed pixels leave a fraction. In the
+       gap row of both tiles the placed pixels give 31.5 from 10.75 and
+       20.75 on each lane, 30.5, 16383.5, 31.75 and 31.25. Across the
+       vertical seam of tiles 0 and 1, rows 1 to 4 give 31.5, 542.5, 30.5 and
+       541.5 and one step of 1/1024 either side of 31.5 and of 541.5. A
+       monitor of its own counts the output position and compares these 20
+       pixels with values worked out by hand, apart from the model.
+   * - full_scale+full_scale_skip
+     - 70 us
+     - 3.6 s
+     - In full_scale_skip flat tiles of 40,000 and 10,000 in a checkerboard
+       step every seam by one a frame, and every filter copies one tap, so no
+       gap pixel has a fraction. Frame 0 puts 65535 on the last pixel of
+       horizontal band 3 in tile 0 and on the first pixel of band 5 in tile
+       4, with band 4 clean between them, so that each tile of the seam holds
+       one band from its own side and one from its neighbour's. It also puts
+       65535 on row 15, the last row of vertical band 0, at column 1023 of
+       tile 0, and on row 1 at column 0 of tile 2, which tile 1 takes as its
+       east neighbour. The full-scale counters must read the counts worked
+       out by hand (16 horizontal in tiles 0 and 4, 1 vertical in tiles 0
+       and 1). Ten band gains are read after frame 1, where each held band
+       must still read 512 and each clean band 511 or 513, and again after
+       frame 2, where each held band has moved by one and each clean band by
+       two. Both the model and the block are held to the values worked out
+       by hand.
+
+The horizontal full-scale flag covers a whole band, so every step of the band
+carries it. Only the vertical case in the band's last row therefore tests the
+decision cycle of *Weser-TSC specification*, section Band updates at full
+scale.
+
+The twelve runs of the A1 bench took 36.2 s of processor time in the sign-off
+command's bench stage on the A1 RTL, all passing. The A0 bench on the A0 RTL,
+with the model's revision switch at its default, took 38.8 s and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check on the A1 RTL
+     - result
+   * - coverage
+     - 99.5% of lines (1,095 of 1,100) and 98.3% of branches (454 of 462).
+       The points not reached are those of `Coverage`_, and every line and
+       branch of the A1 change is reached.
+   * - mutants, all modules (bar 26 of 30)
+     - 23 of 30: miss. The draw and its seven survivors are those of the
+       partition's A0 draw in the continuous integration, listed in
+       signoff/pending.
+   * - mutants, control logic (bar 14 of 20)
+     - 19 of 20. The one mutant of the A1 logic in the draw, the vertical
+       full-scale flag stuck at 0, made full_scale_skip fail.
+
+Each A1 check was seen to fail on a bad input. The copies below were built
+from the A1 bench with the simulator's optimization off, outside the sign-off
+command, and run on the tests named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - result
+   * - A0 (``rtl/`` unpatched)
+     - round_ties fails at the first tie (``frame 0 gap row pixel 10 of tile
+       0 (31.5 from 10.75 and 20.75) is 31, 32 worked out by hand``).
+       full_scale_skip fails in frame 1 on the held bands' pixels (``tile 0
+       column 48: seen 39921, expected 40000``). full_scale fails on the
+       rounding of the first gap-row pixel.
+   * - A1 rounding half up (the parity term dropped)
+     - round_ties fails at each 30.5 (31 where 30 is worked out by hand) and
+       at 542.5.
+   * - A1 with each update enable taking the flag's register instead of its
+       next value
+     - full_scale_skip fails on vertical band 0 of tile 0, whose only
+       full-scale pixel lies in the band's last row.
+   * - A1 with the flag never cleared at a band's first step
+     - full_scale_skip fails on the clean band 4 (``tile 0 column 64: seen
+       40000, expected 39921``).
+
 Known gaps
 ==========
 

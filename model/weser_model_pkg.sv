@@ -52,6 +52,10 @@ package weser_model_pkg;
 
   localparam bit [31:0] TOP_ID = {28'h5754_010, 4'(TAPS)};
 
+  // Revision of the partition that the model computes. The A1 bench sets A1 once, before the first reset.
+  typedef enum int {REVISION_A0, REVISION_A1} revision_e;
+  revision_e revision = REVISION_A0;
+
   typedef enum int {WAIT_SOF, IN_FRAME} input_state_e;
   typedef enum int {FRAME_OPEN, FRAME_PENDING, FRAME_ACCEPTED, FRAME_DROPPED} frame_state_e;
   typedef int tap_list_t [$];
@@ -115,6 +119,15 @@ package weser_model_pkg;
     return quotient;
   endfunction
 
+  function automatic longint round_half_even(longint numerator, longint denominator);
+    longint quotient = floor_divide(numerator, denominator);
+    longint twice_remainder = 2 * (numerator - quotient * denominator);
+    if (twice_remainder > denominator || (twice_remainder == denominator && quotient % 2 != 0)) begin
+      quotient = quotient + 1;
+    end
+    return quotient;
+  endfunction
+
   function automatic int clamp_pixel(longint value);
     if (value < 0) begin
       return 0;
@@ -136,12 +149,13 @@ package weser_model_pkg;
     return (value > 65535) ? 65535 : int'(value);
   endfunction
 
-  function automatic int interpolate(tap_list_t coefficient, tap_list_t pixel);
+  // A0 truncates the filter's sum, A1 rounds it half to even
+  function automatic int interpolate(tap_list_t coefficient, tap_list_t pixel, bit round_even = 1'b0);
     longint sum = 0;
     foreach (coefficient[tap]) begin
       sum += longint'(coefficient[tap]) * pixel[tap];
     end
-    return clamp_pixel(floor_divide(sum, 1024));
+    return clamp_pixel(round_even ? round_half_even(sum, 1024) : floor_divide(sum, 1024));
   endfunction
 
   function automatic int tracker_step(longint own, longint neighbour);
@@ -265,6 +279,7 @@ package weser_model_pkg;
     longint sum_own [TILES][GAIN_WORDS];
     longint sum_neighbour [TILES][GAIN_WORDS];
     bit sum_valid [TILES][GAIN_WORDS];
+    bit met_full_scale [TILES][GAIN_WORDS];
     int full_scale [TILES][2];
     int applied_commit;
     int commit_frame;
@@ -287,6 +302,7 @@ package weser_model_pkg;
           sum_own[tile][word] = 0;
           sum_neighbour[tile][word] = 0;
           sum_valid[tile][word] = 1'b0;
+          met_full_scale[tile][word] = 1'b0;
         end
         full_scale[tile] = '{0, 0};
       end
@@ -303,7 +319,7 @@ package weser_model_pkg;
       for (int tap = 0; tap < TAPS; tap++) begin
         taps.push_back(coefficient[tile][set][tap]);
       end
-      return interpolate(taps, pixel);
+      return interpolate(taps, pixel, revision == REVISION_A1);
     endfunction
 
     function void count_full_scale(int tile, int index, int steps);
@@ -321,6 +337,7 @@ package weser_model_pkg;
       other.sum_own = sum_own;
       other.sum_neighbour = sum_neighbour;
       other.sum_valid = sum_valid;
+      other.met_full_scale = met_full_scale;
       other.full_scale = full_scale;
       other.applied_commit = applied_commit;
       other.commit_frame = commit_frame;
@@ -902,7 +919,11 @@ package weser_model_pkg;
       state.history.push_back(record);
     endfunction
 
+    // A1 records no step for a band that met full scale in this frame
     function void decide_step(output_state state, int tile, int word);
+      if (revision == REVISION_A1 && state.met_full_scale[tile][word]) begin
+        return;
+      end
       if (control[tile][1]) begin
         state.step[tile][word] = tracker_step(state.sum_own[tile][word], state.sum_neighbour[tile][word]);
       end
@@ -1025,6 +1046,7 @@ package weser_model_pkg;
             if (own_full_scale || other_full_scale) begin
               state.count_full_scale(tile, FULL_SCALE_HORIZONTAL, BAND_PIXELS / 2);
             end
+            state.met_full_scale[tile][band] = own_full_scale || other_full_scale;
             for (int pair = 0; pair < BAND_PIXELS / 2; pair++) begin
               int column = BAND_PIXELS * band + 2 * pair;
               longint own_pair = pixel[tile][column] + pixel[tile][column + 1];
@@ -1058,9 +1080,11 @@ package weser_model_pkg;
         if (row_index % BAND_PIXELS == 0) begin
           state.sum_own[tile][word] = own_value;
           state.sum_neighbour[tile][word] = other_value;
+          state.met_full_scale[tile][word] = own_full_scale || other_full_scale;
         end else begin
           state.sum_own[tile][word] += own_value;
           state.sum_neighbour[tile][word] += other_value;
+          state.met_full_scale[tile][word] |= own_full_scale || other_full_scale;
         end
         state.sum_valid[tile][word] = 1'b1;
         record_sum(state, tile, word);
@@ -1637,6 +1661,15 @@ package weser_model_pkg;
     if (interpolate('{341, 683}, '{65535, 65535}) != 65535) failures++;
     if (interpolate('{683, 341}, '{3, 0}) != 2) failures++;
     if (interpolate('{-100, 1124}, '{65535, 0}) != 0) failures++;
+
+    // Check rounding half to even at ties and one step either side of them
+    if (interpolate('{256, 256}, '{43, 83}) != 31 || interpolate('{256, 256}, '{43, 83}, 1'b1) != 32) failures++;
+    if (interpolate('{256, 256}, '{43, 79}, 1'b1) != 30) failures++;
+    if (interpolate('{1, 1023}, '{542, 31}, 1'b1) != 31 || interpolate('{1, 1023}, '{544, 31}, 1'b1) != 32) failures++;
+    if (interpolate('{683, 341}, '{100, 200}, 1'b1) != 133 || interpolate('{683, 341}, '{2, 1}, 1'b1) != 2) failures++;
+    if (interpolate('{1024, 1024}, '{65535, 1}, 1'b1) != 65535) failures++;
+    if (round_half_even(-512, 1024) != 0 || round_half_even(-1536, 1024) != -2) failures++;
+    if (round_half_even(-513, 1024) != -1 || round_half_even(2560, 1024) != 2) failures++;
 
     // Check the reset taps and the mirrored seam taps of this size
     if (TAPS == 2 && (reset_coefficient(SET_A, 0) != 683 || reset_coefficient(SET_B, 0) != 341)) failures++;

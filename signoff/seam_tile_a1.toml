@@ -1,9 +1,10 @@
 # Seam tile respin A1 sign-off
 #
 # The design and bench files are the copies that make sources-seam_tile_a1
-# patches from eco/. No A1 bench patch exists yet, so the bench is the A0
-# bench and model, which expect truncated gap pixels and band updates at full
-# scale.
+# patches from eco/. The bench patch sets the model to A1, which rounds gap
+# pixels half to even and skips a band's update in a frame with a full-scale
+# pixel, and joins the tests round_ties and full_scale_skip to two of the
+# twelve runs.
 
 include = "signoff/seam_tile.limits.toml"
 design = "designs/seam_tile_a1.json"
