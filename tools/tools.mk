@@ -29,13 +29,15 @@ define layout_script
 endef
 
 # Prove a placed netlist against the RTL with scan held off and scan_out taken off both:
-# $(1) top, $(2) real working folder, $(3) placed netlist, $(4) synthesis stages, $(5) sources
+# $(1) top, $(2) real working folder, $(3) placed netlist, $(4) synthesis stages, $(5) sources,
+# $(6) optional ECO log and table of the registers that its spare flops hold
 define equivalence
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out -o $(2)/in/reference.v $(5) > $(2)/reference.log 2>&1 || (tail -20 $(2)/reference.log; exit 1)
 	python3 $(PROJECT_ROOT)/scripts/drop_port.py $(3) $(2)/in/netlist.v $(1) scan_out
 	cp -r $(4) $(2)/in/stages
+	$(if $(6),python3 $(PROJECT_ROOT)/tools/eqcheck/eco_ladder.py $(2)/in/stages/ladder.txt $(2)/in/netlist.v $(6))
 	sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" $(EQUIV_TEMPLATE) > $(2)/job.yaml
 	cd $(2) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" $(2)/run.log | cut -c1-300; exit $$status
 endef
