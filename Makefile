@@ -288,15 +288,17 @@ $(A1_VIEWS)/seam_tile_%.lib: $(A1_VIEWS)/seam_tile.sdc
 $(A1_VIEWS)/seam_tile.lef: $(A1_VIEWS)/seam_tile_slow.lib
 	@test -f $@ || (echo "the slow corner's session wrote no $@"; exit 1)
 
-# Equivalence of the A1 netlist with the patched RTL
+# Equivalence of the A1 netlist with the patched RTL. The hints pair the new
+# registers with the spare flops that the ECO log names.
 A1_EQUIV = $(realpath $(BUILD))/seam_tile_a1/equiv
+A1_SPARE_REGISTERS := $(PROJECT_ROOT)/flow/seam_tile/eco_a1_registers.tsv
 
 equiv-seam_tile_a1: $(A1)/equiv.passed
 
-$(A1)/equiv.passed: $(A1_FINAL)/seam_tile.def $(A1_NETLIST)
+$(A1)/equiv.passed: $(A1_FINAL)/seam_tile.def $(A1_NETLIST) $(A1_SPARE_REGISTERS)
 	@echo "equivalence: seam_tile A1 netlist against the patched RTL"
 	rm -f $@
-	$(call equivalence,seam_tile,$(A1_EQUIV),$(A1_FINAL)/seam_tile.v,$(A1)/synth/stages,$(SEAM_TILE_A1_FILES))
+	$(call equivalence,seam_tile,$(A1_EQUIV),$(A1_FINAL)/seam_tile.v,$(A1)/synth/stages,$(SEAM_TILE_A1_FILES),$(A1)/eco/eco.log $(A1_SPARE_REGISTERS))
 	touch $@
 
 signoff-seam_tile_a1: eco-seam_tile views-seam_tile_a1 synth-seam_tile_a1
