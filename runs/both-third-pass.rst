@@ -64,8 +64,18 @@ nets instead of rebuilding it from the products.
      - 261 gates, 40 flops
 
 The A1 partition meets setup by +62.1 ps at SS and hold by +9.1 ps at FF in
-the flow's report on the extracted layout, the same as A0. The direct proof of
-its netlist against the patched RTL still ends inconclusive.
+the flow's report on the extracted layout, the same as A0.
+
+The direct proof of its netlist against the patched RTL had ended
+inconclusive ("no relation between the registers was found"). The A1
+synthesis ladder, which guides the proof, names an instance for each
+register, and the four new registers live in spare flops of other names
+(``spare_13_flop`` for ``u_interpolator.truncate[0]`` and so on), so four of
+its lines pointed at nothing. The recipe now rewrites those lines from the
+ECO log (``flow/seam_tile/eco_a1_registers.tsv``), and the proof ends
+EQUIVALENT (exit 0) in about 25 s. Nothing in the ladder is believed by the
+proof. With two lanes' flops swapped in the ladder it ends inconclusive, and
+with a spare gate's hold and advance inputs swapped it ends NOT-EQUIVALENT.
 
 Top
 ===
@@ -152,10 +162,21 @@ Sign-off on these layouts, each group in its own out folder:
 
 * ``seam_tile``, groups logic, layout, decks and timing: 21 checks pass,
   DRC and LVS among them (setup +67.8 ps, hold +8.6 ps, drop 0.44%).
-* ``weser_tsc``: slack (42 items), clocks (16), electrical, parasitics,
-  placement and grid pass (setup +32.0 ps and hold +3.5 ps at cb4d334, the
-  layout before the weights).
-* Scan shift (9 chains), spares, SLVT and outline pass at the top.
+* ``weser_tsc`` at b82556a: slack (42 items), clocks (16), electrical,
+  parasitics, placement, grid, routing, power and drop pass (setup +60.0 ps
+  at SS, hold +5.0 ps at FF, shift setup +472.0 ps, port registers within
+  29.3 ps of their mean, drop 1.03%). LVS passes (7 items) in a run of the
+  decks alone, whose DRC takes about 3.5 hours.
+* Scan shift (9 chains), spares, SLVT, the drop with the partitions' current
+  along their pins and the layer XOR of the A1 top against A0 (18 layers, none
+  differs) pass at the top.
+* ``seam_tile_a1``, groups logic, layout (without power and drop) and decks
+  and timing: 20 checks pass, frozen (7 items), equivalence with the A1
+  synthesis, the RTL check, DRC and LVS among them. The project's proof of the
+  A1 final netlist against the patched RTL passes, once the synthesis ladder
+  names the spare flops that hold the four new registers.
 
-Not run on these layouts: the whole sign-off command at either level, the
-function checks, and the top's DRC, which takes about 3.5 hours.
+The layouts were built twice from the same commits: after a change to the
+tool include, the partition's DEF came out byte for byte the same and the
+top's DEF too. Not run on these layouts: the whole sign-off command at either
+level and its function checks.

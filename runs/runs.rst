@@ -278,6 +278,28 @@ area without macros, fill and tap cells.
      - 0 (router); DRC deck not run
      - 3,817
      - *Top sign-off, second pass*
+   * - d417566
+     - seam_tile
+     - routed, extracted; sign-off logic, layout, decks and timing groups
+     - +67.8 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes
+     - 4,389
+     - *Both levels, third pass*
+   * - b82556a
+     - weser_tsc
+     - routed, ECO with output hold pads, extracted; sign-off timing, layout
+       and LVS
+     - +60.0 (sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - 2,293 tracks over the adjusted capacity at global route, free tracks
+       left
+     - 0 (router); DRC deck running
+     - 3,879
+     - *Both levels, third pass*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from
