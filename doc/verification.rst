@@ -22,13 +22,15 @@ command's twelve runs. The gains run takes one frame of 240 rows (FRAME_BANDS =
 frames of 16 or 32 rows (FRAME_BANDS = 1 or 2), to keep the twelve runs near
 the sign-off command's aim of 40 seconds in all. The table
 gives the simulated time of each run and its processor time in the sign-off
-command's build of the bench at TAPS = 2, from the bench stage of the top,
-which took 42 s in all with the machine loaded by other sign-off runs. The
-sign-off command passes the stage with a note above 40 s. The processor time
-depends on the load of the machine. The ten runs before commit_skew,
-settle and gain_write were added took 35.8 s at the top and 33.9 s at the
-partition, and one stage with the machine loaded to about 16 processes on 15
-cores took 47.5 s.
+command's build of the bench at TAPS = 2, from the bench stage of the
+partition, which took 39.2 s in all at a load average of about 9 on 15 cores.
+The sign-off command passes the stage with a note above 40 s. The processor
+time depends on the load of the machine. The same stage took 31.5 s at a load
+average of about 4 before the tready run's source gaps and the full_scale
+run's third frame were added, and 42 s at the top with the machine loaded by
+other sign-off runs. The ten runs before commit_skew, settle and gain_write
+were added took 35.8 s at the top and 33.9 s at the partition, and one stage
+with the machine loaded to about 16 processes on 15 cores took 47.5 s.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +42,7 @@ cores took 47.5 s.
      - what it checks
    * - workload
      - 62 us
-     - 4.3 s
+     - 4.2 s
      - Three frames of 32 rows at the minimum blankings (16 cycles a row, 1,056
        cycles a frame) with the eight inputs started up to 64 cycles apart and
        both outputs always ready. Every beat, the counters, gains and sums are
@@ -51,18 +53,20 @@ cores took 47.5 s.
        budget).
    * - pause_hold
      - 37 us
-     - 2.6 s
+     - 1.9 s
      - Two input pauses of 2,000 cycles, and output holds of 700 to 2,000
        cycles in mid-row and in a gap row, checked pixel by pixel with every
        gap row and its corners.
    * - tready
      - 37 us
-     - 2.8 s
+     - 2.2 s
      - One-cycle and 400-cycle holds in mid-row, at gap beats and at a frame's
-       first beat on each output, then a frame of random ``tready``.
+       first beat on each output, then a frame of random ``tready`` in which
+       each source also idles before about one beat in ten, so that some tile
+       inputs stop in a cycle in which their source is idle.
    * - repair
      - 52 us
-     - 3.0 s
+     - 3.2 s
      - Short rows (one beat included, and a start of frame that is also its
        row's last beat), long rows ended by ``tlast``, long rows without
        ``tlast`` that the next frame or an early start of frame ends, a long
@@ -71,13 +75,13 @@ cores took 47.5 s.
        frame, the repair counters and their clear by write.
    * - commit
      - 53 us
-     - 3.9 s
+     - 3.1 s
      - Coefficient sets and seam switches written across a frame start, a
        commit whose gap row starts while the previous row is still being sent,
        and ``reg_rst_n`` stepped across a band-sum read.
    * - resets
      - 55 us
-     - 3.4 s
+     - 3.1 s
      - Resets of the minimum length from a random start state. ``rst_n`` is
        stepped across the cycles of a register write, and ``reg_rst_n``
        across a write, a band-sum read and a PROFILE_DATA write, while the
@@ -87,7 +91,7 @@ cores took 47.5 s.
        after the reset.
    * - contention
      - 38 us
-     - 2.9 s
+     - 2.5 s
      - Column-profile entries rewritten while their pixels pass, row-profile
        entries rewritten and read back while row 0 reads the same memory (with
        the phase of ``reg_clk`` moved between writes, so that some writes wait
@@ -95,13 +99,13 @@ cores took 47.5 s.
        the tracker's history.
    * - alignment
      - 32 us
-     - 2.0 s
+     - 1.8 s
      - Tile 0 leads tile 1 by 100 cycles and ``rst_n`` falls between their
        first beats of a frame. Exactly one frame is dropped, and every output
        frame then joins the same input frame in all eight tiles.
    * - gains
      - 179 us
-     - 10.9 s
+     - 10.5 s
      - PROFILE_INIT started in all tiles at once (busy just after each start,
        clear 600 cycles after the last), profile writes and read-back at every
        word position of both profile memories in every tile (while the long
@@ -114,18 +118,19 @@ cores took 47.5 s.
        leave vertical bands 1 to 14 alone. The vertical band gains of every tile are
        read back between and after the frames.
    * - full_scale
-     - 32 us
-     - 1.4 s
+     - 46 us
+     - 2.4 s
      - Pixels of 65535 and 64,000 at row 0 and at columns 0 and 1023 of both
        tile rows, some under profile gains of 486 (0.949) and 538 (1.051) and
        band gains of 400 and 600. A raw 65535 is stored as 62,207 or leaves as
        51,199 and must count, while 64,000 clamps to 65,535 and must not. Of
-       two frames of 16 rows, the second closes the horizontal seam of tiles 2
-       and 6 and the east seam of tile 1 and holds the outputs for 3,000
-       cycles in row 9. After each frame both counters of every tile are
+       three frames of 16 rows, the second closes the horizontal seam of
+       tiles 2 and 6 and the east seam of tile 1 and holds the outputs for
+       3,000 cycles in row 9. After each frame both counters of every tile are
        checked (see `Full-scale counts`_). The bands that met full scale must
        still step their gains, except in tile 3, whose tracker is off, and
-       their sums are read.
+       their sums are read. The third frame has one full-scale pixel in every
+       horizontal band of row 0 at each of the four places in a word.
    * - commit_skew
      - 21 us
      - 1.2 s
@@ -139,7 +144,7 @@ cores took 47.5 s.
        pixel by pixel.
    * - settle+gain_write
      - 53 us
-     - 3.9 s
+     - 3.2 s
      - Two tests, each from its own power-up. In settle, flat tiles at 30,000
        and 30,300 in a checkerboard put a 1% step across every horizontal and
        vertical seam for three frames of 16 rows. It prints the gains of each
@@ -206,7 +211,7 @@ seam, so their counts stay at 0.
 
 The full_scale run holds the model to the counts below, worked out by hand,
 and the block to the model. The block gave exactly these counts at both
-levels. Between the frames the even tiles clear
+levels. Between the first two frames the even tiles clear
 FULL_SCALE_HORIZONTAL and the odd tiles FULL_SCALE_VERTICAL by a write.
 
 .. list-table::
@@ -216,8 +221,8 @@ FULL_SCALE_HORIZONTAL and the odd tiles FULL_SCALE_VERTICAL by a write.
    * - tile
      - horizontal, frame 0
      - vertical, frame 0
-     - horizontal, end
-     - vertical, end
+     - horizontal, after frame 1
+     - vertical, after frame 1
    * - 0
      - 8
      - 1
@@ -266,18 +271,31 @@ any later than its word would therefore belong to row 13, and the full-scale
 pixels in row 13 of tile 4 (column 1023) and of tile 6 (column 0) would count
 twice.
 
+Before the third frame every tile clears both counters. In that frame each
+horizontal band b of row 0 has one full-scale pixel in each tile of one tile
+row, the upper row for even b and the lower row for odd b. Tile j of the row
+(j = 0 to 3) places it in word ((b >> 1) + j + 1) mod 4 of the band, at place
+j of the word in the upper row and at place 3 - j in the lower row, so that
+each band has a flagged pixel at all four places of a word. Every band of an
+open seam then counts 8 steps, 512 in each tile. Tiles 2 and 6, whose seam is
+still closed, count their own 32 bands alone, 256 each. No pixel lies at
+column 0 or 1023, so both vertical counters stay at 0. The block gave these
+counts. A band flag that misses one place of a word lowers the count of every
+tile that adds the band by 8.
+
 Coverage
 ========
 
 The sign-off command measures line and branch coverage of the RTL over all
 runs, with a bar of 90% for each. You run it for each level with
 ``signoff run signoff/NAME.toml --only coverage``. The figures below come from
-the sign-off command 1.6d on the working tree that became commit d376412,
-with the twelve runs above and the RTL that gates the bridge's bus request with
-its reset and drops a band's recorded step on a BAND_GAIN write. The column
-headed "before" gives the figures of the ten runs before commit_skew, settle
-and gain_write were added, on the RTL of the full-scale indication. No
-exclusion is configured.
+the sign-off command 1.6d on the RTL that gates the bridge's bus request with
+its reset and drops a band's recorded step on a BAND_GAIN write. The top's
+figures were taken on the working tree that became commit d376412, and the
+partition's with the runs above, which add the tready run's source gaps and
+the full_scale run's third frame. The column headed "before" gives the figures
+of the ten runs before commit_skew, settle and gain_write were added, on the
+RTL of the full-scale indication. No exclusion is configured.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +310,8 @@ exclusion is configured.
      - 98.4% (546 of 555)
      - 99.6% (1,318 of 1,323) and 98.4%
    * - seam_tile
-     - not measured on this tree
-     - not measured on this tree
+     - 99.5% (1,075 of 1,080)
+     - 98.2% (444 of 452)
      - 99.5% (1,075 of 1,080) and 98.2% (444 of 452)
 
 Every line and branch of the full-scale indication is reached. The points that
@@ -329,11 +347,13 @@ Mutants
 =======
 
 The sign-off command draws mutants from the RTL and counts those that make a
-run fail. The draws below were made on the same working tree and run list as
-the coverage, with ``signoff run signoff/NAME.toml --only mutants``. At the top
-one mutant of each draw was proved to change no output and was replaced. The
-columns headed "before" give the draws on an uncommitted working tree of
-commit bbad2dd, before the full-scale indication.
+run fail, with ``signoff run signoff/NAME.toml --only mutants``. The top's
+draws were made on the working tree that became commit d376412, with the runs
+before the tready run's source gaps and the full_scale run's third frame. At
+the top one mutant of each draw was proved to change no output and was
+replaced. The partition's draws were made on the RTL of commit 26bd986 with
+the runs of this document. The columns headed "before" give the draws on an
+uncommitted working tree of commit bbad2dd, before the full-scale indication.
 
 .. list-table::
    :header-rows: 1
@@ -350,10 +370,36 @@ commit bbad2dd, before the full-scale indication.
      - 29 of 30
      - 19 of 20
    * - seam_tile
-     - not drawn on this tree
-     - not drawn on this tree
+     - 25 of 30
+     - 19 of 20
      - 26 of 30
      - 19 of 20
+
+The partition misses the bar of 26 by one. The same 30 mutants, drawn against
+the bench of commit d376412, left seven survivors. Two of them changed the
+outputs, and the runs below now catch them. Both runs pass without the
+mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - former survivor
+     - run
+     - failure
+   * - the flag of the third pixel of a word left out of the row 0
+       full-scale flag of horizontal band 9 (``row_store.sv:223``)
+     - full_scale
+     - In the third frame tile 5's pixel at place 2 of its word in band 9 is
+       missed, and FULL_SCALE_HORIZONTAL of tiles 1 and 5 reads 504 (0x1F8)
+       instead of 512.
+   * - the input slice's skid marked full in every cycle in which its output
+       register stalls, as if a beat had been taken
+       (``seam_tile_input_slice.sv:24``)
+     - tready
+     - In the frame of random ``tready`` a tile input stops while its source
+       is idle, the slice sends its old skid beat a second time, and tile 4's
+       pixels on the lower output differ from frame 2, row 6, beat 20 on.
 
 Two survivors of earlier draws blocked the recording of a step down in a
 vertical band that frames of 16 or 32 rows never reach: band 11 in tile 2 at
@@ -361,7 +407,8 @@ the top and band 14 at the partition. The gains run reaches both with its
 240-row frame, and both mutants make it fail. The two short frames after it
 also check that the walk clears each step once it has applied it.
 
-The remaining survivors change nothing at the ports, for the reasons below.
+The remaining survivors change nothing at the ports of the top, for the
+reasons below, so no run can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -370,28 +417,38 @@ The remaining survivors change nothing at the ports, for the reasons below.
    * - survivor
      - reason
    * - the row store's accepted flag set for any bank at an accept
-       (top), or set at reset (partition)
-     - The flag is read only together with the bank's full flag, and the
-       completion of a row writes it. A row takes at least 512 cycles to
+       (top), or set at reset (partition, bank 1)
+     - The flag is read only together with the bank's full flag. Reset clears
+       the full flag, and the completion of a row sets it and writes the
+       accepted flag in the same cycle. A row takes at least 512 cycles to
        store, and a frame is accepted or dropped within 256 cycles of its
        report, so every complete row is already accepted.
+   * - the row store's guard bank reset to 2 instead of 0 (partition)
+     - The guard bank is compared only while the guard is active. Reset
+       clears the guard, and the final read pass that sets it loads the bank
+       in the same cycle.
    * - the tracker's bypass valid held low (top)
      - A missed bypass becomes a register file read of the same word, which
        holds the same sum. Only the acknowledge of a band-sum read can come one
        cycle later, and its latency is free.
-   * - one held bit of the tracker's host offset (partition)
+   * - one held bit of the tracker's host offset (partition, bit 3 inverted
+       while held)
      - The held value is used only when a band-sum read waits behind a pixel
        read of the register file, and the pixel path never reads it (see
-       Coverage).
+       Coverage). Every host access is served in the cycle after the offset
+       is loaded, before the held bit can change.
    * - the reset value of the output side's pending commit (partition)
      - It is read only through the row start, which needs a queued go, and the
        go that queues loads it.
    * - the reset of the input's report age (partition)
      - Every frame start that can later restart reports first, and the report
        loads the age.
-   * - the test enable of the column link's clock gate held high (partition)
-     - The transmit register then loads every cycle, but the receiver takes its
-       value only with the link's valid bit.
+   * - the test enable of the column link's transmit clock gate held high
+       (partition)
+     - The transmit register then loads every cycle, so the partition's
+       ``col_tx_data`` changes while ``col_tx_valid`` is 0, where *Weser-TSC
+       interface* gives it no value. The top's link stage loads the data only
+       with the valid bit, so no port of the top changes.
 
 Respin A1
 =========

@@ -189,6 +189,7 @@ module weser_tsc_tb;
   defect_t defects [$];
   stall_t stalls [2][$];
   int ready_percent [2];
+  int idle_percent;
 
   // Driver and monitor state
   int schedule_offset [TILES];
@@ -775,6 +776,11 @@ module weser_tsc_tb;
   // Hold a beat until it is taken; a core reset makes the source start over
   task automatic send_beat(input int tile, input bit last, input bit user);
     bit [31:0] data = placed_data(tile, {pixel_value(tile), pixel_value(tile)});
+
+    // Idle before some beats
+    if (idle_percent > 0 && $urandom_range(0, 99) < idle_percent) begin
+      next_cycle();
+    end
     while (hold_inputs || rst_n !== 1'b1) begin
       tile_tvalid[tile] <= 1'b0;
       next_cycle();
@@ -1173,13 +1179,16 @@ module weser_tsc_tb;
     run_frames(0, 2, offset);
     wait_quiet(20000);
 
-    // Let both outputs stall at random
+    // Let both outputs stall at random, and let each source idle before about one beat in ten, so that
+    // some tile inputs stop in a cycle in which their source is idle
     ready_percent[0] = 70;
     ready_percent[1] = 85;
+    idle_percent = 10;
     run_frames(2, 1, offset);
     wait_quiet(40000);
     ready_percent[0] = 100;
     ready_percent[1] = 100;
+    idle_percent = 0;
     if (model.output_frame_count() != 3) begin
       fail($sformatf("%0d of 3 frames came out", model.output_frame_count()));
     end
@@ -2156,6 +2165,28 @@ module weser_tsc_tb;
     check_band(5, 64, 1'b1);
     check_band(3, 64, 1'b0);
     check_counters();
+
+    // Clear both counters
+    for (int tile = 0; tile < TILES; tile++) begin
+      write_register(tile_address(tile, 12'h036), 32'hFFFF_FFFF);
+      write_register(tile_address(tile, 12'h037), 32'hFFFF_FFFF);
+    end
+
+    // Flag every band of row 0 once, the even bands in the upper tiles and the odd ones in the lower
+    // tiles, with the four tiles of a row at the four places of a word. Tiles 2 and 6 still have their
+    // seam closed, so each counts its own bands alone.
+    for (int band = 0; band < BANDS; band++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        int tile = 4 * (band % 2) + lane;
+        int place = band % 2 == 0 ? lane : 3 - lane;
+        int word = ((band >> 1) + lane + 1) % 4;
+        place_pixel(2, tile, 0, BAND_PIXELS * band + 4 * word + place, 65535);
+      end
+    end
+    run_frames(2, 1, offset);
+    wait_quiet(20000);
+    expect_full_scale('{512, 512, 256, 512, 512, 512, 256, 512}, '{0, 0, 0, 0, 0, 0, 0, 0});
+    check_counters();
   endtask
 
   // Bring the testbench back to its start, with a fresh model and quiet inputs
@@ -2175,6 +2206,7 @@ module weser_tsc_tb;
     frame_blank = FRAME_BLANK;
     ready_percent[0] = 100;
     ready_percent[1] = 100;
+    idle_percent = 0;
     defects.delete();
     stalls[0].delete();
     stalls[1].delete();
