@@ -5,7 +5,8 @@
   check-flat-timing-weser_tsc check-clocks-weser_tsc check-spares-weser_tsc check-targets-weser_tsc \
   check-clocks-seam_tile-bad check-spares-seam_tile-bad check-targets-seam_tile-bad \
   check-flat-timing-weser_tsc-bad check-clocks-weser_tsc-bad check-spares-weser_tsc-bad check-targets-weser_tsc-bad \
-  check-drop-weser_tsc check-drop-weser_tsc-bad xor-seam_tile xor-weser_tsc xor-seam_tile-bad xor-weser_tsc-bad
+  check-drop-weser_tsc check-drop-weser_tsc-bad xor-seam_tile xor-weser_tsc xor-seam_tile-bad xor-weser_tsc-bad \
+  check-frozen-weser_tsc_a1 check-frozen-weser_tsc_a1-bad
 
 CHECK_THREADS ?= 4
 CHECK_CORNERS := slow fast
@@ -16,10 +17,10 @@ CHECK_SCRIPTS := $(PROJECT_ROOT)/scripts
 
 checks-seam_tile: check-clocks-seam_tile check-spares-seam_tile check-targets-seam_tile xor-seam_tile
 checks-weser_tsc: check-flat-timing-weser_tsc check-clocks-weser_tsc check-spares-weser_tsc check-targets-weser_tsc check-drop-weser_tsc \
-  xor-weser_tsc
+  xor-weser_tsc check-frozen-weser_tsc_a1
 failing-checks-seam_tile: check-clocks-seam_tile-bad check-spares-seam_tile-bad check-targets-seam_tile-bad xor-seam_tile-bad
 failing-checks-weser_tsc: check-flat-timing-weser_tsc-bad check-clocks-weser_tsc-bad check-spares-weser_tsc-bad check-targets-weser_tsc-bad \
-  check-drop-weser_tsc-bad xor-weser_tsc-bad
+  check-drop-weser_tsc-bad xor-weser_tsc-bad check-frozen-weser_tsc_a1-bad
 
 # Libraries for a DEF read without its database
 CHECK_LEF_DIR := $(PLATFORM_DIR)/lef
@@ -312,3 +313,16 @@ xor-weser_tsc-bad:
 	$(PYTHON_EXE) $(CHECK_SCRIPTS)/move_gds_cell.py --platform $(PLATFORM_DIR) --sites 3 $(TOP_FINAL)/weser_tsc.gds $(TOP_CHECKS)/xor/bad/weser_tsc.gds
 	! $(LAYER_XOR) $(TOP_FINAL)/weser_tsc.gds $(TOP_CHECKS)/xor/bad/weser_tsc.gds > $(TOP_CHECKS)/xor/bad/xor.log 2>&1
 	grep -h "^FAIL" $(TOP_CHECKS)/xor/bad/xor.log
+
+# The A1 top's own layout against A0's. Sign-off's frozen check refuses a
+# start that equals the final layout, and the A1 top's DEF is A0's.
+check-frozen-weser_tsc_a1: $(TOP_A1_FINAL)/weser_tsc.def
+	@echo "check: weser_tsc A1's DEF against A0's"
+	cmp $(TOP_FINAL)/weser_tsc.def $(TOP_A1_FINAL)/weser_tsc.def
+	@echo "ok: the A1 top's DEF is the A0 top's, byte for byte"
+
+check-frozen-weser_tsc_a1-bad: $(TOP_FINAL)/weser_tsc.def
+	@echo "check: weser_tsc A0's DEF against a copy with one cell moved, which must fail"
+	mkdir -p $(TOP_CHECKS)/frozen/bad
+	sed '0,/ + PLACED ( \([0-9]*\) /s// + PLACED ( 1\1 /' $(TOP_FINAL)/weser_tsc.def > $(TOP_CHECKS)/frozen/bad/weser_tsc.def
+	! cmp $(TOP_FINAL)/weser_tsc.def $(TOP_CHECKS)/frozen/bad/weser_tsc.def
