@@ -941,10 +941,13 @@ Clock distribution of the top
 The partition port budgets count from the clock at the registers on both
 sides, so you must clock every register of the top together with the
 partitions' registers. A partition's registers lie its insertion delay behind
-its clock pin. At the sharpest clock edge the timing views give 136 to 184 ps
-at the slow corner and 80 to 117 ps at the fast corner. The trunk takes the
-midpoint of the rising edge's range, 159 ps and 96 ps, and therefore reaches
-each partition's clock pin that much ahead of the top's registers.
+its clock pin. Beside each timing view the partition's layout writes its
+registers' mean clock arrival, 173.5 ps at the slow corner and 107.1 ps at the
+fast corner, and the trunk reaches each partition's clock pin that much ahead
+of the top's registers. The partition's tree and the top's delay chains scale
+differently between the corners, so one balance cannot hold both. The balance
+therefore evens out the slow corner's arrival plus half the fast corner's,
+which leaves both corners inside the skew bound below.
 
 **Insertion target.** The latest registers set the target, and every other
 branch is delayed to it. The clock enters at the west edge in the channel
@@ -964,9 +967,9 @@ period of the mean arrival, 50 ps at every corner. Nearly every register of
 the top is such a register or talks to one in a partition, and the port
 budgets leave no share for skew. The skew between two registers of the top on
 one path is therefore bounded by the same 50 ps, at the slow and the fast
-corner, measured without derates and uncertainty. Note that the tree builder's
-own bound of 30 ps applies to the leaves below each tap, not to the top as a
-whole.
+corner, measured without derates and uncertainty. The tree builder gets 20 ps
+of it for the leaves below each tap, and the taps' balance and the trunk take
+the rest.
 
 Each ps of skew on a path without logic costs hold padding. A shift path from
 one scan flop to the next has about 50 ps of clock-to-output at the fast
