@@ -263,13 +263,13 @@ sharpest clock edge they read:
      - TT
      - FF
    * - ``clk`` of the top
-     - 644 to 719 ps
-     - 476 to 548 ps
-     - 378 to 454 ps
+     - 627 to 705 ps
+     - 474 to 529 ps
+     - 380 to 438 ps
    * - ``reg_clk`` of the top
-     - 247 to 279 ps
-     - 189 to 216 ps
-     - 154 to 178 ps
+     - 298 to 342 ps
+     - 229 to 257 ps
+     - 189 to 211 ps
    * - ``clk`` of the partition, from its own pin
      - 146 to 193 ps
      - 108 to 147 ps
@@ -277,8 +277,9 @@ sharpest clock edge they read:
 
 Your clock must therefore reach the block's ``clk`` pin this much earlier than
 your registers that talk to the block, and any skew between the two sides
-comes out of the port budgets. The skew of the top's registers is still open
-in its sign-off, so plan for the whole spread between minimum and maximum.
+comes out of the port budgets. The top's registers on one path lie within
+50 ps of each other at both corners, but plan for the whole spread between
+minimum and maximum at the ports.
 
 Port budgets
 ------------
