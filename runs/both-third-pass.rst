@@ -165,8 +165,16 @@ Sign-off on these layouts, each group in its own out folder:
 * ``weser_tsc`` at b82556a: slack (42 items), clocks (16), electrical,
   parasitics, placement, grid, routing, power and drop pass (setup +60.0 ps
   at SS, hold +5.0 ps at FF, shift setup +472.0 ps, port registers within
-  29.3 ps of their mean, drop 1.03%). LVS passes (7 items) in a run of the
-  decks alone, whose DRC takes about 3.5 hours.
+  29.3 ps of their mean, drop 1.03%). In a run of the decks alone LVS passes
+  (7 items) and DRC passes on the 658 of 3,290 windows that the command
+  draws, in 2 hours 39 minutes on 5 jobs::
+
+      PASS  drc          3 of 3 items passed, 9514 s
+          note: the deck ran on 658 of the die's 3290 windows; --seed draws others
+          note: 223486 markers lie in 15 rules that stock blocks break too, and are not judged
+
+  The logic group (size, structure, crossings, equivalence, RTL match), sdc,
+  constrained, exceptions, corners and macros pass in a third run.
 * Scan shift (9 chains), spares, SLVT, the drop with the partitions' current
   along their pins and the layer XOR of the A1 top against A0 (18 layers, none
   differs) pass at the top.
@@ -179,4 +187,7 @@ Sign-off on these layouts, each group in its own out folder:
 The layouts were built twice from the same commits: after a change to the
 tool include, the partition's DEF came out byte for byte the same and the
 top's DEF too. Not run on these layouts: the whole sign-off command at either
-level and its function checks.
+level, so the levels, goals, faults and record checks have not run, nor the
+gate-level simulation of the final netlists. The continuous integration ran
+the bench, coverage and mutant checks of both levels on the RTL and bench of
+commit 6c78893.

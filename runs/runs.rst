@@ -297,7 +297,7 @@ area without macros, fill and tap cells.
      - +5.0 (FF, sign-off)
      - 2,293 tracks over the adjusted capacity at global route, free tracks
        left
-     - 0 (router); DRC deck running
+     - 0 (router); DRC deck passes (658 windows)
      - 3,879
      - *Both levels, third pass*
 
