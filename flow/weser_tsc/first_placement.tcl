@@ -57,15 +57,6 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
 }
 puts "spare cells: [expr {$index - $first_cluster}] clusters on the top's free grid points"
 
-# Place clusters along the channels between the partitions, along the strip
-# between tile 6 and the notch and along the strip between the notch and the
-# partitions above it
-# The grid's points seldom fall into a 12 um channel, which holds the link
-# stages and the lanes' buffers. A cluster is centred across a vertical
-# channel, because the rows beside tile 6 are narrower than two clusters.
-# The strip's clusters start a pitch higher, clear of its south end, where
-# the lower merge's wires turn east. Points within half a pitch of a cluster
-# are skipped, to keep the spares' share of the area.
 # Return 1 where a spare flop lies within a distance of a point
 proc cluster_within {x y distance} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -78,6 +69,7 @@ proc cluster_within {x y distance} {
   return 0
 }
 
+# Add a cluster every pitch along a line, where a free row lies within reach
 proc add_line {x1 y1 x2 y2 start} {
   upvar index index pitch pitch reach reach cluster_width cluster_width
   upvar block block db db spare_gates spare_gates clock_net clock_net enable_net enable_net taken taken rows rows
@@ -94,6 +86,15 @@ proc add_line {x1 y1 x2 y2 start} {
     }
   }
 }
+
+# Place clusters along the channels between the partitions, along the strip
+# between tile 6 and the notch and along the strip between the notch and the
+# partitions above it. The grid's points seldom fall into a 12 um channel,
+# which holds the link stages and the lanes' buffers. A cluster is centred
+# across a vertical channel, because the rows beside tile 6 are narrower than
+# two clusters. The strip's clusters start a pitch higher, clear of its south
+# end, where the lower merge's wires turn east. Points within half a pitch of
+# a cluster are skipped, to keep the spares' share of the area.
 set first_channel_cluster $index
 foreach box $partition_boxes {
   lassign $box x1 y1 x2 y2
