@@ -206,7 +206,7 @@ for {set round $first_round} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr roun
   }
   dict for {clock time} $latest {
     set times [lmap {tap mean} $means {expr {[dict get $::tap_clock $tap] eq $clock ? $mean : [continue]}}]
-    puts [format "clock balance: round %d, %s, %d taps from %.1f to %.1f ps, aim %.1f ps (corners summed)" $round $clock [llength $times] \
+    puts [format "clock balance: round %d, %s, %d taps from %.1f to %.1f ps, aim %.1f ps (weighted corner sum)" $round $clock [llength $times] \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $time]
   }
 
@@ -251,7 +251,7 @@ for {set round $first_round} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr roun
 detailed_placement
 time_wires $wires
 set means [tap_arrivals $corner $insertion]
-puts [format "clock balance: %d taps from %.1f to %.1f ps (corners summed)" [dict size $means] \
+puts [format "clock balance: %d taps from %.1f to %.1f ps (weighted corner sum)" [dict size $means] \
   [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 
 # Keep timing repair off the balanced tree. Left free, setup repair skews the
