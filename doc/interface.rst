@@ -443,12 +443,6 @@ receiver's filter at most 8 cycles without hold after it leaves the transmit
 register, and the receiver's skew buffer (8 entries on the row link, 2 on the
 column link) never overflows. Both rules are RTL assertions.
 
-Between words the transmit data holds. In a cycle whose clock edge samples the
-partition's ``rst_n`` at 1, ``row_tx_data`` and ``col_tx_data`` change only
-together with their valid bit at 1, so they keep the last word sent while the
-valid bit is 0. Before the first word after reset they have no defined value.
-This keeps the links' switching power to the traffic.
-
 Register bus
 ------------
 
