@@ -1,6 +1,6 @@
 --- a/tb/weser_tsc_tb.sv
 +++ b/tb/weser_tsc_tb.sv
-@@ -2140,20 +2140,20 @@
+@@ -2149,20 +2149,20 @@
      check_register(top_address(12'h003));
      expect_full_scale('{8, 16, 0, 8, 8, 16, 8, 8}, '{1, 1, 0, 0, 1, 2, 0, 0});
  
@@ -33,17 +33,47 @@
 +    check_band(5, 64, 1'b0);
      check_band(3, 64, 1'b0);
      check_counters();
-   endtask
-@@ -2217,6 +2217,8 @@
-       "commit_skew": test_commit_skew();
-       "settle": test_settle();
-       "gain_write": test_gain_write();
-+      "round_ties": test_round_ties();
-+      "full_scale_skip": test_full_scale_skip();
+ 
+@@ -2250,7 +2250,9 @@
+     TEST_FULL_SCALE,
+     TEST_COMMIT_SKEW,
+     TEST_SETTLE,
+-    TEST_GAIN_WRITE
++    TEST_GAIN_WRITE,
++    TEST_ROUND_TIES,
++    TEST_FULL_SCALE_SKIP
+   } test_e;
+ 
+   test_e requested_test = TEST_NONE;
+@@ -2336,6 +2338,18 @@
+     requested_test = TEST_NONE;
+   end
+ 
++  initial forever begin
++    wait (requested_test == TEST_ROUND_TIES);
++    test_round_ties();
++    requested_test = TEST_NONE;
++  end
++
++  initial forever begin
++    wait (requested_test == TEST_FULL_SCALE_SKIP);
++    test_full_scale_skip();
++    requested_test = TEST_NONE;
++  end
++
+   task automatic run_test(input string name);
+     test_name = name;
+     $display("[%0t] %s: start with %0d taps", $time, test_name, TAPS);
+@@ -2353,6 +2367,8 @@
+       "commit_skew": requested_test = TEST_COMMIT_SKEW;
+       "settle": requested_test = TEST_SETTLE;
+       "gain_write": requested_test = TEST_GAIN_WRITE;
++      "round_ties": requested_test = TEST_ROUND_TIES;
++      "full_scale_skip": requested_test = TEST_FULL_SCALE_SKIP;
        default: begin
          $display("BENCH FAIL");
          $fatal(1, "unknown test %s", test_name);
-@@ -2287,4 +2289,251 @@
+@@ -2424,4 +2440,251 @@
      $fatal(1, "watchdog");
    end
  

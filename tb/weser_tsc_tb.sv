@@ -2232,28 +2232,133 @@ module weser_tsc_tb;
     watchdog_start = cycle;
   endtask
 
+  // Test processes
+
+  // Number the tests, because Verilator writes a string literal in a wait condition into C++ that does not
+  // compile
+  typedef enum int {
+    TEST_NONE,
+    TEST_WORKLOAD,
+    TEST_PAUSE_HOLD,
+    TEST_TREADY,
+    TEST_REPAIR,
+    TEST_COMMIT,
+    TEST_RESETS,
+    TEST_CONTENTION,
+    TEST_ALIGNMENT,
+    TEST_GAINS,
+    TEST_FULL_SCALE,
+    TEST_COMMIT_SKEW,
+    TEST_SETTLE,
+    TEST_GAIN_WRITE
+  } test_e;
+
+  test_e requested_test = TEST_NONE;
+
+  // Give each test a process of its own, because Verilator compiles a process and every task it calls into
+  // one C++ function, and the function that held all tests took the compiler half an hour. Keep them initial
+  // blocks, since as always blocks under Verilator the register host missed every reg_ack.
+  initial forever begin
+    wait (requested_test == TEST_WORKLOAD);
+    test_workload();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_PAUSE_HOLD);
+    test_pause_hold();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_TREADY);
+    test_tready();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_REPAIR);
+    test_repair();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_COMMIT);
+    test_commit();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_RESETS);
+    test_resets();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_CONTENTION);
+    test_contention();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_ALIGNMENT);
+    test_alignment();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_GAINS);
+    test_gains();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_FULL_SCALE);
+    test_full_scale();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_COMMIT_SKEW);
+    test_commit_skew();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_SETTLE);
+    test_settle();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_GAIN_WRITE);
+    test_gain_write();
+    requested_test = TEST_NONE;
+  end
+
   task automatic run_test(input string name);
     test_name = name;
     $display("[%0t] %s: start with %0d taps", $time, test_name, TAPS);
     case (test_name)
-      "workload": test_workload();
-      "pause_hold": test_pause_hold();
-      "tready": test_tready();
-      "repair": test_repair();
-      "commit": test_commit();
-      "resets": test_resets();
-      "contention": test_contention();
-      "alignment": test_alignment();
-      "gains": test_gains();
-      "full_scale": test_full_scale();
-      "commit_skew": test_commit_skew();
-      "settle": test_settle();
-      "gain_write": test_gain_write();
+      "workload": requested_test = TEST_WORKLOAD;
+      "pause_hold": requested_test = TEST_PAUSE_HOLD;
+      "tready": requested_test = TEST_TREADY;
+      "repair": requested_test = TEST_REPAIR;
+      "commit": requested_test = TEST_COMMIT;
+      "resets": requested_test = TEST_RESETS;
+      "contention": requested_test = TEST_CONTENTION;
+      "alignment": requested_test = TEST_ALIGNMENT;
+      "gains": requested_test = TEST_GAINS;
+      "full_scale": requested_test = TEST_FULL_SCALE;
+      "commit_skew": requested_test = TEST_COMMIT_SKEW;
+      "settle": requested_test = TEST_SETTLE;
+      "gain_write": requested_test = TEST_GAIN_WRITE;
       default: begin
         $display("BENCH FAIL");
         $fatal(1, "unknown test %s", test_name);
       end
     endcase
+    wait (requested_test == TEST_NONE);
     close_test();
   endtask
 
