@@ -32,12 +32,13 @@ sdc = ["constraints/weser_tsc_shift.sdc"]
 committed = "signoff/weser_tsc.sources.toml"
 built = "build/weser_tsc/sources.toml"
 
-# Hardened partition, placed eight times
+# Hardened partition, placed eight times, judged by its own A1 run
 [[macro]]
 name = "seam_tile"
 lef = "build/seam_tile_a1/views/seam_tile.lef"
 gds = "build/seam_tile_a1/final/seam_tile.gds"
 lib = { slow = "build/seam_tile_a1/views/seam_tile_slow.lib", typical = "build/seam_tile_a1/views/seam_tile_typical.lib", fast = "build/seam_tile_a1/views/seam_tile_fast.lib" }
+report = "build/signoff/seam_tile_a1/report.json"
 
 # Memories inside the partition
 [[macro]]
