@@ -26,16 +26,16 @@ seam_tile_a1,synth_cells,25221
 seam_tile_a1,timed_endpoints,24252
 seam_tile_a1,wire_length_um,216941
 weser_tsc,bench_row_cycles,512
-weser_tsc,cell_area_um2,4065.52
+weser_tsc,cell_area_um2,3879.32
 weser_tsc,core_area_um2,320998
 weser_tsc,die_area_um2,323501
-weser_tsc,excepted_endpoints,440
+weser_tsc,excepted_endpoints,398
 weser_tsc,exceptions,16
-weser_tsc,hold_slack_ns,0.009979
+weser_tsc,hold_slack_ns,0.004996
 weser_tsc,max_delays_ns,8
 weser_tsc,period_ns,1
-weser_tsc,power_mw,591.269
-weser_tsc,setup_slack_ns,0.018227
-weser_tsc,synth_cells,9835
-weser_tsc,timed_endpoints,24171
-weser_tsc,wire_length_um,574660
+weser_tsc,power_mw,594.556
+weser_tsc,setup_slack_ns,0.059997
+weser_tsc,synth_cells,9880
+weser_tsc,timed_endpoints,24617
+weser_tsc,wire_length_um,568465
