@@ -32,6 +32,13 @@ other sign-off runs. The ten runs before commit_skew, settle and gain_write
 were added took 35.8 s at the top and 33.9 s at the partition, and one stage
 with the machine loaded to about 16 processes on 15 cores took 47.5 s.
 
+Each test runs in an initial block of its own, which waits until the main
+block names it. The simulator compiles a process with every task that it calls
+into one C++ function, and with all tests in the main block that function took
+the compiler about half an hour. Split this way, the bench builds in 5 to 7
+minutes, and the sign-off command's bench stage at the top took 305 s where it
+had taken 1,744 s, with the same output from every run.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 9 7 72
@@ -520,8 +527,9 @@ with the model's revision switch at its default, took 38.8 s and passed.
        The points not reached are those of `Coverage`_, and every line and
        branch of the A1 change is reached.
    * - mutants, all modules (bar 26 of 30)
-     - 23 of 30: miss. The draw and its seven survivors are those of the
-       partition's A0 draw in the continuous integration, listed in
+     - 25 of 30: miss, in the whole sign-off run on the layout of commit
+       8e04881. The five survivors are those of the A0 partition in
+       `Mutants`_, at the same places of the A1 RTL, listed in
        signoff/pending.
    * - mutants, control logic (bar 14 of 20)
      - 19 of 20. The one mutant of the A1 logic in the draw, the vertical
