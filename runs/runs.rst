@@ -300,6 +300,39 @@ area without macros, fill and tap cells.
      - 0 (router); DRC deck passes (658 windows)
      - 3,879
      - *Both levels, third pass*
+   * - 8e04881
+     - seam_tile
+     - rebuilt from a clean checkout, equal DEF; whole sign-off run, OPEN
+       (mutants)
+     - +67.8 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes
+     - 4,389
+     - *Whole sign-off runs and a clean rebuild*
+   * - 8e04881
+     - seam_tile_a1
+     - rebuilt from a clean checkout, equal DEF; whole sign-off run, OPEN
+       (mutants)
+     - +67.8 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes
+     - 4,389
+     - *Whole sign-off runs and a clean rebuild*
+   * - 8e04881
+     - weser_tsc
+     - rebuilt from a clean checkout, equal DEF; whole sign-off run, OPEN
+       (levels: the partition's run is open)
+     - +60.0 (sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes (658 windows)
+     - 3,879
+     - *Whole sign-off runs and a clean rebuild*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from
