@@ -425,15 +425,15 @@ reasons below, so no run can catch them.
      - reason
    * - the row store's accepted flag set for any bank at an accept
        (top), or set at reset (partition, bank 1)
-     - The flag is read only together with the bank's full flag. Reset clears
-       the full flag, and the completion of a row sets it and writes the
-       accepted flag in the same cycle. A row takes at least 512 cycles to
+     - The flag is read only together with the bank's full flag, which reset
+       clears and which the completion of a row sets in the cycle that writes
+       the accepted flag. A row takes at least 512 cycles to
        store, and a frame is accepted or dropped within 256 cycles of its
        report, so every complete row is already accepted.
    * - the row store's guard bank reset to 2 instead of 0 (partition)
-     - The guard bank is compared only while the guard is active. Reset
-       clears the guard, and the final read pass that sets it loads the bank
-       in the same cycle.
+     - The guard bank is compared only while the guard is active, which reset
+       clears and which the final read pass sets in the cycle that loads the
+       bank.
    * - the tracker's bypass valid held low (top)
      - A missed bypass becomes a register file read of the same word, which
        holds the same sum. Only the acknowledge of a band-sum read can come one
@@ -445,8 +445,8 @@ reasons below, so no run can catch them.
        Coverage). Every host access is served in the cycle after the offset
        is loaded, before the held bit can change.
    * - the reset value of the output side's pending commit (partition)
-     - It is read only through the row start, which needs a queued go, and the
-       go that queues loads it.
+     - It is read only together with the pending gap flag, which reset clears
+       and every go loads in the same cycle as the commit flag.
    * - the reset of the input's report age (partition)
      - Every frame start that can later restart reports first, and the report
        loads the age.
@@ -456,6 +456,25 @@ reasons below, so no run can catch them.
        ``col_tx_data`` changes while ``col_tx_valid`` is 0, where *Weser-TSC
        interface* gives it no value. The top's link stage loads the data only
        with the valid bit, so no port of the top changes.
+
+The held host offset was also checked for a gap in the bench, on two copies of
+the RTL run through the twelve runs outside the sign-off command. With bit 3
+inverted while held, as the mutant has it, every run passes, as every run did
+with this mutant in the partition's mutant check on the sources of commit
+b916ca1 (25 of 30 caught, and 19 of 20 in control logic, with the same five
+survivors). With the same bit inverted as it is loaded, so that a BAND_GAIN
+access reaches band w XOR 8 and a BAND_SUM read reaches word w XOR 4, six runs
+fail: workload, commit, contention, gains, full_scale and settle+gain_write.
+The workload run fails at its read of BAND_GAIN 0 of tile 0 (``read of 0100:
+seen 00000201, expected 00000200``), where the stepped gains of bands 0 and 8
+differ.
+
+The sign-off command replaces a mutant that its proof shows to change no
+output, but its proofs of the pending commit, accepted flag and guard bank
+survivors stop undecided after 20 s and 13 s of CPU (``Reached limit on the
+number of timeframes``, or the time limit). A mutant check with the
+configuration's ``patience`` set to 10 gave the same limits and the same 25 of
+30, so the setting was not kept.
 
 Respin A1
 =========
