@@ -443,6 +443,16 @@ receiver's filter at most 8 cycles without hold after it leaves the transmit
 register, and the receiver's skew buffer (8 entries on the row link, 2 on the
 column link) never overflows. Both rules are RTL assertions.
 
+The transmit data holds between words. With ``test_mode`` at 0,
+``row_tx_data`` and ``col_tx_data`` change only at a clock edge that also sets
+their valid bit to 1, so they keep the last word sent while the valid bit is 0.
+This holds in every cycle whose clock edge samples the partition's ``rst_n`` at
+1, given a reset of the minimum length in *Weser-TSC specification*, section
+Resets. The data registers have no reset, so the data has no defined value
+before the first word after a reset. Their clock gates keep the links'
+switching power to the traffic. In ``test_mode`` the gates are open and the
+data can change in every cycle.
+
 Register bus
 ------------
 

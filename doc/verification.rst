@@ -290,6 +290,72 @@ column 0 or 1023, so both vertical counters stay at 0. The block gave these
 counts. A band flag that misses one place of a word lowers the count of every
 tile that adds the band by 8.
 
+Partition bench
+===============
+
+The partition bench (module ``seam_tile_link_tb``) tests the link transmit
+ports at the pins of ``seam_tile`` itself. At the top they cannot be seen
+between words, because the top's link stage loads its data only with the valid
+bit and tile 0's column link has no receiver. The bench checks the rule of
+*Weser-TSC interface*, section Link signals, that the transmit data holds
+between words. The sign-off command runs it as an extra bench of the partition
+and of the A1 partition.
+
+The bench instantiates ``seam_tile`` alone as ``dut`` at the clock period that
+the sign-off command passes (1 ns), with ``test_mode`` and ``scan_en`` at 0
+and the register bus idle. After a reset of 20 cycles it sends rows 0 to 3 of
+a frame of 16 rows (FRAME_BANDS = 1), with 16 idle cycles after each row. Pixel
+c of row r is 1000 + 97r + 3c, so the first pixels of each row differ. The
+bench stands in for the row sequencer. It sends a go for every ``seq_ready``,
+ignores ``seq_ready`` for the next 15 cycles without hold, and accepts the frame
+7 cycles after ``seq_sof``. Where a seam is open, the bench loops the link back
+to the tile's own receiver through one register stage, as the top's link stage
+does, so the tile is its own neighbour.
+
+The tile sends the gap row and rows 0 to 3. From the first word on each link
+after the reset, the bench checks in every cycle that the transmit data changes
+only in a cycle with its valid bit at 1, and that the valid bit is never
+unknown. At the end the row link must have carried exactly 512 words (one for
+each beat of the gap row) and the column link exactly 5 (one for each output
+row), so the check cannot pass on a link that stays idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 7 50
+
+   * - run
+     - simulated
+     - CPU
+     - what it drives
+   * - ``+seam_open=3 +hold_percent=5 +seed=1``
+     - 3.5 us
+     - 0.02 s
+     - Both seams open and looped back, and a hold in about one cycle in
+       twenty (167 held cycles).
+   * - ``+seam_open=0``
+     - 3.3 us
+     - 0.02 s
+     - Both seams closed, no holds.
+
+The processor times are those of the sign-off command's build of the bench in
+its mutant stage. The sign-off command counts an extra bench for coverage and
+mutants, but not at a release.
+
+The bench was seen to fail on two copies of the RTL, run in the simulator
+outside the sign-off command. In the first the test enable of the column
+transmit's clock gate is tied to 1, as in the mutant of that gate in
+`Mutants`_, and in the second that of the row transmit's clock gate. Both runs fail on each copy,
+and the real RTL passes both. The first lines below come from the copies, in
+that order::
+
+   MISMATCH seam_open=3 hold_percent=5: column link data changed from 0000003e8 to 000000449 with its valid bit at 0 (cycle 1640, 2 words sent)
+   MISMATCH seam_open=3 hold_percent=5: row link data changed from 007930790 to 007990796 with its valid bit at 0 (cycle 711, 157 words sent)
+
+In the first copy the column transmit register takes the first pixels of row 1
+as soon as they are captured, a row ahead of their word. In the second the row
+transmit register takes the next column pair during a hold, and in the run
+without holds it takes the pixels of row 0 after the gap row.
+
 Coverage
 ========
 
@@ -382,10 +448,17 @@ uncommitted working tree of commit bbad2dd, before the full-scale indication.
      - 26 of 30
      - 19 of 20
 
-The partition misses the bar of 26 by one. The same 30 mutants, drawn against
-the bench of commit d376412, left seven survivors. Two of them changed the
-outputs, and the runs below now catch them. Both runs pass without the
-mutant.
+With the top's testbench alone the partition misses the bar of 26 by one. With
+the partition bench added, the same draw on the same RTL caught 26 of 30 in
+this run, and 19 of 20 in control logic. The one mutant that the partition
+bench adds is the test enable of the column transmit's clock gate held high,
+which the sign-off command saw fail the run ``+seam_open=0`` (see `Partition
+bench`_). A release counts the top's testbench alone, so the partition's
+release figure stays at 25 of 30.
+
+The same 30 mutants, drawn against the bench of commit d376412, left seven
+survivors. Two of them changed the outputs, and the runs below now catch them.
+Both runs pass without the mutant.
 
 .. list-table::
    :header-rows: 1
@@ -450,12 +523,6 @@ reasons below, so no run can catch them.
    * - the reset of the input's report age (partition)
      - Every frame start that can later restart reports first, and the report
        loads the age.
-   * - the test enable of the column link's transmit clock gate held high
-       (partition)
-     - The transmit register then loads every cycle, so the partition's
-       ``col_tx_data`` changes while ``col_tx_valid`` is 0, where *Weser-TSC
-       interface* gives it no value. The top's link stage loads the data only
-       with the valid bit, so no port of the top changes.
 
 The held host offset was also checked for a gap in the bench, on two copies of
 the RTL run through the twelve runs outside the sign-off command. With bit 3
@@ -549,7 +616,9 @@ with the model's revision switch at its default, took 38.8 s and passed.
      - 25 of 30: miss, in the whole sign-off run on the layout of commit
        8e04881. The five survivors are those of the A0 partition in
        `Mutants`_, at the same places of the A1 RTL, listed in
-       signoff/pending.
+       signoff/pending. With the partition bench added, 26 of 30 in this
+       run, where the partition bench catches the column transmit's test
+       enable as on A0. A release counts the A1 bench alone.
    * - mutants, control logic (bar 14 of 20)
      - 19 of 20. The one mutant of the A1 logic in the draw, the vertical
        full-scale flag stuck at 0, made full_scale_skip fail.

@@ -41,6 +41,12 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Partition bench of the link transmit ports, which the top cannot see
+[[extra_bench]]
+top = "seam_tile_link_tb"
+files = ["tests/seam_tile_link_tb.sv"]
+plusargs = ["+seam_open=3 +hold_percent=5 +seed=1", "+seam_open=0"]
+
 # Port budgets: 400 ps inside the tile, the rest of the cycle to the top's wire and register
 [[timing.port]]
 name = "*"
