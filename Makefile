@@ -183,21 +183,28 @@ views-seam_tile: $(TILE_ROUTED_VIEWS)/seam_tile.lef $(TILE_ROUTED_LIBS)
 TOP_STRAP_PITCH_UM := 10.8
 TOP_STRAP_WIDTH_UM := 0.544
 
-$(TILE)/views.stamp: $(TILE_FINAL)/seam_tile.def FORCE
-	$(call stamp,$(TILE_FINAL)/seam_tile.odb $(TILE_SDC) scripts/write_abstract.tcl scripts/kit_libs.tcl flow/weser_tsc/outline.tcl,$(TOP_STRAP_PITCH_UM) $(TOP_STRAP_WIDTH_UM))
+# Views of a routed partition: $(1) its build folder, $(2) its final folder,
+# $(3) its name in the log. A0 and A1 share the rule, so that both cut their
+# supply pins for the top's straps.
+define partition_views
+$(1)/views.stamp: $(2)/seam_tile.def FORCE
+	$$(call stamp,$(2)/seam_tile.odb $$(TILE_SDC) scripts/write_abstract.tcl scripts/kit_libs.tcl flow/weser_tsc/outline.tcl,$$(TOP_STRAP_PITCH_UM) $$(TOP_STRAP_WIDTH_UM))
 
-$(TILE_ROUTED_VIEWS)/seam_tile.sdc: $(TILE)/views.stamp
-	mkdir -p $(@D)
-	grep -v "^set_driving_cell" $(TILE_SDC) > $@
+$(1)/views/seam_tile.sdc: $(1)/views.stamp
+	mkdir -p $$(@D)
+	grep -v "^set_driving_cell" $$(TILE_SDC) > $$@
 
-$(TILE_ROUTED_VIEWS)/seam_tile_%.lib: $(TILE_ROUTED_VIEWS)/seam_tile.sdc
-	@echo "layout: routed seam_tile views at the $* corner"
-	CORNER_NAME=$* PLACED_DB=$(TILE_FINAL)/seam_tile.odb ROUTED=1 SDC_FILE=$< ABSTRACT_DIR=$(@D) \
-	  TOP_STRAP_PITCH_UM=$(TOP_STRAP_PITCH_UM) TOP_STRAP_WIDTH_UM=$(TOP_STRAP_WIDTH_UM) \
-	  $(call layout_script,$(PROJECT_ROOT)/scripts/write_abstract.tcl,$(@D)/$*.log)
+$(1)/views/seam_tile_%.lib: $(1)/views/seam_tile.sdc
+	@echo "layout: routed $(3) views at the $$* corner"
+	CORNER_NAME=$$* PLACED_DB=$(2)/seam_tile.odb ROUTED=1 SDC_FILE=$$< ABSTRACT_DIR=$$(@D) \
+	  TOP_STRAP_PITCH_UM=$$(TOP_STRAP_PITCH_UM) TOP_STRAP_WIDTH_UM=$$(TOP_STRAP_WIDTH_UM) \
+	  $$(call layout_script,$$(PROJECT_ROOT)/scripts/write_abstract.tcl,$$(@D)/$$*.log)
 
-$(TILE_ROUTED_VIEWS)/seam_tile.lef: $(TILE_ROUTED_VIEWS)/seam_tile_slow.lib
-	@test -f $@ || (echo "the slow corner's session wrote no $@"; exit 1)
+$(1)/views/seam_tile.lef: $(1)/views/seam_tile_slow.lib
+	@test -f $$@ || (echo "the slow corner's session wrote no $$@"; exit 1)
+endef
+
+$(eval $(call partition_views,$(TILE),$(TILE_FINAL),seam_tile))
 
 # Picture of the routed partition
 $(TILE_FINAL)/routed.png: $(TILE_FINAL)/seam_tile.def $(PROJECT_ROOT)/scripts/routed_image.tcl
@@ -276,17 +283,7 @@ A1_VIEW_LIBS := $(foreach corner,slow fast typical,$(A1_VIEWS)/seam_tile_$(corne
 
 views-seam_tile_a1: $(A1_VIEWS)/seam_tile.lef $(A1_VIEW_LIBS)
 
-$(A1_VIEWS)/seam_tile.sdc: $(A1_FINAL)/seam_tile.def
-	mkdir -p $(@D)
-	grep -v "^set_driving_cell" $(TILE_SDC) > $@
-
-$(A1_VIEWS)/seam_tile_%.lib: $(A1_VIEWS)/seam_tile.sdc
-	@echo "layout: routed seam_tile A1 views at the $* corner"
-	CORNER_NAME=$* PLACED_DB=$(A1_FINAL)/seam_tile.odb ROUTED=1 SDC_FILE=$< ABSTRACT_DIR=$(@D) \
-	  $(call layout_script,$(PROJECT_ROOT)/scripts/write_abstract.tcl,$(@D)/$*.log)
-
-$(A1_VIEWS)/seam_tile.lef: $(A1_VIEWS)/seam_tile_slow.lib
-	@test -f $@ || (echo "the slow corner's session wrote no $@"; exit 1)
+$(eval $(call partition_views,$(A1),$(A1_FINAL),seam_tile A1))
 
 # Equivalence of the A1 netlist with the patched RTL. The hints pair the new
 # registers with the spare flops that the ECO log names.
