@@ -333,6 +333,46 @@ area without macros, fill and tap cells.
      - 0 (router); DRC deck passes (658 windows)
      - 3,879
      - *Whole sign-off runs and a clean rebuild*
+   * - b916ca1
+     - seam_tile
+     - release run from a clean checkout (make signoff); OPEN (mutants)
+     - +67.8 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes
+     - 4,389
+     - *First release run and its two fixes*
+   * - b916ca1
+     - seam_tile_a1
+     - release run; OPEN (mutants)
+     - +67.8 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes
+     - 4,389
+     - *First release run and its two fixes*
+   * - b916ca1
+     - weser_tsc
+     - release run; OPEN (levels: the partition's run is open)
+     - +60.0 (sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes (658 windows)
+     - 3,879
+     - *First release run and its two fixes*
+   * - b916ca1
+     - weser_tsc_a1
+     - release run; FAIL (drop 3.86%, A1 partition LEF with whole straps)
+     - +60.0 (sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes (658 windows)
+     - 3,879
+     - *First release run and its two fixes*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from
