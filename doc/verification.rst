@@ -449,8 +449,9 @@ uncommitted working tree of commit bbad2dd, before the full-scale indication.
      - 19 of 20
 
 With the top's testbench alone the partition misses the bar of 26 by one. With
-the partition bench added, the same draw on the same RTL caught 26 of 30 in
-this run, and 19 of 20 in control logic. The one mutant that the partition
+the partition bench added, the same draw on the same RTL caught 26 of 30,
+and 19 of 20 in control logic, in the partition's whole sign-off run at commit
+33748f2, which gave SIGNOFF PASS. The one mutant that the partition
 bench adds is the test enable of the column transmit's clock gate held high,
 which the sign-off command saw fail the run ``+seam_open=0`` (see `Partition
 bench`_). A release counts the top's testbench alone, so the partition's
@@ -613,12 +614,13 @@ with the model's revision switch at its default, took 38.8 s and passed.
        The points not reached are those of `Coverage`_, and every line and
        branch of the A1 change is reached.
    * - mutants, all modules (bar 26 of 30)
-     - 25 of 30: miss, in the whole sign-off run on the layout of commit
-       8e04881. The five survivors are those of the A0 partition in
+     - 25 of 30 with the A1 bench alone, in the whole sign-off run on the
+       layout of commit 8e04881 and in the release run. The five survivors are those of the A0 partition in
        `Mutants`_, at the same places of the A1 RTL, listed in
-       signoff/pending. With the partition bench added, 26 of 30 in this
-       run, where the partition bench catches the column transmit's test
-       enable as on A0. A release counts the A1 bench alone.
+       signoff/pending until commit 33748f2. With the partition bench
+       added, 26 of 30 in a run of the function checks alone on the files of
+       that commit, where the partition bench catches the column transmit's
+       test enable as on A0. A release counts the A1 bench alone.
    * - mutants, control logic (bar 14 of 20)
      - 19 of 20. The one mutant of the A1 logic in the draw, the vertical
        full-scale flag stuck at 0, made full_scale_skip fail.
