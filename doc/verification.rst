@@ -615,12 +615,14 @@ with the model's revision switch at its default, took 38.8 s and passed.
        branch of the A1 change is reached.
    * - mutants, all modules (bar 26 of 30)
      - 25 of 30 with the A1 bench alone, in the whole sign-off run on the
-       layout of commit 8e04881 and in the release run. The five survivors are those of the A0 partition in
-       `Mutants`_, at the same places of the A1 RTL, listed in
-       signoff/pending until commit 33748f2. With the partition bench
-       added, 26 of 30 in a run of the function checks alone on the files of
-       that commit, where the partition bench catches the column transmit's
-       test enable as on A0. A release counts the A1 bench alone.
+       layout of commit 8e04881 and in the release run of b916ca1. The five
+       survivors are those of the A0 partition in `Mutants`_, at the same
+       places of the A1 RTL, listed in signoff/pending until commit 33748f2.
+       With the partition bench added, 26 of 30 in a run of the function
+       checks alone on the files of that commit and in the release run of
+       release 1.0 (commit a40be60), where the partition bench catches the
+       column transmit's test enable as on A0. A release counts the A1 bench
+       alone.
    * - mutants, control logic (bar 14 of 20)
      - 19 of 20. The one mutant of the A1 logic in the draw, the vertical
        full-scale flag stuck at 0, made full_scale_skip fail.

@@ -373,6 +373,46 @@ area without macros, fill and tap cells.
      - 0 (router); DRC deck passes (658 windows)
      - 3,879
      - *First release run and its two fixes*
+   * - a40be60
+     - seam_tile
+     - release run 1.0 from a clean checkout (make signoff); PASS
+     - +67.8 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes
+     - 4,389
+     - *Release run of release 1.0*
+   * - a40be60
+     - seam_tile_a1
+     - release run 1.0; PASS
+     - +67.8 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes
+     - 4,389
+     - *Release run of release 1.0*
+   * - a40be60
+     - weser_tsc
+     - release run 1.0; PASS
+     - +60.0 (sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes (658 windows)
+     - 3,879
+     - *Release run of release 1.0*
+   * - a40be60
+     - weser_tsc_a1
+     - release run 1.0; OPEN (frozen, a 'tool:' row)
+     - +60.0 (sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes (658 windows)
+     - 3,879
+     - *Release run of release 1.0*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from
