@@ -85,7 +85,7 @@ Figures
      - +8.6 ps
      - +5.0 ps
      - +5.0 ps
-   * - port registers from their mean, SS
+   * - port registers from their mean (the run's figure)
      - 9.6 ps
      - 9.7 ps
      - 29.3 ps
@@ -156,9 +156,9 @@ failed as it must. The log lines of the passing checks:
 The A1 partition's proof against the patched RTL gave EQUIVALENT with exit
 code 0. The ECO took 19 spare gates and a flop for each rounding lane and 9
 gates and 2 flops for the tracker, and left 261 gates and 40 flops of the 352
-spare cells. The partition's and the top's DEFs equal those of the first release run
-byte for byte, so the layouts are those that commits d417566 and b82556a
-build, from which the pictures in doc/images were drawn.
+spare cells. The partition's and the top's DEFs equal those of the first
+release run byte for byte, so the layouts are those that commits d417566 and
+b82556a build, from which the pictures in doc/images were drawn.
 
 Three of the README's partition figures came from a targets check of an
 earlier layout that the working build had not run again: 1.2% SLVT, 28,287
