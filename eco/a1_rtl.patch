@@ -75,7 +75,7 @@
  
 --- a/rtl/seam_tracker.sv
 +++ b/rtl/seam_tracker.sv
-@@ -69,12 +69,14 @@
+@@ -70,12 +70,14 @@
    logic                          accumulate_full_scale;
    (* keep *) logic               step_horizontal;
    (* keep *) logic               step_vertical;
@@ -92,7 +92,7 @@
    logic [2*SUM_BITS-1:0]         previous_sum;
    logic [2*SUM_BITS-1:0]         next_sum;
  
-@@ -187,8 +189,7 @@
+@@ -188,8 +190,7 @@
    assign next_sum[SUM_BITS-1:0] = previous_sum[SUM_BITS-1:0] + SUM_BITS'(accumulate_own);
    assign next_sum[2*SUM_BITS-1:SUM_BITS] = previous_sum[2*SUM_BITS-1:SUM_BITS] + SUM_BITS'(accumulate_neighbour);
  
@@ -102,9 +102,9 @@
    assign step_horizontal = accumulate_valid & ~accumulate_word[WORD_BITS-1];
    assign step_vertical = accumulate_valid & accumulate_word[WORD_BITS-1];
    assign band_first_horizontal = step_horizontal & accumulate_first;
-@@ -245,15 +246,32 @@
-   assign step_down_decided = {1'b0, own_sum} > {1'b0, neighbour_sum} + {8'b0, neighbour_sum[SUM_BITS-1:7]};
-   assign step_up_decided = {1'b0, own_sum} + {8'b0, own_sum[SUM_BITS-1:7]} < {1'b0, neighbour_sum};
+@@ -252,15 +253,32 @@
+   assign step_up_decided = {1'b0, own_sum} + {8'b0, own_sum[SUM_BITS-1:7]} + DEAD_BAND_FLOOR
+                          < {1'b0, neighbour_sum};
  
 -  // Keep one enable register per seam direction. The two are equal today, and the kept copies give
 -  // each direction its own net for gating its updates in a metal-only change.

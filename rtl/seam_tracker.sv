@@ -47,6 +47,7 @@ module seam_tracker
   localparam logic [GAIN_BITS-1:0] GAIN_RESET = GAIN_BITS'(512);
   localparam logic [GAIN_BITS-1:0] GAIN_MIN = GAIN_BITS'(256);
   localparam logic [GAIN_BITS-1:0] GAIN_MAX = GAIN_BITS'(1023);
+  localparam logic [SUM_BITS:0] DEAD_BAND_FLOOR = (SUM_BITS + 1)'(16);
 
   logic                          take_horizontal;
   logic                          take;
@@ -242,8 +243,14 @@ module seam_tracker
   // Decide band step
   assign own_sum = written_sum[SUM_BITS-1:0];
   assign neighbour_sum = written_sum[2*SUM_BITS-1:SUM_BITS];
-  assign step_down_decided = {1'b0, own_sum} > {1'b0, neighbour_sum} + {8'b0, neighbour_sum[SUM_BITS-1:7]};
-  assign step_up_decided = {1'b0, own_sum} + {8'b0, own_sum[SUM_BITS-1:7]} < {1'b0, neighbour_sum};
+
+  // Widen the dead band by 16 beyond 1/128 of the smaller sum. One gain step moves each of the 16 pixels
+  // of a dark band by up to 1 in each of the two tiles of a horizontal seam, so a narrower band lets the
+  // two sums cross and swap in every frame of a static image.
+  assign step_down_decided = {1'b0, own_sum}
+                           > {1'b0, neighbour_sum} + {8'b0, neighbour_sum[SUM_BITS-1:7]} + DEAD_BAND_FLOOR;
+  assign step_up_decided = {1'b0, own_sum} + {8'b0, own_sum[SUM_BITS-1:7]} + DEAD_BAND_FLOOR
+                         < {1'b0, neighbour_sum};
 
   // Keep one enable register per seam direction. The two are equal today, and the kept copies give
   // each direction its own net for gating its updates in a metal-only change.

@@ -35,7 +35,6 @@ module tile_input (
   import weser_pkg::*;
 
   localparam logic [8:0] LAST_BEAT = 9'(ROW_BEATS - 1);
-  localparam int WINDOW = 256;
 
   typedef enum logic [2:0] {
     WAIT_FRAME,
@@ -61,8 +60,6 @@ module tile_input (
   logic        accept_waiting_next;
   logic        opening;
   logic        opening_next;
-  logic [8:0]  report_age;
-  logic        inside_window;
   logic        keep_accepted;
   logic        ready_next;
 
@@ -246,9 +243,12 @@ module tile_input (
       emit_row = 10'd0;
       emit_index = 9'd0;
       emit_filler = 1'b0;
+
+      // A restart is never reported again, so that every window sees one report per frame. An accepted
+      // frame stays accepted, and the row store gets its accept again after the new first word.
       if (restart && pending_next) begin
         report = 1'b0;
-      end else if (restart && inside_window) begin
+      end else if (restart) begin
         report = 1'b0;
         keep_accepted = 1'b1;
       end else begin
@@ -275,19 +275,6 @@ module tile_input (
   assign emit_accept = accept_any & ~(emit & emit_index[0]) & ~opening_next & ~restart;
   assign accept_waiting_next = (accept_any & ~emit_accept & ~restart) | keep_accepted;
 
-  // Count the cycles since the last report. An accepted frame restarted inside the window stays accepted,
-  // and the row store gets its accept again after the new first word.
-  assign inside_window = (report_age < 9'(WINDOW));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      report_age <= 9'(WINDOW);
-    end else if (report) begin
-      report_age <= '0;
-    end else if (inside_window) begin
-      report_age <= report_age + 9'd1;
-    end
-  end
   assign emit_drop = (take_drop | restart) & ~opening;
 
   assign ready_next = beat_room & (mode_next == WAIT_FRAME || mode_next == IN_ROW || mode_next == SKIP_ROW);

@@ -3,7 +3,7 @@
 module top_sequencer #(
   parameter int STAGES = 3,
   parameter int GO_GUARD = 15,
-  parameter int WINDOW = 256
+  parameter int WINDOW = 257
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -32,7 +32,7 @@ module top_sequencer #(
   logic hold_q;
   logic commit_q;
   logic accept_q;
-  logic drop_q;
+  logic [7:0] drop_q;
 
   // Collect ready and start-of-frame reports
   logic [7:0] ready;
@@ -77,9 +77,10 @@ module top_sequencer #(
     end
   end
 
-  // Align frame starts within the window
+  // Align frame starts within the window. The window takes reports that arrive 0 to WINDOW cycles after
+  // the one that opened it.
   logic window_open;
-  logic [7:0] window_count;
+  logic [8:0] window_count;
   logic [7:0] reported;
   logic [7:0] reported_next;
   logic window_active;
@@ -89,7 +90,7 @@ module top_sequencer #(
   assign reported_next = (window_open ? reported : 8'h00) | sof;
   assign window_active = window_open | (|sof);
   assign accept_now = window_active & (&reported_next);
-  assign drop_now = window_open & ~(&reported_next) & (window_count == 8'(WINDOW - 1));
+  assign drop_now = window_open & ~(&reported_next) & (window_count == 9'(WINDOW));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,11 +107,11 @@ module top_sequencer #(
         window_open <= 1'b1;
         reported <= reported_next;
       end
-      window_count <= window_open ? window_count + 1'b1 : 8'd1;
+      window_count <= window_open ? window_count + 1'b1 : 9'd1;
       if (accept_q) begin
         frames_accepted <= frames_accepted + 1'b1;
       end
-      if (drop_q) begin
+      if (|drop_q) begin
         frames_dropped <= frames_dropped + 1'b1;
       end
     end
@@ -123,22 +124,23 @@ module top_sequencer #(
       hold_q <= 1'b0;
       commit_q <= 1'b0;
       accept_q <= 1'b0;
-      drop_q <= 1'b0;
+      drop_q <= '0;
     end else begin
       go_q <= go_now;
       hold_q <= hold_now;
       commit_q <= commit_apply;
       accept_q <= accept_now;
-      drop_q <= drop_now;
+      drop_q <= {8{drop_now}} & reported_next;
     end
   end
 
-  // Distribute commands and settings
+  // Distribute commands and settings. A drop goes only to the tiles that reported in its window, because
+  // a report that arrives after the window has ended belongs to the next one, while its tile still waits.
   for (genvar t = 0; t < 8; t++) begin : command_path
     top_control_pipeline #(.WIDTH(5), .STAGES(STAGES)) u_commands (
       .clk(clk),
       .rst_n(rst_n),
-      .in_data({drop_q, accept_q, commit_q, hold_q, go_q}),
+      .in_data({drop_q[t], accept_q, commit_q, hold_q, go_q}),
       .out_data({tile_drop[t], tile_accept[t], tile_commit[t], tile_hold[t], tile_go[t]})
     );
 

@@ -77,6 +77,10 @@ module weser_tsc
   localparam int TILE_HOLD_LATENCY = 2;
   localparam int GO_GUARD = 15;
 
+  // The input slice of tiles 4 to 6 delays their reports by one cycle, so the window reaches one cycle
+  // past the 256 cycles by which the inputs may be apart at the ports.
+  localparam int ALIGN_WINDOW = 257;
+
   // The hold round trip is 9 beats: the merge's hold register and the sequencer's issue register (2),
   // the distribution to the tiles (3), the tile's seq_hold input register and out_valid output register (2),
   // and the output path (2). A level of HOLD_THRESHOLD raises the hold, and up to 9 more beats land after it.
@@ -637,7 +641,7 @@ module weser_tsc
   logic [15:0] frames_accepted;
   logic [15:0] frames_dropped;
 
-  top_sequencer #(.STAGES(DISTRIBUTION_STAGES), .GO_GUARD(GO_GUARD), .WINDOW(256)) u_sequencer (
+  top_sequencer #(.STAGES(DISTRIBUTION_STAGES), .GO_GUARD(GO_GUARD), .WINDOW(ALIGN_WINDOW)) u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
     .tile_ready(seq_ready),
