@@ -69,10 +69,13 @@ if {![llength $leaf_feeds]} {
   utl::error FLW 942 "no leaf buffer of the register tree to hang the macros on"
 }
 
-# Give each memory a clock buffer of its own beside its clock pins, fed from the
-# tree the given number of stages above the nearest leaf buffer. The early
-# clock takes some of the 50 ps hold of the memory inputs off the hold buffers
-# and gives the 218 ps read more time, and the 25 fF pins stay off the trunk.
+# Give each memory a clock buffer of its own, fed from the tree the given
+# number of stages above the nearest leaf buffer. The early clock takes some of
+# the 50 ps hold of the memory inputs off the hold buffers and gives the 218 ps
+# read more time, and the 25 fF pins stay off the trunk. The buffer stands
+# beside the feed net's sink nearest the memory, so that the long wire to the
+# memory hangs on the buffer. Placed beside the memory, three of them once
+# added 100 um to one balanced net of the tree and made its registers 25 ps late.
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set memories [dict create]
 foreach pin $::detached_macro_clocks {
@@ -95,6 +98,18 @@ dict for {inst_name pin_names} $memories {
   }
   lassign $best distance feed_net leaf_name
 
+  # Find the feed net's sink nearest the memory
+  set site ""
+  foreach iterm [$feed_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set sink_distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$site eq "" || $sink_distance < [lindex $site 0]} {
+      set site [list $sink_distance $sink_x $sink_y]
+    }
+  }
+  lassign $site sink_distance buffer_x buffer_y
+
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   set clock_net [odb::dbNet_create $block macro_clock_$index]
   $clock_net setSigType CLOCK
@@ -103,7 +118,7 @@ dict for {inst_name pin_names} $memories {
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $clock_net
   }
-  $buffer setLocation $x $y
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   puts [format "macro clocks: %s from %s, beside %s" $inst_name [$feed_net getName] $leaf_name]
   incr index
