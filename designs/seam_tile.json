@@ -61,15 +61,15 @@
       "+test=workload",
       "+test=pause_hold",
       "+test=tready",
-      "+test=repair",
+      "+test=late_restart+repair",
       "+test=commit",
       "+test=resets",
       "+test=contention",
-      "+test=alignment",
+      "+test=drop_in_flight+alignment",
       "+test=gains",
       "+test=full_scale",
-      "+test=commit_skew",
-      "+test=settle+gain_write"
+      "+test=window_edge+commit_skew",
+      "+test=dark_settle+settle+gain_write"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,23 +14,35 @@ at the first mismatch, and a watchdog ends a run that hangs.
 Runs
 ====
 
-Select a run with ``+test=NAME``. Tests joined by ``+``
-(``settle+gain_write``) run one after the other in one simulation, each from
-its own power-up and with a new model, so that the bench keeps to the sign-off
-command's twelve runs. The gains run takes one frame of 240 rows (FRAME_BANDS =
-15), the shortest frame that reaches vertical band 14. Every other run uses
-frames of 16 or 32 rows (FRAME_BANDS = 1 or 2), to keep the twelve runs near
-the sign-off command's aim of 40 seconds in all. The table
-gives the simulated time of each run and its processor time in the sign-off
-command's build of the bench at TAPS = 2, from the bench stage of the
+Select a run with ``+test=NAME``. Tests joined by ``+`` (``settle+gain_write``)
+run one after the other in one simulation, each from its own power-up and with
+a new model, so that the bench keeps to the sign-off command's twelve runs. A
+run stops at its first failing test, so each of the four tests of frame
+alignment and the tracker's dead band runs first in its run
+(``late_restart+repair``, ``drop_in_flight+alignment``,
+``window_edge+commit_skew`` and ``dark_settle+settle+gain_write``). A fault
+that one of them finds then shows in that test, even where the older test
+behind it would also fail. The gains run takes one frame of 240 rows
+(FRAME_BANDS = 15), the shortest frame that reaches vertical band 14. Every
+other run uses frames of 16 or 32 rows (FRAME_BANDS = 1 or 2), to keep the
+twelve runs near the sign-off command's aim of 40 seconds in all.
+
+The table gives the simulated time of each run and its processor time in the
+sign-off command's build of the bench at TAPS = 2, from the bench stage of the
 partition, which took 39.2 s in all at a load average of about 9 on 15 cores.
 The sign-off command passes the stage with a note above 40 s. The processor
 time depends on the load of the machine. The same stage took 31.5 s at a load
-average of about 4 before the tready run's source gaps and the full_scale
-run's third frame were added, and 42 s at the top with the machine loaded by
-other sign-off runs. The ten runs before commit_skew, settle and gain_write
-were added took 35.8 s at the top and 33.9 s at the partition, and one stage
-with the machine loaded to about 16 processes on 15 cores took 47.5 s.
+average of about 4 before the tready run's source gaps and the full_scale run's
+third frame were added, and 42 s at the top with the machine loaded by other
+sign-off runs. The ten runs before commit_skew, settle and gain_write were
+added took 35.8 s at the top and 33.9 s at the partition, and one stage with
+the machine loaded to about 16 processes on 15 cores took 47.5 s. With the four
+tests of frame alignment and the dead band added, the stage took 28.6 s at the
+top and 30.0 s at the partition, while the load average rose from below 1 to
+about 12, and 39.2 s at the top at a load average of about 21. The rows of
+those four tests give each test run alone in the partition's build at a load
+average below 1, the least of three tries, and the other tries took up to 1.8
+times as long.
 
 Each test runs in an initial block of its own, which waits until the main
 block names it. The simulator compiles a process with every task that it calls
@@ -78,8 +90,17 @@ had taken 1,744 s, with the same output from every run.
        row's last beat), long rows ended by ``tlast``, long rows without
        ``tlast`` that the next frame or an early start of frame ends, a long
        last row, doubled, early and missing starts of frame, a restart of
-       row 0 after its frame was accepted but inside the window, beats after a
-       frame, the repair counters and their clear by write.
+       row 0 after its frame was accepted, beats after a frame, the repair
+       counters and their clear by write.
+   * - late_restart
+     - 23 us
+     - 1.4 s
+     - Restarts of row 0 long after the frame was accepted. In frame 0 every
+       tile restarts 300 to 440 beats after its start of frame, and in
+       frame 1 tile 7 alone restarts after 462 beats. No restart may report
+       again, so FRAMES_ACCEPTED must read 1 after frame 0 and 2 after
+       frame 1, no window is dropped, and each frame comes out once with the
+       restarted row 0.
    * - commit
      - 53 us
      - 3.1 s
@@ -110,6 +131,16 @@ had taken 1,744 s, with the same output from every run.
      - Tile 0 leads tile 1 by 100 cycles and ``rst_n`` falls between their
        first beats of a frame. Exactly one frame is dropped, and every output
        frame then joins the same input frame in all eight tiles.
+   * - drop_in_flight
+     - 23 us
+     - 1.6 s
+     - Tile 2 sends 40 beats of row 0 and stops, the other seven tiles start
+       262 cycles after it and tile 2 starts again at 300. The seven reports
+       reach the sequencer after tile 2's window has ended, and each tile has
+       taken its start of frame before that window's drop could reach it.
+       Only tile 2 may drop its frame. The seven frames must stay pending and
+       join tile 2's new one, so that frame and the next come out, with
+       DROPPED_FRAMES at 1 in tile 2 and 0 in the others.
    * - gains
      - 179 us
      - 10.5 s
@@ -149,6 +180,18 @@ had taken 1,744 s, with the same output from every run.
        which comes at least 512 cycles after the last start of frame, and the
        sets and seams must change at output frame 1 in all tiles, checked
        pixel by pixel.
+   * - window_edge
+     - 25 us
+     - 1.1 s
+     - Three frames, each with one or two tiles late. Tile 7 starts 256
+       cycles after tile 2 (case a), tiles 4 and 5 start 255 and 256 cycles
+       after tile 3 (case b), and tile 6 starts 257 cycles after tile 1
+       (case c, row 0 alone). Through the input slice tile 5 reports 257
+       cycles after the first report, the last cycle of the window, and
+       tile 6 one cycle later. Cases a and b must be joined and come out.
+       Case c must be dropped in every tile, that of tile 6 in a window of its
+       own, with DROPPED_BEATS exact. FRAMES_ACCEPTED and FRAMES_DROPPED are
+       read after each case.
    * - settle+gain_write
      - 53 us
      - 3.2 s
@@ -156,13 +199,25 @@ had taken 1,744 s, with the same output from every run.
        and 30,300 in a checkerboard put a 1% step across every horizontal and
        vertical seam for three frames of 16 rows. It prints the gains of each
        frame and the final gains, and fails unless the last frame records no
-       step and every band's remaining mismatch is inside the dead band of
-       1/128 (``+test=settle +frames=N`` runs longer). In gain_write, after a
+       step and every band's remaining mismatch is inside the tracker's dead
+       band (``+test=settle +frames=N`` runs longer). In gain_write, after a
        frame with the same checkerboard that recorded a step up in vertical
        band 0 of tile 0 and a step down in that of tile 1, the two gains are
        written (600 and 400) between the frames. Frame 1 must use exactly the
        written values, which the test reads from the first pixel of each band
        and from BAND_GAIN after the walk.
+   * - dark_settle
+     - 59 us
+     - 2.9 s
+     - Six identical frames without noise. Row 0 of tiles 0 to 3 is flat at
+       99, 103, 100 and 62 and that of the tile below each at 101, 105, 102
+       and 64, and columns 0 and 1023 of rows 1 to 15 are 40,000. Every
+       horizontal band must step once after frame 0 and then hold. The test
+       reads bands 0 and 63 of every tile in row 4 of each output frame and
+       after the last, and fails if a gain changes from frame 2 on, apart
+       from the model. With a dead band of 1/128 alone the gains keep
+       walking, and in frame 5 the pixels of tiles 1 and 5 swap (104 and
+       103).
 
 Every reset in every run lasts the minimum length given in *Weser-TSC
 specification*, section Resets. At power-up both resets are asserted together
@@ -172,6 +227,53 @@ clock edges come up to one period after the assertion.
 Every run reads FRAME_BANDS before writing it and expects the reset value. The
 gains run changes FRAME_BANDS between frames with the inputs stopped and the
 outputs idle, as *Weser-TSC specification*, section Geometry, allows.
+
+Report timing
+-------------
+
+The model places each start-of-frame report in the cycle in which the
+sequencer counts it and each drop in the cycle in which it reaches the tile's
+input, so it decides every window as the block does and predicts DROPPED_BEATS
+exactly. The figures below were read from the RTL in simulation. They count
+clock edges from the edge at which the port takes the start of frame, or at
+which the model first sees the port's ``tready`` high again, and a drop from
+the window's last cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - event
+     - tiles 0 to 3 and 7
+     - tiles 4 to 6
+   * - the partition's input takes the start of frame
+     - 1
+     - 2
+   * - the window counts the report
+     - 6
+     - 7
+   * - the window counts a report after filler, from ``tready``
+     - 3
+     - 2
+   * - the window counts a report whose start of frame waited in the
+       partition's input register, from ``tready``
+     - 4
+     - 3
+   * - first port beat that a drop discards, from the window's last cycle
+     - 4
+     - 3
+
+A window takes the reports counted 0 to 257 cycles after the one that opened
+it, so starts of frame up to 256 cycles apart at the ports are joined in every
+pair of tiles. A start of frame waits in the partition's input register when
+the input is stopped as it arrives, for example by the filler of a short last
+row. The model takes a start of frame as waiting when ``tready`` falls within
+2 cycles of it (4 through the slice), which a source that sends its next beat
+at once always shows. A wait that the port cannot show is the one case that
+the model may place wrong, so it notes a report after such a stall that lands
+within 12 cycles of a window's edge. A drop that meets a stopped input also
+discards the beats still in its input registers, and there the model accepts a
+DROPPED_BEATS count up to 4 away from its own.
 
 Abandoned writes
 ----------------
@@ -398,15 +500,15 @@ the ports in functional mode.
 
    * - point
      - why no run reaches it
-   * - ``profile_store.sv:103``, ``tile_input.sv:210`` (``default`` arms)
+   * - ``profile_store.sv:103``, ``tile_input.sv:207`` (``default`` arms)
      - The state registers hold no other code after reset. In the input, a
        beat is taken only with ``tready`` at 1, which is 0 in the filler and
        release modes that the default arm would serve.
-   * - ``tile_input.sv:144`` (drop during filler)
+   * - ``tile_input.sv:141`` (drop during filler)
      - Filler after an early start of frame begins at least 512 beats after
-       the frame's report, while the alignment answers every report within the
-       256-cycle window and its pipelines. No frame is pending by then.
-   * - ``seam_tracker.sv:212`` (pixel read of the band-sum file)
+       the frame's report, while the alignment answers every report within its
+       window of 257 cycles and the pipelines. No frame is pending by then.
+   * - ``seam_tracker.sv:213`` (pixel read of the band-sum file)
      - The output side sends each band's pixels in a run, and the word that a
        pixel adds to was written last by the band's previous pixel, so the
        bypass serves it and the pixel path never reads the register file.
@@ -502,7 +604,7 @@ reasons below, so no run can catch them.
      - The flag is read only together with the bank's full flag, which reset
        clears and which the completion of a row sets in the cycle that writes
        the accepted flag. A row takes at least 512 cycles to
-       store, and a frame is accepted or dropped within 256 cycles of its
+       store, and a frame is accepted or dropped within 257 cycles of its
        report, so every complete row is already accepted.
    * - the row store's guard bank reset to 2 instead of 0 (partition)
      - The guard bank is compared only while the guard is active, which reset
@@ -523,7 +625,8 @@ reasons below, so no run can catch them.
        and every go loads in the same cycle as the commit flag.
    * - the reset of the input's report age (partition)
      - Every frame start that can later restart reports first, and the report
-       loads the age.
+       loads the age. The register went with the rule that a restart never
+       reports again, so the current RTL has no such mutant.
 
 The held host offset was also checked for a gap in the bench, on two copies of
 the RTL run through the twelve runs outside the sign-off command. With bit 3
@@ -602,6 +705,8 @@ scale.
 The twelve runs of the A1 bench took 36.2 s of processor time in the sign-off
 command's bench stage on the A1 RTL, all passing. The A0 bench on the A0 RTL,
 with the model's revision switch at its default, took 38.8 s and passed.
+The A1 runs join the four tests of frame alignment and the dead band in the
+same way as the A0 runs.
 
 .. list-table::
    :header-rows: 1
@@ -657,13 +762,14 @@ command, and run on the tests named.
 Known gaps
 ==========
 
-The following are not tested by any run: counter saturation at 65,535 and
-the wrap of FRAMES_ACCEPTED and FRAMES_DROPPED, FRAME_BANDS values of 0 or
-above 64, frames longer than 240 rows in the sign-off runs, BAND_GAIN writes
-during a frame or during the walk, and scan and test mode. Model checks of
-band-sum reads in traffic and of profile writes that meet their pixels accept
-any value the specification allows, so they are looser than the quiet-time
-checks.
+The following are not tested by any run: counter saturation at 65,535 and the
+wrap of FRAMES_ACCEPTED and FRAMES_DROPPED, FRAME_BANDS values of 0 or above
+64, frames longer than 240 rows in the sign-off runs, BAND_GAIN writes during a
+frame or during the walk, scan and test mode, and two tiles without the input
+slice whose starts of frame are 257 cycles apart, which the window joins. Model
+checks of band-sum reads in traffic and of profile writes that meet their
+pixels accept any value the specification allows, so they are looser than the
+quiet-time checks.
 
 The full-scale counters tell how many accumulate steps met full scale, not
 which ones, so a flag that lands on another step of the same band, or on another

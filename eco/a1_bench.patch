@@ -1,6 +1,6 @@
 --- a/tb/weser_tsc_tb.sv
 +++ b/tb/weser_tsc_tb.sv
-@@ -2149,20 +2149,20 @@
+@@ -2156,20 +2156,20 @@
      check_register(top_address(12'h003));
      expect_full_scale('{8, 16, 0, 8, 8, 16, 8, 8}, '{1, 1, 0, 0, 1, 2, 0, 0});
  
@@ -34,18 +34,18 @@
      check_band(3, 64, 1'b0);
      check_counters();
  
-@@ -2250,7 +2250,9 @@
-     TEST_FULL_SCALE,
-     TEST_COMMIT_SKEW,
-     TEST_SETTLE,
--    TEST_GAIN_WRITE
-+    TEST_GAIN_WRITE,
+@@ -2519,7 +2519,9 @@
+     TEST_LATE_RESTART,
+     TEST_DROP_IN_FLIGHT,
+     TEST_WINDOW_EDGE,
+-    TEST_DARK_SETTLE
++    TEST_DARK_SETTLE,
 +    TEST_ROUND_TIES,
 +    TEST_FULL_SCALE_SKIP
    } test_e;
  
    test_e requested_test = TEST_NONE;
-@@ -2336,6 +2338,18 @@
+@@ -2629,6 +2631,18 @@
      requested_test = TEST_NONE;
    end
  
@@ -64,16 +64,16 @@
    task automatic run_test(input string name);
      test_name = name;
      $display("[%0t] %s: start with %0d taps", $time, test_name, TAPS);
-@@ -2353,6 +2367,8 @@
-       "commit_skew": requested_test = TEST_COMMIT_SKEW;
-       "settle": requested_test = TEST_SETTLE;
-       "gain_write": requested_test = TEST_GAIN_WRITE;
+@@ -2650,6 +2664,8 @@
+       "drop_in_flight": requested_test = TEST_DROP_IN_FLIGHT;
+       "window_edge": requested_test = TEST_WINDOW_EDGE;
+       "dark_settle": requested_test = TEST_DARK_SETTLE;
 +      "round_ties": requested_test = TEST_ROUND_TIES;
 +      "full_scale_skip": requested_test = TEST_FULL_SCALE_SKIP;
        default: begin
          $display("BENCH FAIL");
          $fatal(1, "unknown test %s", test_name);
-@@ -2424,4 +2440,251 @@
+@@ -2721,4 +2737,251 @@
      $fatal(1, "watchdog");
    end
  

@@ -12,15 +12,36 @@ package weser_model_pkg;
   localparam int BANDS = 64;
   localparam int GAIN_WORDS = 128;
   localparam int PROFILE_ENTRIES = 4096;
-  localparam int WINDOW = 256;
+  localparam int WINDOW = 257;
   localparam int GAP_ROW = -1;
   localparam int GAIN_RESET = 512;
   localparam int GAIN_LOW = 256;
   localparam int GAIN_HIGH = 1023;
   localparam int INIT_CYCLES = 600;
 
-  // Reports this close to the end of a window may fall either side in the hardware
+  // Count a report from the port's start of frame to the sequencer's input register, one cycle more through
+  // the input slice of tiles 4 to 6, and a drop from the window's end to the first port beat it discards,
+  // one cycle less through the slice
+  localparam int REPORT_CYCLES = 6;
+  localparam int DROP_CYCLES = 4;
+
+  // Count a delayed report from the port's tready rising again, one cycle less through the slice. A start of
+  // frame after filler reports as the filler ends, one that waited in the partition's input register as the
+  // input takes it.
+  localparam int FILLER_REPORT_CYCLES = 3;
+  localparam int WAITED_REPORT_CYCLES = 4;
+
+  // A start of frame has waited in the input register if tready is seen low this soon after it, two cycles
+  // later through the slice
+  localparam int WAIT_SEEN_CYCLES = 2;
+
+  // A start of frame this close to a low tready may have waited without the port showing it, so its report
+  // is noted when it lands this close to a window's edge
+  localparam int STALL_GUARD = 8;
   localparam int WINDOW_GUARD = 12;
+
+  // One gain step moves each pixel of a dark band by up to 1, so the dead band has a floor of 16
+  localparam int DEAD_BAND_FLOOR = 16;
 
   // A COMMIT acknowledged this close to a frame start may be applied there or at the next one
   localparam int COMMIT_GUARD = 256;
@@ -28,8 +49,8 @@ package weser_model_pkg;
   // A pixel read this close before a profile write request may see either entry
   localparam int PROFILE_GUARD = 32;
 
-  // A dropped frame frees its input some cycles after the window ends
-  localparam int DROP_SLACK = 32;
+  // A drop that meets a stalled input also discards the beats still in its input registers, up to 4
+  localparam int DROP_SLACK = 4;
 
   // Counter indices, in register order from offset 0x030
   localparam int SHORT_ROWS = 0;
@@ -159,10 +180,10 @@ package weser_model_pkg;
   endfunction
 
   function automatic int tracker_step(longint own, longint neighbour);
-    if (own > neighbour + neighbour / 128) begin
+    if (own > neighbour + neighbour / 128 + DEAD_BAND_FLOOR) begin
       return -1;
     end
-    if (own + own / 128 < neighbour) begin
+    if (own + own / 128 + DEAD_BAND_FLOOR < neighbour) begin
       return 1;
     end
     return 0;
@@ -249,10 +270,18 @@ package weser_model_pkg;
   class tile_frame;
     int tile;
     int tag;
-    longint report_cycle;
     frame_state_e state;
     pixel_row rows [$];
   endclass
+
+  // Start-of-frame report on its way to the sequencer
+  typedef struct {
+    longint taken;
+    longint arrival;
+    int tile;
+    tile_frame frame;
+    bit late;
+  } report_t;
 
   class output_frame;
     int index;
@@ -387,6 +416,8 @@ package weser_model_pkg;
     tile_frame input_frame [TILES];
     tile_frame late_report [TILES];
     bit late_stalled [TILES];
+    int late_cycles [TILES];
+    longint ready_low [TILES];
     pixel_row input_row [TILES];
     int input_row_index [TILES];
     int input_beat_index [TILES];
@@ -399,12 +430,18 @@ package weser_model_pkg;
     int recent_beat [TILES][$];
     bit [31:0] recent_data [TILES][$];
 
-    // Row sequencer
+    // Row sequencer, in the cycles of the sequencer's inputs
+    report_t reports [$];
     bit window_open;
     longint window_start;
+    longint window_closed;
     bit [TILES-1:0] window_reported;
     tile_frame window_frame [TILES];
-    longint last_drop_cycle;
+
+    // Drops on their way to the tiles, in port cycles
+    tile_frame drop_frame [TILES];
+    longint drop_cycle [TILES];
+    longint drop_watch [TILES];
 
     // Output side
     output_frame frames [$];
@@ -479,6 +516,11 @@ package weser_model_pkg;
         input_frame[tile] = null;
         late_report[tile] = null;
         late_stalled[tile] = 1'b0;
+        late_cycles[tile] = FILLER_REPORT_CYCLES;
+        ready_low[tile] = -100000;
+        drop_frame[tile] = null;
+        drop_cycle[tile] = 0;
+        drop_watch[tile] = -100000;
         input_row[tile] = null;
         input_row_index[tile] = 0;
         input_beat_index[tile] = 0;
@@ -494,10 +536,11 @@ package weser_model_pkg;
       for (int tile = 0; tile < TILES; tile++) begin
         forget_profile_undo(tile);
       end
+      reports.delete();
       window_open = 1'b0;
       window_start = 0;
+      window_closed = -100000;
       window_reported = '0;
-      last_drop_cycle = -100000;
       frames.delete();
       current = null;
       generated_row = GAP_ROW;
@@ -598,7 +641,6 @@ package weser_model_pkg;
       frame.tile = tile;
       frame.tag = tag;
       frame.state = FRAME_OPEN;
-      frame.report_cycle = now;
       input_frame[tile] = frame;
       input_state[tile] = IN_FRAME;
       input_row[tile] = new();
@@ -607,8 +649,9 @@ package weser_model_pkg;
       if (after_filler) begin
         late_report[tile] = frame;
         late_stalled[tile] = 1'b0;
+        late_cycles[tile] = FILLER_REPORT_CYCLES;
       end else begin
-        report(tile, frame);
+        report(tile, frame, now + REPORT_CYCLES + slice_cycles(tile), 1'b0);
       end
     endfunction
 
@@ -651,16 +694,36 @@ package weser_model_pkg;
       input_state[tile] = WAIT_SOF;
     endfunction
 
-    // A frame that starts after filler reports when the filler is done, which the input shows by
-    // raising tready again once it has dropped
+    // A frame that starts after filler reports when the filler is done, and one whose start of frame waits
+    // in the partition's input register reports when the input takes it. The input shows both by raising
+    // tready again once it has dropped.
     function void input_ready(int tile, bit ready);
-      if (in_reset || late_report[tile] == null) begin
+      if (in_reset) begin
+        return;
+      end
+      if (!ready) begin
+        ready_low[tile] = now;
+        if (now <= drop_watch[tile]) begin
+          beats_fuzzy[tile] = 1'b1;
+        end
+        foreach (reports[index]) begin
+          if (reports[index].tile == tile && !reports[index].late &&
+              now - reports[index].taken <= WAIT_SEEN_CYCLES * (1 + slice_cycles(tile))) begin
+            trace($sformatf("tile %0d start of frame waits in the input register", tile));
+            late_report[tile] = reports[index].frame;
+            late_cycles[tile] = WAITED_REPORT_CYCLES;
+            reports.delete(index);
+            break;
+          end
+        end
+      end
+      if (late_report[tile] == null) begin
         return;
       end
       if (!ready) begin
         late_stalled[tile] = 1'b1;
       end else if (late_stalled[tile]) begin
-        report(tile, late_report[tile]);
+        report(tile, late_report[tile], now + late_cycles[tile] - slice_cycles(tile), 1'b1);
         late_report[tile] = null;
       end
     endfunction
@@ -669,6 +732,7 @@ package weser_model_pkg;
       if (in_reset) begin
         return;
       end
+      apply_drop(tile);
 
       // Drop the tail of a long row
       if (long_drop[tile]) begin
@@ -731,42 +795,56 @@ package weser_model_pkg;
       input_row[tile] = new();
       input_beat_index[tile] = 0;
       frame.tag = tag;
-      if (frame.state == FRAME_PENDING) begin
-        return;
-      end
-      if (now - frame.report_cycle < WINDOW + WINDOW_GUARD) begin
-        warning($sformatf("tile %0d restarts row 0 after its frame was accepted but inside %0d cycles",
-                          tile, WINDOW));
-        return;
-      end
-      report(tile, frame);
     endfunction
 
     // Row sequencer
 
-    function void report(int tile, tile_frame frame);
-      if (now - last_drop_cycle < WINDOW_GUARD) begin
-        warning($sformatf("tile %0d reports %0d cycles after a window closed", tile, now - last_drop_cycle));
+    function int slice_cycles(int tile);
+      return (tile >= 4 && tile <= 6) ? 1 : 0;
+    endfunction
+
+    // Queue a report by the cycle in which it reaches the sequencer
+    function void report(int tile, tile_frame frame, longint arrival, bit late);
+      report_t entry;
+      int place = reports.size();
+      entry.taken = now;
+      entry.arrival = arrival;
+      entry.tile = tile;
+      entry.frame = frame;
+      entry.late = late;
+      while (place > 0 && reports[place - 1].arrival > arrival) begin
+        place--;
+      end
+      reports.insert(place, entry);
+    endfunction
+
+    function void take_report(report_t entry);
+      int tile = entry.tile;
+      longint at = entry.arrival;
+      bit stalled = !entry.late && ready_low[tile] >= entry.taken - STALL_GUARD;
+      if (stalled && at - window_closed < WINDOW_GUARD) begin
+        warning($sformatf("tile %0d reports %0d cycles after a window closed, after a stall", tile,
+                          at - window_closed));
       end
       if (!window_open) begin
         window_open = 1'b1;
-        window_start = now;
+        window_start = at;
         window_reported = '0;
       end
       if (window_reported[tile]) begin
         warning($sformatf("tile %0d reports twice in one window", tile));
         return;
       end
-      if (now - window_start > WINDOW - WINDOW_GUARD) begin
-        warning($sformatf("tile %0d reports %0d cycles into the window", tile, now - window_start));
+      if (stalled && at - window_start > WINDOW - WINDOW_GUARD) begin
+        warning($sformatf("tile %0d reports %0d cycles into the window, after a stall", tile,
+                          at - window_start));
       end
       window_reported[tile] = 1'b1;
-      window_frame[tile] = frame;
-      trace($sformatf("tile %0d reports input frame %0d, %0d cycles into the window", tile, frame.tag,
-                      now - window_start));
-      if (frame.state == FRAME_OPEN) begin
-        frame.state = FRAME_PENDING;
-        frame.report_cycle = now;
+      window_frame[tile] = entry.frame;
+      trace($sformatf("tile %0d reports input frame %0d, %0d cycles into the window", tile, entry.frame.tag,
+                      at - window_start));
+      if (entry.frame.state == FRAME_OPEN) begin
+        entry.frame.state = FRAME_PENDING;
       end
       if (&window_reported) begin
         accept_window();
@@ -793,24 +871,38 @@ package weser_model_pkg;
       window_open = 1'b0;
     endfunction
 
-    function void drop_window();
+    // Drop only the frames reported in the window. A report that arrives later opens the next window.
+    function void drop_window(longint at);
       for (int tile = 0; tile < TILES; tile++) begin
         if (window_reported[tile] && window_frame[tile].state == FRAME_PENDING) begin
           window_frame[tile].state = FRAME_DROPPED;
           count(tile, DROPPED_FRAMES);
-          if (input_frame[tile] == window_frame[tile]) begin
-            input_frame[tile] = null;
-            input_state[tile] = WAIT_SOF;
-            long_drop[tile] = 1'b0;
-            beats_fuzzy[tile] = 1'b1;
-          end
+          drop_frame[tile] = window_frame[tile];
+          drop_cycle[tile] = at + DROP_CYCLES - slice_cycles(tile);
+          drop_watch[tile] = drop_cycle[tile] + STALL_GUARD;
         end
         window_frame[tile] = null;
       end
       frames_dropped = (frames_dropped + 1) & 16'hFFFF;
       trace($sformatf("window of %0d dropped with tiles %b", window_start, window_reported));
       window_open = 1'b0;
-      last_drop_cycle = now;
+      window_closed = at;
+    endfunction
+
+    // Free the input of a dropped frame from the first port beat after the drop
+    function void apply_drop(int tile);
+      if (drop_frame[tile] == null || now < drop_cycle[tile]) begin
+        return;
+      end
+      if (input_frame[tile] == drop_frame[tile]) begin
+        input_frame[tile] = null;
+        input_state[tile] = WAIT_SOF;
+        long_drop[tile] = 1'b0;
+      end
+      if (ready_low[tile] >= drop_cycle[tile] - STALL_GUARD) begin
+        beats_fuzzy[tile] = 1'b1;
+      end
+      drop_frame[tile] = null;
     endfunction
 
     function void tick(longint cycle);
@@ -818,8 +910,17 @@ package weser_model_pkg;
       if (in_reset) begin
         return;
       end
+      for (int tile = 0; tile < TILES; tile++) begin
+        apply_drop(tile);
+      end
+      while (reports.size() > 0 && reports[0].arrival <= now) begin
+        if (window_open && reports[0].arrival - window_start > WINDOW) begin
+          drop_window(window_start + WINDOW);
+        end
+        take_report(reports.pop_front());
+      end
       if (window_open && now - window_start >= WINDOW) begin
-        drop_window();
+        drop_window(window_start + WINDOW);
       end
       process_pending();
     endfunction
@@ -1691,11 +1792,14 @@ package weser_model_pkg;
       if (open[HALF_TAPS] != 5000 || open[TAPS - 1] != 5000 + HALF_TAPS - 1) failures++;
     end
 
-    // Check the tracker decision
-    if (tracker_step(1290, 1280) != 0) failures++;
-    if (tracker_step(1291, 1280) != -1) failures++;
-    if (tracker_step(1280, 1291) != 1) failures++;
-    if (tracker_step(1280, 1290) != 0) failures++;
+    // Check the tracker decision at both edges of the dead band, and on the dark bands of a static image
+    if (tracker_step(1306, 1280) != 0) failures++;
+    if (tracker_step(1307, 1280) != -1) failures++;
+    if (tracker_step(1280, 1307) != 1) failures++;
+    if (tracker_step(1280, 1306) != 0) failures++;
+    if (tracker_step(16, 0) != 0 || tracker_step(17, 0) != -1 || tracker_step(0, 17) != 1) failures++;
+    if (tracker_step(1584, 1616) != 1 || tracker_step(1616, 1584) != -1) failures++;
+    if (tracker_step(1584, 1600) != 0 || tracker_step(1600, 1584) != 0) failures++;
     if (stepped_gain(1023, 1) != 1023 || stepped_gain(256, -1) != 256 || stepped_gain(257, -1) != 256) failures++;
     if (stepped_gain(200, -1) != 200 || stepped_gain(200, 1) != 201 || stepped_gain(200, 0) != 200) failures++;
 

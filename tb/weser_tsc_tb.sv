@@ -35,7 +35,7 @@ module weser_tsc_tb;
     int cycles;
   } stall_t;
 
-  typedef enum int {DATA_RANDOM, DATA_LEVEL, DATA_MIXED, DATA_STATIC} data_mode_e;
+  typedef enum int {DATA_RANDOM, DATA_LEVEL, DATA_MIXED, DATA_STATIC, DATA_EDGES} data_mode_e;
 
   // Output pixel whose value shows the band gain in use
   typedef struct {
@@ -184,6 +184,7 @@ module weser_tsc_tb;
   // Stimulus settings
   data_mode_e data_mode;
   int level [TILES];
+  int edge_level;
   int line_blank;
   int frame_blank;
   defect_t defects [$];
@@ -748,11 +749,18 @@ module weser_tsc_tb;
 
   // Input drivers
 
-  function automatic bit [15:0] pixel_value(int tile);
+  function automatic bit [15:0] pixel_value(int tile, int half);
+    int column = 2 * drive_beat[tile] + half;
     case (data_mode)
       DATA_RANDOM: return 16'($urandom);
       DATA_LEVEL: return 16'(level[tile] + $urandom_range(0, 255));
       DATA_STATIC: return 16'(level[tile]);
+      DATA_EDGES: begin
+        if (drive_row[tile] > 0 && (column == 0 || column == ROW_PIXELS - 1)) begin
+          return 16'(edge_level);
+        end
+        return 16'(level[tile]);
+      end
       default: begin
         if ($urandom_range(0, 63) == 0) begin
           return 16'($urandom);
@@ -775,7 +783,7 @@ module weser_tsc_tb;
 
   // Hold a beat until it is taken; a core reset makes the source start over
   task automatic send_beat(input int tile, input bit last, input bit user);
-    bit [31:0] data = placed_data(tile, {pixel_value(tile), pixel_value(tile)});
+    bit [31:0] data = placed_data(tile, {pixel_value(tile, 1), pixel_value(tile, 0)});
 
     // Idle before some beats
     if (idle_percent > 0 && $urandom_range(0, 99) < idle_percent) begin
@@ -1860,8 +1868,7 @@ module weser_tsc_tb;
           if ((mismatch < 0 ? -mismatch : mismatch) > (worst[tile][side] < 0 ? -worst[tile][side] : worst[tile][side])) begin
             worst[tile][side] = mismatch;
           end
-          if (own > other + other / 128 || own + own / 128 < other ||
-              final_gain[tile][word] != gain_log[frames - 1][tile][word]) begin
+          if (tracker_step(own, other) != 0 || final_gain[tile][word] != gain_log[frames - 1][tile][word]) begin
             first = (first < 0) ? word : first;
             count++;
           end
@@ -2189,6 +2196,263 @@ module weser_tsc_tb;
     check_counters();
   endtask
 
+  // Frame alignment and the tracker's dead band
+
+  task automatic wait_inputs();
+    while (inputs_busy()) begin
+      next_cycle();
+    end
+  endtask
+
+  // Wait until every tile has taken a given number of starts of frame, then some cycles more
+  task automatic wait_starts(input int starts, input int cycles);
+    bit waiting = 1'b1;
+    while (waiting) begin
+      waiting = 1'b0;
+      for (int tile = 0; tile < TILES; tile++) begin
+        waiting |= sof_count[tile] < starts;
+      end
+      next_cycle();
+    end
+    repeat (cycles) next_cycle();
+  endtask
+
+  // Port cycle of each tile's last start of frame, counted from a given cycle or else from the earliest
+  function automatic string start_offsets(longint origin = -1);
+    string text = "";
+    if (origin < 0) begin
+      origin = sof_cycle[0];
+      for (int tile = 1; tile < TILES; tile++) begin
+        origin = (sof_cycle[tile] < origin) ? sof_cycle[tile] : origin;
+      end
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      text = {text, $sformatf(" %0d:%0d", tile, sof_cycle[tile] - origin)};
+    end
+    return text;
+  endfunction
+
+  task automatic check_alignment_counts(input int tiles [$], input int offsets [$]);
+    check_register(top_address(12'h005));
+    check_register(top_address(12'h006));
+    foreach (tiles[index]) begin
+      foreach (offsets[number]) begin
+        check_register(tile_address(tiles[index], offsets[number]));
+      end
+    end
+  endtask
+
+  task automatic test_late_restart();
+    int offset [TILES];
+    watchdog_cycles = 50000;
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
+    set_frame_bands(1);
+    data_mode = DATA_RANDOM;
+    random_offsets(offset, 40);
+
+    // Restart row 0 of every tile 300 to 440 beats after its start of frame, long after the accept
+    for (int tile = 0; tile < TILES; tile++) begin
+      add_defect(0, tile, DEFECT_DOUBLE_SOF, -1, 300 + 20 * tile, 0);
+    end
+    run_frames(0, 1, offset);
+    wait_starts(2, 400);
+    $display("[%0t] late_restart: every tile restarted row 0 of frame 0, restarts at%s", $time, start_offsets());
+    check_alignment_counts('{0, 7}, '{12'h033, 12'h035});
+    wait_inputs();
+
+    // Restart tile 7 alone, 463 beats into row 0
+    add_defect(1, 7, DEFECT_DOUBLE_SOF, -1, 463, 0);
+    run_frames(1, 1, offset);
+    while (sof_count[7] < 4) begin
+      next_cycle();
+    end
+    repeat (400) next_cycle();
+    $display("[%0t] late_restart: tile 7 restarted row 0 of frame 1, starts and restart at%s", $time,
+             start_offsets());
+    check_alignment_counts('{7}, '{12'h033, 12'h035});
+    wait_quiet(20000);
+    if (model.output_frame_count() != 2 || model.frames_accepted != 2) begin
+      fail($sformatf("%0d output frames and %0d accepted, 2 of each expected", model.output_frame_count(),
+                     model.frames_accepted));
+    end
+    check_counters();
+  endtask
+
+  task automatic test_drop_in_flight();
+    longint start;
+    longint first;
+    int offset [TILES];
+    watchdog_cycles = 50000;
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
+    set_frame_bands(1);
+    data_mode = DATA_RANDOM;
+
+    // Send 40 beats of row 0 in tile 2 alone, so that its window ends without the others. Start the other
+    // seven 262 cycles later, after that window but before its drop would reach them, and tile 2 again at 300.
+    add_defect(-1, 2, DEFECT_END_MIDROW, 0, 40, 0);
+    start = cycle + 4;
+    for (int tile = 0; tile < TILES; tile++) begin
+      drivers_busy[tile] = 1'b1;
+      fork
+        automatic int lane = tile;
+        begin
+          if (lane == 2) begin
+            drive_frame(lane, -1, start);
+            drive_frame(lane, 0, start + 300);
+          end else begin
+            drive_frame(lane, 0, start + 262);
+          end
+          drivers_busy[lane] = 1'b0;
+        end
+      join_none
+    end
+    while (sof_count[2] < 1) begin
+      next_cycle();
+    end
+    first = sof_cycle[2];
+    while (sof_count[2] < 2) begin
+      next_cycle();
+    end
+    repeat (400) next_cycle();
+    $display("[%0t] drop_in_flight: starts of frame at%s after tile 2's first", $time, start_offsets(first));
+    check_alignment_counts('{0, 1, 2, 3, 4, 5, 6, 7}, '{12'h035});
+    wait_inputs();
+
+    // Follow with a frame that starts in all tiles at once
+    offset = '{default: 0};
+    run_frames(1, 1, offset);
+    wait_quiet(20000);
+    if (model.output_frame_count() != 2 || model.frames_dropped != 1) begin
+      fail($sformatf("%0d output frames and %0d dropped, 2 and 1 expected", model.output_frame_count(),
+                     model.frames_dropped));
+    end
+    check_counters();
+  endtask
+
+  task automatic test_window_edge();
+    int offset [TILES];
+    string label [3] = '{"a", "b", "c"};
+    watchdog_cycles = 60000;
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
+    set_frame_bands(1);
+    data_mode = DATA_RANDOM;
+
+    // Start tile 7 256 cycles after tile 2 (case a), tiles 4 and 5 255 and 256 cycles after tile 3 (case b),
+    // and tile 6 257 cycles after tile 1 (case c), with row 0 alone in case c. The input slice of tiles 4 to
+    // 6 delays their reports by one cycle, so tile 5's report is the last one a window takes and tile 6's
+    // the first it refuses.
+    for (int index = 0; index < 3; index++) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        offset[tile] = 1 + 4 * tile;
+      end
+      case (index)
+        0: begin
+          offset[2] = 0;
+          offset[7] = 256;
+        end
+        1: begin
+          offset[3] = 0;
+          offset[4] = 255;
+          offset[5] = 256;
+        end
+        default: begin
+          offset[1] = 0;
+          offset[6] = 257;
+          for (int tile = 0; tile < TILES; tile++) begin
+            add_defect(2, tile, DEFECT_END_EARLY, -1, 1, 0);
+          end
+        end
+      endcase
+      run_frames(index, 1, offset);
+      wait_starts(index + 1, 400);
+      $display("[%0t] window_edge: case %s, starts of frame at%s, %0d accepted and %0d dropped so far", $time,
+               label[index], start_offsets(), model.frames_accepted, model.frames_dropped);
+      check_register(top_address(12'h005));
+      check_register(top_address(12'h006));
+      wait_inputs();
+    end
+    wait_quiet(20000);
+    if (model.output_frame_count() != 2 || model.frames_dropped != 2) begin
+      fail($sformatf("%0d output frames and %0d dropped, 2 of each expected", model.output_frame_count(),
+                     model.frames_dropped));
+    end
+    check_counters();
+  endtask
+
+  task automatic test_dark_settle();
+    int offset [TILES];
+    int frames = 6;
+    int steady_from = 2;
+    int pair [4][2] = '{'{99, 101}, '{103, 105}, '{100, 102}, '{62, 64}};
+    int words [2] = '{0, BANDS - 1};
+    int history [TILES][2][$];
+    bit moving [TILES];
+    bit [31:0] value;
+    watchdog_cycles = 12000 * frames + 30000;
+    power_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
+    set_frame_bands(1);
+
+    // Make row 0 of tile c+4 2 brighter than that of tile c, and columns 0 and 1023 bright below row 0
+    data_mode = DATA_EDGES;
+    edge_level = 40000;
+    for (int tile = 0; tile < TILES; tile++) begin
+      level[tile] = pair[tile % 4][tile / 4];
+    end
+    random_offsets(offset, 30);
+    run_frames(0, frames, offset);
+
+    // Read two band gains of every tile in row 4 of each output frame, where they hold the gains in use
+    for (int frame = 0; frame <= frames; frame++) begin
+      string line = (frame < frames) ? $sformatf("dark_settle: frame %0d gains", frame)
+                                     : "dark_settle: final gains";
+      if (frame < frames) begin
+        while (out_frames[0] < frame + 1 || (out_frames[0] == frame + 1 && out_row[0] < 4)) begin
+          next_cycle();
+        end
+      end else begin
+        wait_quiet(20000);
+      end
+      for (int tile = 0; tile < TILES; tile++) begin
+        line = {line, $sformatf(" %0d:", tile)};
+        foreach (words[index]) begin
+          if (frame < frames) begin
+            read_register(tile_address(tile, 12'h100 + words[index]), value);
+          end else begin
+            check_register_value(tile_address(tile, 12'h100 + words[index]), value);
+          end
+          history[tile][index].push_back(int'(value));
+          line = {line, $sformatf("%s%0d", index == 0 ? "" : "/", value)};
+        end
+      end
+      $display("%s", line);
+
+      // Check that every band steps once and then holds
+      for (int tile = 0; tile < TILES; tile++) begin
+        foreach (words[index]) begin
+          int count = history[tile][index].size();
+          if (frame == 1 && history[tile][index][1] == history[tile][index][0]) begin
+            fail($sformatf("tile %0d BAND_GAIN %0d did not step after frame 0", tile, words[index]));
+          end
+          if (frame >= steady_from && !moving[tile] &&
+              history[tile][index][count - 1] != history[tile][index][count - 2]) begin
+            string gains = "";
+            for (int number = 0; number < count; number++) begin
+              gains = {gains, $sformatf(" %0d", history[tile][index][number])};
+            end
+            moving[tile] = 1'b1;
+            fail($sformatf("tile %0d BAND_GAIN %0d changes again at frame %0d, gains by frame%s", tile,
+                           words[index], frame, gains));
+          end
+        end
+      end
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      check_register(tile_address(tile, 12'h100 + BANDS));
+      check_register(tile_address(tile, 12'h200));
+      check_register(tile_address(tile, 12'h201));
+    end
+  endtask
+
   // Bring the testbench back to its start, with a fresh model and quiet inputs
   task automatic clear_bench();
     checking = 1'b0;
@@ -2225,6 +2489,7 @@ module weser_tsc_tb;
       row_first_cycle[tile] = 0;
       level[tile] = 10000;
     end
+    edge_level = 0;
     reset_positions();
     model = new();
     model.verbose = $test$plusargs("verbose");
@@ -2250,7 +2515,11 @@ module weser_tsc_tb;
     TEST_FULL_SCALE,
     TEST_COMMIT_SKEW,
     TEST_SETTLE,
-    TEST_GAIN_WRITE
+    TEST_GAIN_WRITE,
+    TEST_LATE_RESTART,
+    TEST_DROP_IN_FLIGHT,
+    TEST_WINDOW_EDGE,
+    TEST_DARK_SETTLE
   } test_e;
 
   test_e requested_test = TEST_NONE;
@@ -2336,6 +2605,30 @@ module weser_tsc_tb;
     requested_test = TEST_NONE;
   end
 
+  initial forever begin
+    wait (requested_test == TEST_LATE_RESTART);
+    test_late_restart();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_DROP_IN_FLIGHT);
+    test_drop_in_flight();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_WINDOW_EDGE);
+    test_window_edge();
+    requested_test = TEST_NONE;
+  end
+
+  initial forever begin
+    wait (requested_test == TEST_DARK_SETTLE);
+    test_dark_settle();
+    requested_test = TEST_NONE;
+  end
+
   task automatic run_test(input string name);
     test_name = name;
     $display("[%0t] %s: start with %0d taps", $time, test_name, TAPS);
@@ -2353,6 +2646,10 @@ module weser_tsc_tb;
       "commit_skew": requested_test = TEST_COMMIT_SKEW;
       "settle": requested_test = TEST_SETTLE;
       "gain_write": requested_test = TEST_GAIN_WRITE;
+      "late_restart": requested_test = TEST_LATE_RESTART;
+      "drop_in_flight": requested_test = TEST_DROP_IN_FLIGHT;
+      "window_edge": requested_test = TEST_WINDOW_EDGE;
+      "dark_settle": requested_test = TEST_DARK_SETTLE;
       default: begin
         $display("BENCH FAIL");
         $fatal(1, "unknown test %s", test_name);
