@@ -206,10 +206,15 @@ covers R10 and R13, is not built yet.
        sides stepping at once could jump across the dead band of 1/128 and
        oscillate, or a band could stop outside it.
      - minor
-     - Already handled. Both sides together move a seam by about 2/512 a
-       frame, a quarter of the dead band's width of 8/512, and each step moves
-       toward the other side, so no step crosses the band. A vertical seam has
-       one tracker, in its west tile, because the east tile's column 0 takes
-       no band gain. With a 1% step across every seam the horizontal bands
-       settle after one step and the vertical bands after two, with 0.6% left.
-     - ``settle+gain_write``
+     - Fixed in the step rule. At band sums below about 2,000 one step moves
+       the sum of a flat band by 16 pixel units, more than the dead band of
+       floor(N/128), and both tiles step at once, so on a static dark image
+       the sums crossed and the two gains swapped in every frame (pixels of
+       99 and 101 gave gains of 518 and 506, then 517 and 507, for good). The
+       dead band is now floor(S/128) + 16 around the smaller sum S, wider than
+       a joint step of both tiles at any level, so no step crosses it. A
+       vertical seam has one tracker, in its west tile, because the east
+       tile's column 0 takes no band gain. With a 1% step across every seam
+       the horizontal bands settle after one step and the vertical bands
+       after two, with 0.6% left.
+     - ``dark_settle``, ``settle+gain_write``

@@ -116,7 +116,9 @@ source must hold a beat and keep ``tvalid`` at 1 until the transfer. ``tready``
 is 0 while the tile is in reset, while it writes filler rows, and while its row
 store has no free bank for the row being written. With the blanking and offsets
 of the sustained workload, ``tready`` does not fall inside a row. Tiles 4 to 6
-pass through a register slice, which adds a cycle of latency and nothing else.
+pass through a register slice, which adds a cycle of latency and nothing else,
+because the frame alignment allows for it (*Weser-TSC specification*, section
+Frame alignment).
 
 Outputs
 -------
@@ -514,12 +516,12 @@ The top registers have ``reg_addr[15]`` = 1 and offset ``reg_addr[11:0]``.
      - FRAMES_ACCEPTED
      - ro [15:0]
      - 0
-     - frames accepted by the alignment, wrapping
+     - frames accepted by the alignment, once for each output frame, wrapping
    * - 0x006
      - FRAMES_DROPPED
      - ro [15:0]
      - 0
-     - frames dropped by the alignment, wrapping
+     - windows dropped by the alignment, wrapping
 
 FRAME_BANDS reads back the value written. You may change it only while the
 inputs are stopped and the outputs are idle, before the first frame or between

@@ -338,12 +338,18 @@ the tile's sum O and the neighbour's sum N:
 
    * - condition
      - step
-   * - O > N + floor(N/128)
+   * - O > N + floor(N/128) + 16
      - -1
-   * - O + floor(O/128) < N
+   * - O + floor(O/128) + 16 < N
      - +1
    * - otherwise
      - 0
+
+Both tiles of a horizontal seam step in the same frame, toward each other. One
+step moves each pixel below 512 by at most 1, so the sums of a dark band of 16
+pixels move by up to 32 toward each other. The dead band of floor(S/128) + 16
+around the smaller sum S is wide enough that such a step never carries the sums
+across it, so the gains of a static image settle after a few frames.
 
 A step is recorded only while CONTROL.tracker_enable is 1 (its reset value). A
 step lowers a gain only above 256 and raises it only below 1023. Vertical bands
@@ -730,27 +736,43 @@ in a 16-bit counter that saturates at 65535.
      - DROPPED_FRAMES
 
 A missing SOF therefore costs that tile one frame, and the frame alignment drops
-it in all tiles. A restarted frame is reported again only if its first report
-has left the alignment window.
+it in all tiles.
+
+A restart is never reported to the sequencer again. A pending frame stays
+pending and an accepted frame stays accepted, so each frame has exactly one
+report, and FRAMES_ACCEPTED counts each output frame once, also when all tiles
+restart.
 
 
 Frame alignment
 ===============
 
 The sequencer joins the eight tiles' frames by their SOF reports. The first
-report while no window is open opens a window of W = 256 cycles, counted at the
-sequencer's inputs. If all eight tiles report within the window, ``seq_accept``
-goes to all tiles, otherwise ``seq_drop`` goes to all tiles when the window
-ends. A second report from a tile within an open window is ignored. A tile whose
-frame is pending discards it on ``seq_drop`` and counts it in DROPPED_FRAMES. A
-tile with no pending frame ignores both commands. No tile offers the gap row of
-a frame before the frame is accepted. The top counts FRAMES_ACCEPTED and
-FRAMES_DROPPED.
+report that reaches the sequencer while no window is open opens a window, which
+takes the reports that reach it 0 to 257 cycles after the opening one. If all
+eight tiles report within the window, ``seq_accept`` goes to all tiles.
+Otherwise, when the window ends, ``seq_drop`` goes to the tiles that reported in
+it. A command answers only the frames reported in its window, so a report that
+reaches the sequencer after the window has ended opens the next window, and its
+frame stays pending there. A second report from a tile within an open window is
+ignored. A tile discards its pending frame on ``seq_drop`` and counts it in
+DROPPED_FRAMES. A tile with no pending frame ignores both commands. No tile
+offers the gap row of a frame before the frame is accepted. The top counts
+FRAMES_ACCEPTED once for each accepted window and FRAMES_DROPPED once for each
+dropped window.
 
-Tiles whose inputs are up to 256 cycles apart are therefore joined. For example,
-tile 0 may lead tile 1 by 100 cycles, and a reset may fall between their first
-beats of frame N+1, asserted after the beat of tile 0 and released before that
-of tile 1. Tile 1 then reports frame N+1, but tile 0 waits for
+A tile reports a SOF when its input takes the beat from the partition's input
+register stage, so a SOF that waits there while ``tready`` is 0 is reported when
+it moves on. A SOF that the input takes at once is counted by the window 6
+cycles after the port accepts it in tiles 0 to 3 and 7, and 7 cycles after in
+tiles 4 to 6, whose streams pass the top's input slice. The window reaches one
+cycle past 256 for that extra cycle, so tiles whose inputs are up to 256 cycles
+apart at the ports are joined. A drop reaches the tiles' inputs 5 cycles after
+the window's last cycle.
+
+For example, tile 0 may lead tile 1 by 100 cycles, and a reset may fall between
+their first beats of frame N+1, asserted after the beat of tile 0 and released
+before that of tile 1. Tile 1 then reports frame N+1, but tile 0 waits for
 frame N+2, so the window ends without its report and frame N+1 is dropped in all
 tiles. Frame N+2 is accepted in all eight, and each output frame shows one
 exposure.
