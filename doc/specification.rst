@@ -728,7 +728,8 @@ in a 16-bit counter that saturates at 65535.
      - the rest of the frame is written as filler rows of 0 with ``tready`` =
        0, then the beat starts row 0 of a new frame
      - EARLY_FRAMES
-   * - beats after row R-1 and before the next SOF, or before the first SOF
+   * - beats after row R-1, after a frame dropped by the sequencer or before
+       the first SOF, up to the next SOF
      - dropped
      - DROPPED_BEATS
    * - frame dropped by the sequencer
