@@ -724,9 +724,9 @@ in a 16-bit counter that saturates at 65535.
    * - repeated SOF in row 0 at beat > 0
      - the partial row 0 is discarded and row 0 restarts at this beat
      - RESTARTED_FRAMES
-   * - early SOF in row r ≥ 1
-     - the rest of the frame is written as filler rows of 0 with ``tready`` =
-       0, then the beat starts row 0 of a new frame
+   * - early SOF in row r ≥ 1 at beat b
+     - pixels 2b to 1023 of row r and rows r+1 to R-1 are written as 0 with
+       ``tready`` = 0, then the beat starts row 0 of a new frame
      - EARLY_FRAMES
    * - beats after row R-1, after a frame dropped by the sequencer or before
        the first SOF, up to the next SOF
