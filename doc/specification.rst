@@ -737,7 +737,13 @@ in a 16-bit counter that saturates at 65535.
      - DROPPED_FRAMES
 
 A missing SOF therefore costs that tile one frame, and the frame alignment drops
-it in all tiles.
+it in all tiles. An early SOF can also cost the frames after it. The tile writes
+the lost rows as filler only once the early SOF has arrived, while the other
+tiles already hold up to four of those rows in their banks, so the tile reports
+its next SOF later than they do (1,382 cycles later with 14 of 16 rows lost).
+Each frame after it is then dropped in all tiles, until the inputs pause between
+frames for that much longer than the minimum blanking and the reports meet in
+one window again.
 
 A restart is never reported to the sequencer again. A pending frame stays
 pending and an accepted frame stays accepted, so each frame has exactly one
