@@ -113,12 +113,13 @@ The eight inputs ``tile0_`` to ``tile7_`` are AXI4-Stream slaves in ``clk``.
 
 A beat is transferred in a cycle with ``tvalid`` and ``tready`` both 1. The
 source must hold a beat and keep ``tvalid`` at 1 until the transfer. ``tready``
-is 0 while the tile is in reset, while it writes filler rows, and while its row
-store has no free bank for the row being written. With the blanking and offsets
-of the sustained workload, ``tready`` does not fall inside a row. Tiles 4 to 6
-pass through a register slice, which adds a cycle of latency and nothing else,
-because the frame alignment allows for it (*Weser-TSC specification*, section
-Frame alignment).
+is 0 while the tile is in reset. It falls once the input's pipeline is full, up
+to 13 beats (15 in tiles 4 to 6) after the row store or the filler stops taking
+beats, for example while the tile writes filler rows or has no free bank for the
+row being written. With the blanking and offsets of the sustained workload,
+``tready`` does not fall inside a row. Tiles 4 to 6 pass through a register
+slice, which adds a cycle of latency and nothing else, because the frame
+alignment allows for it (*Weser-TSC specification*, section Frame alignment).
 
 Outputs
 -------

@@ -148,8 +148,9 @@ The input counts beats and rows, repairs malformed rows and frames (see `Row and
 frame repair`_), and passes two pixels a cycle to the gain stage. It reports a
 start of frame to the row sequencer (``seq_sof``) in the cycle in which it
 accepts an SOF beat that starts a frame. ``tready`` is 0 while the tile is in
-reset, while filler is written, and while the row store has no free bank for the
-row being written.
+reset. It falls once the input's pipeline is full, up to 13 beats (15 at the
+top's ports of tiles 4 to 6) after the row store or the filler stops taking
+beats. No beat is lost.
 
 Gain stage
 ----------
