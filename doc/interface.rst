@@ -738,7 +738,8 @@ accept both.
        reached the core before the reset may also have been applied.
    * - ``reg_rst_n`` and an open register request
      - the request is abandoned, and a write may or may not have been applied,
-       but never twice. A response still owed by a tile is taken and discarded
+       but never twice, and an abandoned PROFILE_DATA read may have stepped
+       PROFILE_ADDR once. A response still owed by a tile is taken and discarded
        before the next request is accepted, so it never answers a later
        request.
    * - a register access in the first cycle after a reset ends
