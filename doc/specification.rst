@@ -821,14 +821,16 @@ bus while it is in reset.
      - reset
      - reset
    * - open register request
-     - not acknowledged during the reset, served after it
+     - not acknowledged from the second ``reg_clk`` edge after ``rst_n`` falls
+       until the reset ends, served after it
      - abandoned, a write may or may not have been applied, never twice
    * - response owed by a tile
      - cleared with the tile
      - taken and discarded before the next request
    * - pixel inputs and outputs
-     - ``tready`` and ``tvalid`` are 0, frames in progress are lost, each input
-       waits for its next SOF
+     - ``tready`` is 0 from the fourth ``clk`` edge after ``rst_n`` falls (the
+       third for tiles 4 to 6) and ``tvalid`` from the third. Frames in
+       progress are lost, and each input waits for its next SOF
      - unaffected
    * - SRAM contents
      - kept (band sums are undefined until the tracker writes them again)
