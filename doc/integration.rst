@@ -339,8 +339,10 @@ In func the deserializer may take 450 ps of the cycle and must capture
 ``tready`` within 350 ps, and the serializer likewise. Half of the 4 ns
 ``reg_clk`` cycle is yours. The shift budgets are for the scan tester at
 100 MHz. The partition's SDC gives each of its ports 570 ps each way in func
-and 3.0 ns in shift, which the top meets with a register beside each
-partition pin.
+and 3.0 ns in shift. The top meets it with a register beside each partition
+pin, except at the stream ports of tiles 0 to 3 and 7 (``s_axis_``), which
+connect straight to the top's pins and meet it through the top's 450 ps input
+delay and 350 ps output delay.
 
 Scan
 ----
