@@ -1,30 +1,30 @@
 name,figure,value
 seam_tile,bench_row_cycles,512
-seam_tile,cell_area_um2,4389.25
-seam_tile,core_area_um2,16972
-seam_tile,die_area_um2,18783.8
+seam_tile,cell_area_um2,4470.58
+seam_tile,core_area_um2,16980.6
+seam_tile,die_area_um2,18792.5
 seam_tile,excepted_endpoints,0
 seam_tile,exceptions,4
-seam_tile,hold_slack_ns,0.008573
+seam_tile,hold_slack_ns,0.007193
 seam_tile,period_ns,1
-seam_tile,power_mw,72.7459
-seam_tile,setup_slack_ns,0.067795
-seam_tile,synth_cells,25280
-seam_tile,timed_endpoints,24244
-seam_tile,wire_length_um,215755
+seam_tile,power_mw,72.8464
+seam_tile,setup_slack_ns,0.060514
+seam_tile,synth_cells,25025
+seam_tile,timed_endpoints,24208
+seam_tile,wire_length_um,215880
 seam_tile_a1,bench_row_cycles,512
-seam_tile_a1,cell_area_um2,4389.25
-seam_tile_a1,core_area_um2,16972
-seam_tile_a1,die_area_um2,18783.8
+seam_tile_a1,cell_area_um2,4470.58
+seam_tile_a1,core_area_um2,16980.6
+seam_tile_a1,die_area_um2,18792.5
 seam_tile_a1,excepted_endpoints,0
 seam_tile_a1,exceptions,4
-seam_tile_a1,hold_slack_ns,0.008573
+seam_tile_a1,hold_slack_ns,0.006896
 seam_tile_a1,period_ns,1
-seam_tile_a1,power_mw,72.7478
-seam_tile_a1,setup_slack_ns,0.067795
-seam_tile_a1,synth_cells,25221
-seam_tile_a1,timed_endpoints,24252
-seam_tile_a1,wire_length_um,216941
+seam_tile_a1,power_mw,72.8481
+seam_tile_a1,setup_slack_ns,0.060514
+seam_tile_a1,synth_cells,24869
+seam_tile_a1,timed_endpoints,24216
+seam_tile_a1,wire_length_um,216960
 weser_tsc,bench_row_cycles,512
 weser_tsc,cell_area_um2,3879.32
 weser_tsc,core_area_um2,320998
