@@ -129,8 +129,9 @@ covers R10 and R13, is not built yet.
        joined frame N+2 of tile 0 to frame N+1 of tile 1.
      - serious
      - Frame alignment. The tiles report each start of frame, and the
-       sequencer accepts a frame only if all eight report within 256 cycles,
-       otherwise all tiles drop it (*Weser-TSC specification*, section Frame
+       sequencer accepts a frame only if all eight report within its window,
+       which joins inputs up to 256 cycles apart at the ports, otherwise the
+       tiles that reported drop it (*Weser-TSC specification*, section Frame
        alignment).
      - ``alignment``
    * - R13
