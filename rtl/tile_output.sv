@@ -670,13 +670,18 @@ module tile_output
     end
   end
 
-  // Arm the checks once a reset has been seen, because a random start state
-  // can show the pipelined reset high before the first reset arrives
-  logic checks_armed = 1'b0;
+  // Arm the checks once a reset has lasted 8 cycles, because a random start state can show the
+  // pipelined reset low for a cycle or two and then high before the first reset arrives
+  logic [3:0] reset_cycles = '0;
+  logic checks_armed;
+
+  assign checks_armed = reset_cycles[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      checks_armed <= 1'b1;
+      reset_cycles <= checks_armed ? reset_cycles : reset_cycles + 4'd1;
+    end else if (!checks_armed) begin
+      reset_cycles <= '0;
     end
   end
 
