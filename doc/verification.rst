@@ -464,13 +464,10 @@ Coverage
 The sign-off command measures line and branch coverage of the RTL over all
 runs, with a bar of 90% for each. You run it for each level with
 ``signoff run signoff/NAME.toml --only coverage``. The figures below come from
-the sign-off command 1.6d on the RTL that gates the bridge's bus request with
-its reset and drops a band's recorded step on a BAND_GAIN write. The top's
-figures were taken on the working tree that became commit d376412, and the
-partition's with the runs above, which add the tready run's source gaps and
-the full_scale run's third frame. The column headed "before" gives the figures
-of the ten runs before commit_skew, settle and gain_write were added, on the
-RTL of the full-scale indication. No exclusion is configured.
+the sign-off command 1.6d on the RTL of commit 4c1bcb9 with the runs of this
+document (``make function-seam_tile function-weser_tsc``). The column headed
+"release 1.0" gives the figures at commit a40be60, before the checks' reset
+counters were added. No exclusion is configured.
 
 .. list-table::
    :header-rows: 1
@@ -479,15 +476,15 @@ RTL of the full-scale indication. No exclusion is configured.
    * - level
      - lines
      - branches
-     - before
+     - release 1.0
    * - weser_tsc
-     - 99.6% (1,324 of 1,329)
-     - 98.4% (546 of 555)
-     - 99.6% (1,318 of 1,323) and 98.4%
+     - 97.7% (1,317 of 1,348)
+     - 96.3% (568 of 590)
+     - 99.6% and 98.4%
    * - seam_tile
-     - 99.5% (1,075 of 1,080)
-     - 98.2% (444 of 452)
-     - 99.5% (1,075 of 1,080) and 98.2% (444 of 452)
+     - 98.1% (1,068 of 1,089)
+     - 96.6% (456 of 472)
+     - 99.5% and 98.2%
 
 Every line and branch of the full-scale indication is reached. The points that
 no run reaches are the same at both levels, except that the reset synchronizer
@@ -512,6 +509,13 @@ the ports in functional mode.
      - The output side sends each band's pixels in a run, and the word that a
        pixel adds to was written last by the band's previous pixel, so the
        bypass serves it and the pixel path never reads the register file.
+   * - the ``else if (!checks_armed)`` arm of the reset counter that arms
+       the checks, in each of the 13 modules that hold checks (for example
+       ``gain_stage.sv:329``)
+     - The arm clears the count when the reset goes high before it has lasted
+       8 cycles. Every run asserts both resets from its start, so only a start
+       without a reset reaches it, as the sign-off command's gate-level runs
+       from random start states do.
    * - ``reset_synchronizer.sv:25``, the ``else`` arms in
        ``link_receive.sv:65`` and ``tile_output.sv:525``, ``:662``, ``:668``
      - Only ``test_mode`` reaches them. It bypasses the reset synchronizer and
@@ -522,13 +526,11 @@ Mutants
 =======
 
 The sign-off command draws mutants from the RTL and counts those that make a
-run fail, with ``signoff run signoff/NAME.toml --only mutants``. The top's
-draws were made on the working tree that became commit d376412, with the runs
-before the tready run's source gaps and the full_scale run's third frame. At
-the top one mutant of each draw was proved to change no output and was
-replaced. The partition's draws were made on the RTL of commit 26bd986 with
-the runs of this document. The columns headed "before" give the draws on an
-uncommitted working tree of commit bbad2dd, before the full-scale indication.
+run fail, with ``signoff run signoff/NAME.toml --only mutants``. The draws
+below were made on the RTL of commit 4c1bcb9 with the runs of this document
+(``make function-seam_tile function-weser_tsc``). At the top one mutant of
+each draw was proved to change no output and was replaced. The columns headed
+"release 1.0" give the draws at commit a40be60.
 
 .. list-table::
    :header-rows: 1
@@ -537,8 +539,8 @@ uncommitted working tree of commit bbad2dd, before the full-scale indication.
    * - level
      - all modules (bar 26 of 30)
      - control logic (bar 14 of 20)
-     - before, all
-     - before, control
+     - release 1.0, all
+     - release 1.0, control
    * - weser_tsc
      - 29 of 30
      - 19 of 20
@@ -546,14 +548,14 @@ uncommitted working tree of commit bbad2dd, before the full-scale indication.
      - 19 of 20
    * - seam_tile
      - 25 of 30
-     - 19 of 20
-     - 26 of 30
+     - 20 of 20
+     - 25 of 30
      - 19 of 20
 
 With the top's testbench alone the partition misses the bar of 26 by one. With
-the partition bench added, the same draw on the same RTL caught 26 of 30,
-and 19 of 20 in control logic, in the partition's whole sign-off run at commit
-33748f2, which gave SIGNOFF PASS. The one mutant that the partition
+the partition bench added, the same draw caught 26 of 30, and 20 of 20 in
+control logic, in the partition's run of the same commit and in its whole
+sign-off run at commit da0df12, which gave SIGNOFF PASS. The one mutant that the partition
 bench adds is the test enable of the column transmit's clock gate held high,
 which the sign-off command saw fail the run ``+seam_open=0`` (see `Partition
 bench`_). A release counts the top's testbench alone, so the partition's

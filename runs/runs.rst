@@ -413,6 +413,57 @@ area without macros, fill and tap cells.
      - 0 (router); DRC deck passes (658 windows)
      - 3,879
      - *Release run of release 1.0*
+   * - 0ae560b
+     - seam_tile, mended frame alignment and dead band
+     - routed, extracted (flow's report); project clock check fails (37.2 ps
+       on a path)
+     - +64.9
+     - 0
+     - +9.5
+     - not read
+     - 0 (router)
+     - not read
+     - *Frame alignment and dead band mends, both levels again*
+   * - da0df12
+     - seam_tile
+     - make signoff at da0df12; PASS
+     - +60.5 (sign-off)
+     - 0
+     - +7.2 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes (41 windows)
+     - 4,471
+     - *Release run at da0df12*
+   * - da0df12
+     - seam_tile_a1
+     - make signoff at da0df12; PASS
+     - +60.5 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes (41 windows)
+     - 4,471
+     - *Release run at da0df12*
+   * - da0df12
+     - weser_tsc
+     - make signoff at da0df12; FAIL (gatesim, mended in 4c1bcb9)
+     - +27.8 (sign-off)
+     - 0
+     - +3.1 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes (658 windows)
+     - 3,876
+     - *Release run at da0df12*
+   * - da0df12
+     - weser_tsc_a1
+     - make signoff at da0df12; stopped before its end
+     - +27.8 (sign-off's figure checks, working build)
+     - 0
+     - +3.1 (FF, same run)
+     - not read
+     - not judged
+     - 3,876
+     - *Release run at da0df12*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from
