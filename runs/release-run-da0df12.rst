@@ -158,6 +158,8 @@ spare cells, as on the layouts of release 1.0.
 Not run
 =======
 
-The A1 top's whole run, a whole sign-off run of the top on commit 4c1bcb9,
-and a ``--release`` run of the sign-off command. The run built both hand-off
+The A1 top's whole run, a whole sign-off run of either top on commit 4c1bcb9,
+and a ``--release`` run of the sign-off command. On commit 4c1bcb9, whole runs
+of both partitions in the working build gave SIGNOFF PASS (29 and 30 checks
+passed, the record check among them). The run built both hand-off
 folders, but with the top not signed off they are not for release.
