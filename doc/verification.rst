@@ -555,8 +555,8 @@ each draw was proved to change no output and was replaced. The columns headed
 With the top's testbench alone the partition misses the bar of 26 by one. With
 the partition bench added, the same draw caught 26 of 30, and 20 of 20 in
 control logic, in the partition's run of the same commit and in its whole
-sign-off run at commit da0df12, which gave SIGNOFF PASS. The one mutant that the partition
-bench adds is the test enable of the column transmit's clock gate held high,
+sign-off run at commit da0df12, which gave SIGNOFF PASS. The one mutant that
+the partition bench adds is the test enable of the column transmit's clock gate held high,
 which the sign-off command saw fail the run ``+seam_open=0`` (see `Partition
 bench`_). A release counts the top's testbench alone, so the partition's
 release figure stays at 25 of 30.

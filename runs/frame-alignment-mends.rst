@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Frame alignment and dead band mends, both levels again
-=====================================================
+======================================================
 
 Four faults of the RTL were seen at the top's ports. Two of them stopped both
 outputs for good on input that the repair and alignment rules accept. The
