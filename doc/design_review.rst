@@ -15,7 +15,8 @@ needed name their finding.
 Test runs named below are runs of the top-level testbench (``+test=NAME``).
 At the RTL freeze every run named below passes in the sign-off command's bench
 check of both levels, and no finding stands as a miss. The A1 ECO, which
-covers R10 and R13, is not built yet.
+covers R10 and R13, is built on the routed partition from spare cells
+(*Weser-TSC integration notes*, section Respin A1).
 
 .. list-table::
    :header-rows: 1
