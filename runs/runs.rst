@@ -464,6 +464,46 @@ area without macros, fill and tap cells.
      - not judged
      - 3,876
      - *Release run at da0df12*
+   * - 1cefe52
+     - seam_tile
+     - make signoff at 1cefe52; PASS
+     - +60.5 (sign-off)
+     - 0
+     - +7.2 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes (41 windows)
+     - 4,471
+     - *Release run of release 1.1*
+   * - 1cefe52
+     - seam_tile_a1
+     - make signoff at 1cefe52; PASS
+     - +60.5 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes (41 windows)
+     - 4,471
+     - *Release run of release 1.1*
+   * - 1cefe52
+     - weser_tsc
+     - make signoff at 1cefe52; PASS
+     - +27.8 (sign-off)
+     - 0
+     - +3.1 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes (658 windows)
+     - 3,876
+     - *Release run of release 1.1*
+   * - 1cefe52
+     - weser_tsc_a1
+     - make signoff at 1cefe52; OPEN (frozen, a 'tool:' row)
+     - +27.8 (sign-off)
+     - 0
+     - +3.1 (FF, sign-off)
+     - not read
+     - 0 (router); DRC deck passes (658 windows)
+     - 3,876
+     - *Release run of release 1.1*
 
 In the flow's own view of the top, in which ``scan_en`` is left free, the
 worst slack is -772.9 ps at b4e9577 and -779.3 ps at a6a62f8, from
