@@ -465,9 +465,10 @@ The sign-off command measures line and branch coverage of the RTL over all
 runs, with a bar of 90% for each. You run it for each level with
 ``signoff run signoff/NAME.toml --only coverage``. The figures below come from
 the sign-off command 1.6d on the RTL of commit 4c1bcb9 with the runs of this
-document (``make function-seam_tile function-weser_tsc``). The column headed
-"release 1.0" gives the figures at commit a40be60, before the checks' reset
-counters were added. No exclusion is configured.
+document (``make function-seam_tile function-weser_tsc``), and the release run
+of release 1.1 (commit 1cefe52) read the same. The column headed "release 1.0"
+gives the figures at commit a40be60, before the checks' reset counters were
+added. No exclusion is configured.
 
 .. list-table::
    :header-rows: 1
@@ -554,9 +555,10 @@ each draw was proved to change no output and was replaced. The columns headed
 
 With the top's testbench alone the partition misses the bar of 26 by one. With
 the partition bench added, the same draw caught 26 of 30, and 20 of 20 in
-control logic, in the partition's run of the same commit and in its whole
-sign-off run at commit da0df12, which gave SIGNOFF PASS. The one mutant that
-the partition bench adds is the test enable of the column transmit's clock gate held high,
+control logic, in the partition's run of the same commit, in its whole
+sign-off run at commit da0df12 and in the release run of release 1.1 (commit
+1cefe52), both of which gave SIGNOFF PASS. The one mutant that the partition
+bench adds is the test enable of the column transmit's clock gate held high,
 which the sign-off command saw fail the run ``+seam_open=0`` (see `Partition
 bench`_). A release counts the top's testbench alone, so the partition's
 release figure stays at 25 of 30.
