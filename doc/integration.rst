@@ -75,8 +75,9 @@ each revision and level, build/handoff/REVISION/LEVEL, where REVISION is
 ``a0`` or ``a1`` and LEVEL is ``weser_tsc`` or ``seam_tile``. For chip
 integration you need the top's views. The partition's views serve flat
 analysis of the top and the checks of a respin. At release 1.1, as at release
-1.0, the A0 views of both levels and the A1 partition's are signed off. The A1 top's run is open
-on the sign-off command's frozen check alone (see the README).
+1.0, the A0 views of both levels and the A1 partition's are signed off. The A1
+top's run is open on the sign-off command's frozen check alone (see the
+README).
 
 .. list-table::
    :header-rows: 1
